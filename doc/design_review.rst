@@ -1,0 +1,131 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work. Each fault below was shown
+with a concrete failing case, and the specification carries its fix. Cases A1 to A6 come from a
+second review, and the last row records an inconsistency in the plan's latency rule. A fault stays
+open until the test or run named for it passes. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - After a reset the damping set is in use, so loading it either is refused or mixes old and new
+       taps over several turns, and a grow-set write accepted at slot 255 lands after the swap.
+     - serious
+     - ROLE_MAP maps the roles to physical sets, software loads the idle set and swaps it in at
+       slot 0, and a write to a set in use now or after the next slot 0 gets SLVERR.
+     - ``coef``
+   * - R2
+     - The drive changes phase at mid-turn, so at Q = 0.40 the summed response shrinks to 0.32 and
+       rotates by 87 degrees, and the tracker locks off resonance.
+     - serious
+     - The kick merge takes the drive value at the kick-side turn boundary.
+     - ``drive``
+   * - R3
+     - Taps acting on each bunch's own turn series give every mode the same response at one tune.
+     - moderate
+     - None to the units. The specification states that the grow set selects modes only by their
+       tune.
+     - mode study of the reference model
+   * - R4
+     - A core reset during a waiting read means RVALID never comes, an AXI reset alone leaves a
+       stale request whose data goes to the next read, and a one-cycle reply is missed on one
+       ``axi_aclken`` phase.
+     - serious
+     - The reply carries its slot and is held until an ``axi_clk`` edge takes it. A core reset ends
+       a waiting read with SLVERR, and an AXI reset cancels the request.
+     - ``readout``, ``reset_core``, ``reset_axi``, ``reset_both``
+   * - R5
+     - In the first turn after a reset or realignment every SRAM read is unknown, and the unknown
+       I/Q reaches the tracker, the NCO and every kick.
+     - serious
+     - A warm-up zeroes read data for 256 samples after a reset or realignment, the tracker drops
+       those windows, and marker errors are sticky and realign.
+     - ``warmup``, ``marker``, four-state simulation after reset
+   * - R6
+     - A registered scan enable is itself a scan flop, so every chain through a lane fails on the
+       first pattern.
+     - moderate
+     - ``clk``, ``scan_en``, ``test_mode`` and ``scan_in`` are not registered in the lane.
+     - scan shift simulation through every chain, lane and top netlists
+   * - R7
+     - A covariance recursion needs 52 to 68-bit words and over 400 cycles a turn, truncated
+       increments bias the slope by a factor of two, and a wrapping n breaks a + b n.
+     - serious
+     - Closed-form gain with one division per turn, sent as mantissa and shift, formats derived
+       from the longest fit, and a fit that never passes n = 65,534.
+     - ``fit``, fit-range study of the reference model
+   * - R8
+     - A 1P 512x64 capture SRAM west of the centre spans x = 710 um and covers the H-tree branch
+       point below the lanes' clock pins.
+     - serious
+     - The capture SRAMs lie flat at the band ends, and the lane clock pins move to 810 um from the
+       outer edge.
+     - top floorplan run with the macro and H-tree scripts, check_placement, tap-arrival report at
+       the slow and fast corners
+   * - R9
+     - The 65 south pins need 62.4 um on Metal2 alone, against a 40 um channel.
+     - moderate
+     - Pins alternate between Metal2 and Metal4, about 0.96 um apart on each.
+     - top pin placement, CI floorplan check of the pin sides
+   * - R10
+     - Two history SRAMs take 1,405.66 um of a 1,420 um lane, and stock margins and halos need
+       1,480 um.
+     - moderate
+     - The lane is 1,440.00 x 899.64 um with its own margins and macro gap.
+     - lane floorplan run, check_placement, CI floorplan check of utilization and keep-outs
+   * - A1
+     - With a marker repeated every 128 cycles or stuck high, the lane never reaches the requested
+       slot and the AXI read channel hangs.
+     - serious
+     - A readout with no reply after 512 core cycles ends with SLVERR and is dropped.
+     - ``marker``
+   * - A2
+     - Control registers had no stated reset, so an AXI reset alone could change the live feedback
+       through the role map.
+     - serious
+     - Operating controls are reset by the core reset only. The AXI reset clears only handshake
+       state and pending requests.
+     - ``reset_axi``
+   * - A3
+     - A marker error during a fit restarts the lane's warm-up, and the fit then reports a false
+       growth rate.
+     - serious
+     - The sequencer stops the fit on any warm-up during a fit turn and sets fit_aborted.
+     - ``warmup``
+   * - A4
+     - Rounding to nearest gives zero increments once kb e and ka e fall below half an LSB, so the
+       16-bit fit state freezes in long fits.
+     - serious
+     - Unbiased dithered rounding, with the error against exact least squares stated from the
+       fit-range study.
+     - ``fit``, fit-range study of the reference model
+   * - A5
+     - Top registers balanced to the lanes at 3.3 ns (3.47 ns with OCV) leave almost nothing of the
+       3.95 ns by which ``xbus_out`` must be valid after the ``clk`` pin edge
+       (8.40 - 4.20 - 0.25).
+     - serious
+     - The kick and ``xbus_out`` output registers are clocked from an early branch of about 2.6 ns,
+       and port budgets include the insertion delay.
+     - rule in the specification, checked by the top's timing in the first full pass
+   * - A6
+     - The lane had no ports for its warm-up status, marker error or reply slot, so the top could
+       neither abort a fit nor match a reply to its request.
+     - moderate
+     - Ports ``warmup``, ``marker_error``, ``readout_reply_slot``, ``sum_in_warmup``,
+       ``sum_out_warmup`` and ``chain_head`` were added.
+     - ``warmup``, ``marker``, ``readout``
+   * - L1
+     - The plan counted 12 cycles from the edge that captures ``adc_data`` to the edge that launches
+       ``kick_data``. The same count makes a two-register bus 1 cycle, against its 2-cycle target.
+     - moderate
+     - Latency is the number of registers on the path, 12 for the kick and 2 for the crossing bus.
+     - ``workload`` (kick and crossing-bus latency figures), ``registers``

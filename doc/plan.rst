@@ -1,0 +1,600 @@
+==========================
+Fulvous-BBFB specification
+==========================
+
+Fulvous-BBFB is the horizontal-plane bunch-by-bunch feedback processor of a 1,024-bucket ring at
+476 MHz. It runs on one core clock of 119 MHz (8.40 ns) in IHP SG13G2. The top level ``bbfb_top``
+holds four copies of one hardened partition ``bbfb_lane``, two capture SRAMs and the shared logic,
+about 81,000 cells and 18 SRAMs in all. Each lane owns 256 bunches and processes one sample per
+cycle, so every bunch is updated once per turn of 256 cycles.
+
+The ports and registers are specified in the interface specification. This document gives the
+function and number formats of every unit, the pipeline, the reset and marker behaviour, and the
+floorplan and clocking.
+
+Data flow
+=========
+
+The front end delivers four 8-bit two's-complement samples per cycle on ``adc_data``, lane k on bits
+8k+7 to 8k, with ``adc_marker`` high in the cycle that carries buckets 0 to 3. Bucket b = 4s + k is
+owned by lane k at slot s (0 to 255).
+
+Every sample passes four units in one fixed lane pipeline.
+
+==================  ==================================  =========================================
+unit                per-bunch state                     operation
+==================  ==================================  =========================================
+feedback filter     last seven samples, two SRAMs       8-tap filter on the bunch's turn series
+demodulator         I and Q, one SRAM                   low-pass of x cos and x sin at the tune
+log magnitude       none                                log2 of the magnitude of the new I and Q
+growth fit          intercept a and slope b, one SRAM   least-squares line through the log
+                                                        magnitude since the fit started
+==================  ==================================  =========================================
+
+Every lane SRAM is a two-port 256x32 macro, read on port A and written on port B in every cycle. A
+bunch's word is read once and written once per turn, and the write lands long before the next read
+of the same address, so no bypass exists. The read address is issued one cycle ahead of the sample,
+because the macro's clock-to-output (5.25 ns at the slow corner) leaves room only for a register at
+its output.
+
+The lanes add their demodulated I and Q into a 40-bit sum that passes from lane 0 to lane 3, one hop
+per cycle, and then to the tune tracker at the top. The top holds the tune NCO and tracker, the fit
+gain, the grow-damp sequencer, the kick merge, the capture of selected bunches into two single-port
+512x64 SRAMs, the AXI4-Lite slave and the two stages of the vertical-plane processor's crossing bus.
+
+TAPS is 8 in this design. The RTL accepts 6 to 8 without a change of throughput or latency.
+
+Lane units
+==========
+
+Slot counter and alignment
+--------------------------
+
+Each lane keeps a free-running slot counter for the sample in its input register L1. The counter
+advances by one per cycle modulo 256 and checks ``sample_marker``. The first marker after a reset
+aligns the counter (that sample becomes slot 0) without an error. Once aligned, a marker at any slot
+other than 0 sets the sticky ``marker_error``, realigns the counter to the marker and restarts the
+warm-up. A slot-0 sample without a marker sets ``marker_error`` and restarts the warm-up, and the
+counter runs on. The cases are listed under `Marker handling`_.
+
+Per-turn controls
+-----------------
+
+The lane takes ``coef_set``, ``nco_cos``, ``nco_sin``, ``fit_gain_a``, ``fit_gain_b``, ``fit_turn``
+and ``fit_update`` when the slot-0 sample enters L1. The values apply to every sample of that turn,
+slot 0 to slot 255, in every stage of the pipeline.
+
+Feedback filter
+---------------
+
+The filter computes, for each bunch, a direct-form FIR over the bunch's own samples on successive
+turns. The sample x(n) is 8-bit signed. The seven older samples are held in two history words at the
+bunch's slot.
+
+=======  ============================  ============================
+word     read (byte 3 to byte 0)       written back (byte 3 to byte 0)
+=======  ============================  ============================
+H0       x(n-4) x(n-3) x(n-2) x(n-1)   x(n-3) x(n-2) x(n-1) x(n)
+H1       0 x(n-7) x(n-6) x(n-5)        0 x(n-6) x(n-5) x(n-4)
+=======  ============================  ============================
+
+Bytes for taps at or above TAPS are written as 0. The output is
+
+  acc = sum over j = 0 to TAPS-1 of h(j) x(n-j), exact in 27 bits signed,
+
+  f = sat16(floor(acc / 2^7)),
+
+where h(j) are 16-bit signed Q1.15 coefficients of the set chosen by ``coef_set``. The kick LSB is
+therefore 1/256 of an ADC LSB at unity gain. Floor is an arithmetic shift right and sat16 clamps to
+-32768 to 32767.
+
+The filter is a direct form with registered products and an adder tree. The per-bunch delay line of
+the direct form ("Behavioral VHDL and FIR Filters Lab", section 3) is the 8-bit history in SRAM. A
+transposed form ("A Cheaper Fast FIR Filter", section Simpler Structure) would broadcast each sample
+to every multiplier and keep TAPS-1 partial sums of about 24 bits per bunch in place of 8-bit
+samples, and after a coefficient swap its partial sums of the old set would stay in the output for
+TAPS-1 turns. The direct form applies a new set to whole outputs from one turn boundary on. The two
+sets are switched by a select, as the coefficient sets of "Polyphase Interpolators" are, but only at
+a turn boundary. A serial filter ("Behavioral VHDL and FIR Filters Lab", section 4) cannot keep one
+sample per cycle.
+
+The filter acts on each bunch's own turn series, so every coupled-bunch mode sees the same response
+at a given tune. A grow set therefore selects modes only by their tune. It leaves undamped the modes
+whose tune falls where its response gives no damping. The mode study of the reference model shows
+this with two modes at different tunes.
+
+Demodulator
+-----------
+
+I and Q are 16-bit signed per bunch, stored as {Q[31:16], I[15:0]}. For cos and sin of the turn
+(16-bit signed, never -32768):
+
+  pI = x cos, pQ = x sin, pI16 = sat16(floor(pI / 2^7)), pQ16 likewise,
+
+  I' = I + floor((pI16 - I) / 16), Q' = Q + floor((pQ16 - Q) / 16).
+
+I' and Q' are written back at the bunch's slot and feed the sum chain and the log magnitude.
+
+Sum chain
+---------
+
+Each lane registers
+
+  sum_out_i = sum_in_i + sext20(I'), sum_out_q = sum_in_q + sext20(Q') (20-bit wrap),
+
+  sum_out_warmup = sum_in_warmup or (this sample is warm),
+
+  sum_out_first = (this sample is slot 0) if ``chain_head`` is 1, else sum_in_first.
+
+The top ties lane 0's ``sum_in_*`` to 0 and its ``chain_head`` to 1, and lane k+1 takes lane k's
+``sum_out_*``. Each lane adds the bunch it is processing in that cycle, one slot later than the lane
+before it. The 256 sums that follow a first flag at lane 3 therefore hold, from lane k, slots k to 255
+of turn n and slots 0 to k-1 of turn n+1 (6 of the 1,024 bunches come from the following turn).
+
+Log magnitude
+-------------
+
+From ai = abs(I') and aq = abs(Q') (17-bit unsigned, abs(-32768) = 32768):
+
+  mag = max + floor(min / 4) + floor(min / 8).
+
+If mag is 0, m = 0. Otherwise p is the position of the leading one, f is the 8 bits below it
+(zero-filled where fewer exist) and m = 256 p + f. m is unsigned Q5.8 in 13 bits (0 to 16.996 log2
+units). Since mag is at most 45,056, p is at most 15 and m at most 15.375. The capture byte of the
+log magnitude is min(255, floor(m / 16)) (Q4.4), which reaches at most 246.
+
+Growth fit
+----------
+
+The fit word is {b[31:16], a[15:0]}. For n = ``fit_turn`` and the gains {shift[4:0], mant[11:0]}:
+
+  bn = b n (32-bit signed, LSB 2^-20),
+
+  e = 16 m - 4 a - floor(bn / 2^8), in units of 2^-12, saturated to 18-bit signed (e_sat),
+
+  inc_a = dround(mant_a e_sat, 12 + shift_a), inc_b = dround(mant_b e_sat, 2 + shift_b),
+
+  a' = sat16(a + inc_a), b' = sat16(b + inc_b).
+
+The products mant e_sat are 30-bit signed. a' and b' are written only when the turn's
+``fit_update`` is 1. Otherwise the word read (after warm-up zeroing) is written back unchanged.
+
+dround(P, k) is unbiased dithered rounding with a 16-bit dither r:
+
+  Y = floor(P 2^16 / 2^k), F = Y mod 2^16, I = floor(Y / 2^16),
+
+  dround(P, k) = I + 1 if F + r >= 2^16, else I.
+
+The dither comes from a 32-bit Fibonacci LFSR in each lane, with next state {s[30:0], s[31] xor s[21]
+xor s[1] xor s[0]} and reset value 0x0000_0001. It holds its reset value while the lane is in reset
+and steps in every other cycle, warm-up included. r_a is s[15:0] and r_b is s[31:16] of the state held
+in the cycle in which the sample occupies lane stage L9. At the pins, a sample driven on ``adc_data``
+in cycle t uses the state of cycle t+10. If ``rst_n`` was last low in cycle t0, the state in cycle
+t0+3 is 0x0000_0001. All four lanes hold the same sequence.
+
+Readout
+-------
+
+``readout_req`` and ``readout_slot`` are registered at the lane's port. While the request is 1 and the
+sample in the write-back stage L11 has the requested slot, the lane registers readout_data = {b', a',
+Q', I'} (the values written back in that pass), ``readout_reply_slot`` = that slot and a one-cycle
+``readout_valid``. The lane keeps no request state. Warm samples reply too, with their restart values.
+
+Capture data
+------------
+
+``capture_data`` carries the raw sample x when lane control bit ``capture_source`` is 0 and the log
+magnitude byte when it is 1. It leaves from L7 with the kick of the same sample.
+
+Top units
+=========
+
+Turn position and the mid-turn tick
+-----------------------------------
+
+The top keeps its own turn position p, the slot of the sample in the ADC input register T0, with the
+lane's marker rules and without a warm-up. A marker at p other than 0 sets the top marker error
+(STATUS bit 16) and realigns p. The tick occurs when the top is aligned and the T0 sample is slot
+128. At the tick the top updates every per-turn control output for the next turn. The outputs are
+registers, all 0 from reset to the first tick, and change only in the cycle after a tick. The lanes
+take them 129 cycles later, when the next slot-0 sample enters L1.
+
+A register write whose B handshake completes before a tick is applied at that tick. This holds for
+every read-write register except those forwarded to the lanes' configuration port (coefficients,
+``capture_source`` and the marker-error clears), which reach every lane within 8 cycles.
+
+Kick merge and drive
+--------------------
+
+  drive = floor(A cos_n / 2^15), kick_k = sat16(f_k + drive),
+
+where A is DRIVE_AMPLITUDE[14:0] and cos_n the ``nco_cos`` that the lanes used in turn n. The drive
+value changes only with lane 0's kick of slot 0 (its ``kick_marker``), so every kick of turn n
+carries the drive of cos_n. Three registers follow the merge register to the pins.
+``kick_marker`` is lane 0's marker delayed alike. From a core reset until valid kicks arrive,
+``kick_data`` and ``kick_marker`` are 0.
+
+NCO
+---
+
+The phase is 32 bits (2^32 is one turn of angle) and the tune word ``freq`` is tune times 2^32. The
+cosine and sine for a turn come from a 16-iteration rotation CORDIC on that turn's phase.
+
+1. theta = phase[31:16]. If theta[15] differs from theta[14], fold = 1 and theta = theta + 0x8000
+   (mod 2^16), else fold = 0. Signed theta then lies in -2^14 to 2^14 - 1.
+2. z = sext20(theta) times 16 (2^20 is one turn), x = 19898 (0.607252935 times 32767, rounded), y = 0,
+   in 18-bit signed working registers.
+3. For i = 0 to 15, from the old x and y: if z >= 0, x = x - (y >>> i), y = y + (x >>> i),
+   z = z - atan_i, else x = x + (y >>> i), y = y - (x >>> i), z = z + atan_i.
+4. cos = -x and sin = -y if fold is 1, else x and y, each clamped to -32767 to 32767.
+
+atan_i = round(atan(2^-i) / 2 pi times 2^20):
+
+======  ======  =====  =====  =====  ====  ====  ====  ===  ===  ===  ==  ==  ==  ==  ==
+i = 0   1       2      3      4      5     6     7     8    9    10   11  12  13  14  15
+======  ======  =====  =====  =====  ====  ====  ====  ===  ===  ===  ==  ==  ==  ==  ==
+131072  77376   40884  20753  10417  5213  2607  1304  652  326  163  81  41  20  10  5
+======  ======  =====  =====  =====  ====  ====  ====  ===  ===  ===  ==  ==  ==  ==  ==
+
+Tracker
+-------
+
+The tracker accumulates the 256 sums of one window from lane 3, starting with ``sum_out_first``, into
+28-bit acc_i and acc_q. A window in which any sum carries the warm-up flag is dropped. The angle
+comes from a vectoring CORDIC.
+
+1. x = acc_i >>> 12, y = acc_q >>> 12 (18-bit signed working registers). If x < 0, x = -x, y = -y and
+   z = 2^19, else z = 0.
+2. For i = 0 to 15: if y >= 0, x = x + (y >>> i), y = y - (x >>> i), z = z + atan_i, else
+   x = x - (y >>> i), y = y + (x >>> i), z = z - atan_i.
+3. angle = z[19:4], 16 bits, where 2^16 is one turn.
+
+With err = angle - target (16-bit wrap, target = TRACKER_CONFIG[31:16]) and the tracker enabled, the
+frequency is updated first and the phase then advances with the updated frequency:
+
+  freq = freq + ((sext32(err) << 16) >>> ki_shift),
+
+  phase_next = phase + freq + ((sext32(err) << 16) >>> kp_shift).
+
+With the tracker disabled, or the window dropped, phase_next = phase + freq. Window n sets the
+phase of turn n+2, whose cosine and sine are presented at the tick of turn n+1. A write to NCO_FREQ
+loads ``freq`` at the next tick, and in that turn the phase advances by the loaded value without a
+tracker correction.
+
+Fit gain
+--------
+
+The top computes the gain for the next turn's n with one sequential multiplier ((n+1)(n+2), 33 bits)
+and one sequential divider. Both results are ready before the tick (p = 128). For N > 0 and D > 0 the
+shift s is the smallest integer >= 0 with N 2^s >= D, and mant = floor(N 2^(s+10) / D), which lies in
+1024 to 2047.
+
+=========  ===================================  ======================================
+n          ka                                   kb
+=========  ===================================  ======================================
+0          mant 1024, shift 0 (ka = 1)          mant 0, shift 0
+1          mant 0, shift 0                      mant 1024, shift 0 (kb = 1)
+2 or more  N = 2(n-1), D = (n+1)(n+2),          N = 6, D = (n+1)(n+2)
+           mant_a = -mant (12-bit signed)
+=========  ===================================  ======================================
+
+The gain is ka = mant 2^-10 2^-shift, and the port carries {shift[4:0], mant[11:0]}.
+
+Grow-damp sequencer
+-------------------
+
+The sequencer runs the states IDLE, DAMP1, GROW and DAMP2 and changes state only at ticks. The
+``coef_set`` output is ROLE_MAP.grow_set in GROW and ROLE_MAP.damp_set otherwise. After a write of
+CONTROL.seq_start in IDLE, the next tick enters the first phase whose length is not 0, and a phase of
+length L presents its set for exactly L turns. Phases of length 0 are skipped, and the sequence ends
+in IDLE. A seq_start outside IDLE is ignored. CONTROL.seq_abort returns to IDLE at the next tick.
+Phase lengths are read at the tick that enters the phase.
+
+The fit runs in GROW (CONTROL.fit_phase = 0) or in DAMP2 (fit_phase = 1), as set at the tick that
+enters that phase. In its first turn n = 0, and n rises by one per turn. ``fit_update`` is 1 while the
+phase lasts and the fit is not aborted. Because the phase length is 16 bits, n never passes 65,534
+and never wraps. STATUS.fit_valid is set when the fit phase ends normally and cleared when a sequence
+starts. If any lane reports warm-up (its ``warmup`` status or the sum chain's warm-up flag) during a
+fit turn, the sequencer sets ``fit_update`` to 0 for the rest of the phase, sets STATUS.fit_aborted
+and leaves fit_valid at 0. An abort by seq_abort leaves fit_valid at 0 and does not set fit_aborted.
+
+The first turn of GROW triggers the capture.
+
+Capture
+-------
+
+The selection list holds up to 64 bunch numbers (10 bits) in strictly ascending order, of which
+CAPTURE_CONFIG.count are used (values above 64 act as 64). From the trigger turn on, every N-th turn
+is recorded, N = CAPTURE_CONFIG.every (0 acts as 1). Record r (0 to 127) holds in byte i the capture
+byte of bunch SELECT[i] in that turn for i < count, and 0 for the other bytes. The turns are counted
+at the kick side, from lane 0's ``kick_marker``, so a record holds the samples of one lane turn. After
+128 records the capture stops and STATUS.capture_done is set. A new trigger clears capture_done and
+restarts the capture at record 0. Neither the end of a sequence nor seq_abort stops a capture.
+With a list that is not strictly ascending, the records are unspecified.
+
+Record byte i of record r lies in 64-bit word w = 8r + floor(i/8), bits 8(i mod 8)+7 to 8(i mod 8).
+Words 0 to 511 are in capture SRAM 0 and 512 to 1023 in capture SRAM 1. Capture writes take the
+single port before AXI reads, and a read waits at most one cycle.
+
+Pipeline and latency
+====================
+
+Latency is counted in registers. A value applied to an input pin in cycle t (captured at edge t+1)
+is first present on an output pin in cycle t+L, and L is the number of registers on the path. The
+same rule applies to the kick path and to the crossing bus.
+
+The sample-to-kick path holds exactly 12 registers for every lane.
+
+=====  =========  =====================================================================
+stage  block      content
+=====  =========  =====================================================================
+T0     top        ADC input register (``adc_data``, ``adc_marker``)
+L1     lane       lane input register, slot counter and warm-up decision
+L2     lane       history and I/Q read data registered from the macros
+L3     lane       filter products, I' and Q', sum chain output
+L4     lane       filter adder tree, log magnitude
+L5     lane       filter adder tree, log magnitude
+L6     lane       filter adder tree, log magnitude
+L7     lane       ``kick_data``, ``kick_marker`` and ``capture_data`` output registers
+T8     top        kick merge (drive added, saturated)
+T9     top        delay
+T10    top        delay
+T11    top        kick output register (early clock branch)
+=====  =========  =====================================================================
+
+T9 and T10 bring the path to the 12 registers that the ring's timing system fixes and give the long
+route from the band centre to the south pins its own cycles. The fit runs beside the kick path and
+ends after it. The fit word is read one cycle ahead of the sample's entry into L4 and registered in
+L5, the error e_sat is registered in L8 and the products mant e_sat in L9. The increments are rounded
+in the cycle in which the sample holds L9 and registered in L10, and L11 holds a' and b', which are
+written back and offered to the readout. Read data of a warm sample is forced to 0 as it leaves its
+read register. The split of the work between stages is the implementation's. The register count, the
+L7 outputs, the dither stage L9 and the write-back stage L11 are binding.
+
+The crossing bus ``xbus_in`` to ``xbus_out`` has exactly 2 registers (a value in cycle t appears in
+cycle t+2). It has no reset and no other connection. The first stage sits within 200 um of the west
+pins and the second, on the early clock branch, within 200 um of the east pins.
+
+Resets
+======
+
+``rst_n`` (core reset) is active low and synchronous to ``clk``. Its minimum length is one clk cycle
+(low at one rising edge). It is registered once at the top and again in each lane, so a lane is
+reset one cycle after the top. The AXI side sees a stretched copy, low while the top's reset register
+or its value one cycle earlier is low, so a one-cycle reset reaches an ``axi_clk`` edge in either
+``axi_aclken`` phase.
+
+``s_axi_aresetn`` (AXI reset) is active low and synchronous to ``axi_clk``. Its minimum length is one
+``axi_clk`` cycle (low at one ``axi_clk`` edge).
+
+=====================================  ===============================  =============================
+item                                   core reset                       AXI reset
+=====================================  ===============================  =============================
+slot counters, alignment, warm-up      cleared (not aligned, warm)      unchanged
+marker errors, lane and top            cleared                          unchanged
+coefficient sets, lane control         cleared to 0                     unchanged
+per-turn control outputs               0 until the first tick           unchanged
+sequencer, fit gain, STATUS bits       IDLE, cleared                    unchanged
+NCO phase and frequency, tracker       cleared to 0                     unchanged
+capture state                          cleared (capture_done 0)         unchanged
+control registers                      reset values                     unchanged
+kick outputs                           0 until valid kicks arrive       unchanged
+dither LFSR                            0x0000_0001                      unchanged
+AXI handshake state                    unchanged                        cleared
+waiting readout request                read ends with SLVERR            request cancelled, no reply
+ready signals                          low while reset is seen          low during reset
+crossing bus                           no reset                         no reset
+SRAM contents                          kept, not valid                  kept
+=====================================  ===============================  =============================
+
+Control registers are reset only by the core reset, so an AXI reset alone never changes the
+feedback. Neither port accepts a transfer while the logic behind it is in reset. The lane SRAMs are
+not cleared. The warm-up hides their contents, and the capture SRAMs hold whatever was last written.
+
+Marker handling
+===============
+
+The same rules run in each lane (on the sample entering L1) and at the top (on the sample entering
+T0). The lane's warm-up lasts exactly 256 samples from the sample that aligned or realigned the
+counter, or from the slot-0 sample whose marker was missing.
+
+================================  ==============================================================
+case                              outcome
+================================  ==============================================================
+on time                           no error, normal operation
+early (1 or 100 cycles)           error, realign at the early marker, warm-up restarts. The next
+                                  marker at the old timing is early or late against the new count
+                                  and realigns again.
+late                              error at the slot 0 that has no marker (warm-up restarts, count
+                                  runs on), error again at the marker, which realigns
+repeated every 128 cycles         error and realignment every 128 cycles, warm-up never ends, slots
+                                  128 to 255 never occur, the top never ticks (controls hold), and
+                                  readouts of those slots end with SLVERR after 512 cycles
+missing (one turn)                error, warm-up restarts, the count runs on and the next marker is
+                                  on time
+stretched (high for 2 cycles)     error and realignment at the second cycle, then error and
+                                  realignment at the next on-time marker, warm-up ends 256
+                                  samples after the last realignment
+stuck high                        realignment in every cycle, slot stays 0, warm-up never ends, the
+                                  top never ticks, every kick carries ``kick_marker``, and readouts
+                                  of slots other than 0 end with SLVERR after 512 cycles
+================================  ==============================================================
+
+Every error sets the lane's sticky ``marker_error`` (STATUS bits 15:12) or the top marker error (bit
+16), which stay set until cleared through MARKER_CLEAR or by a core reset.
+
+Warm-up
+=======
+
+The lane SRAMs hold nothing valid after a reset or a realignment. Every sample that enters L1 while
+the lane is not aligned is warm. After that, a 9-bit counter saturating at 256 counts error-free
+aligned samples. It restarts at 0 with the sample that aligns or realigns the counter and with the
+slot-0 sample whose marker is missing, and a sample is warm when the count is below 256 as it enters
+L1. The warm-up thus lasts exactly 256 samples from the sample that started it. For a warm sample
+every SRAM read datum (history, I/Q and fit) is forced to 0 as it leaves its read register. Writes go
+on with data computed from the zeroed reads, so after one full turn every
+word has been written. A warm sample sets ``sum_out_warmup``, and the tracker drops its window. The
+lane's ``warmup`` status is the registered warm flag.
+
+Fit formats
+===========
+
+The formats follow from the longest fit, 65,535 turns (n = 0 to 65,534). The log magnitude m is
+Q5.8 (LSB 2^-8, 0 to 17 log2 units). The intercept a has LSB 2^-10 in 16 bits, a range of plus or minus
+32 log2 units, with two bits below m's LSB. The slope b has LSB 2^-20 log2 units per turn, a range of
+plus or minus 0.03125 per turn, which is an e-folding growth time of 46 turns at the limit. One LSB of
+b over the longest fit moves a + b n by 0.0625. The product b n is 32-bit signed with LSB 2^-20. The
+residual e has LSB 2^-12 in 18 bits (plus or minus 32). kb falls from 1 at n = 1 to 6/((n+1)(n+2)) =
+1.4e-9 at n = 65,534, and ka from 0.167 at n = 2 to 3.1e-5, so a 12-bit mantissa (1024 to 2047)
+with a shift of 0 to 30 covers both, and the 5-bit shift field leaves one code spare.
+
+At late n the exact increments kb e and ka e are far below half an LSB of b and a. Rounding to
+nearest then gives 0 in every turn and freezes the fit. Dithered rounding keeps each increment
+unbiased, so the fit follows the exact least-squares line on average at the cost of a small added
+noise. The precision against exact least squares is given by the fit-range study of the reference
+model (``make model-study``).
+
+.. list-table:: Fit precision against exact least squares (figures from the fit-range study run)
+   :header-rows: 1
+
+   * - case
+     - turns
+     - error of a (log2 units)
+     - error of b (log2 units per turn)
+   * - fastest growth
+     - 65,535
+     - see the fit-range study run
+     - see the fit-range study run
+   * - slowest growth
+     - 65,535
+     - see the fit-range study run
+     - see the fit-range study run
+   * - m steps from 4 to 5 at n = 20,000
+     - 40,000
+     - see the fit-range study run
+     - see the fit-range study run
+
+The lane's a and b are compared exactly with the bit-accurate model in the testbench's fit run.
+
+Clocking, scan and clock gating
+===============================
+
+============  ============================================  =========================  ==================
+clock         source                                        period                     use
+============  ============================================  =========================  ==================
+``clk``       pin at the north centre                       8.40 ns (func), 40.0 ns    everything but the
+                                                            (shift)                    AXI slave
+``axi_clk``   ``clk`` through the clock gate enabled by     16.80 ns                   AXI slave and its
+              ``axi_aclken``                                                           registers
+============  ============================================  =========================  ==================
+
+``axi_aclken`` is the clock enable of the synchronous AXI interface. It is a ``clk`` input, high in
+the core cycle whose closing edge is an ``axi_clk`` edge, so the block receives the phase of the
+divided clock at its boundary and needs no divider. Nothing is asynchronous.
+
+Every clock gate is the wrapper ``bbfb_clock_gate`` around sg13g2_slgcp_1, with its test enable driven
+by ``scan_en`` or ``test_mode``. Gates serve ``axi_clk`` and the enable-gated register banks (the lane
+coefficient sets and the top's selection list). In the shift mode ``scan_en`` and ``test_mode`` are 1
+and ``clk`` runs at 25 MHz. Every flop is a scan flop. There are 10 chains, two per lane and two for
+the top's own flops. The lane does not register ``clk``, ``scan_en``, ``test_mode`` or ``scan_in``,
+since a registered scan enable would itself shift. The SRAM wrappers tie off the BIST pins, set
+A_DLY and B_DLY to 1 and the bit masks to all ones.
+
+Floorplan
+=========
+
+Lane
+----
+
+The lane is estimated at 270,000 um\ :sup:`2` of cells after scan and repair plus 385,000 um\
+:sup:`2` of SRAM (four 2P 256x32 macros of 702.83 x 136.97 um, 96,267 um\ :sup:`2` each). At 52%
+this needs 1,259,600 um\ :sup:`2`. The width is set by the two history macros side by side, 2 x
+702.83 + 14.40 um gap = 1,420.06 um, plus core margins of about 10 um, giving 1,440.00 um (3,000
+sites of 0.48 um). At 1.6:1 the height is 900 um, so 238 rows of 3.78 um give 899.64 um. The core
+inside margins of 9.60 um (west, east) and 11.34 um (north, south) is 1,420.80 x 876.96 um, and the
+estimate fills 52.6% of it. Width and height on the site and row grid keep the pins of mirrored
+copies on the routing tracks.
+
+In the lane's own R0 frame the outer edges are north and west. All macro pins lie on one long edge.
+
+==========  ===========  ================  ==============================================
+macro       orientation  origin (um)       pin edge
+==========  ===========  ================  ==============================================
+history 0   R0           (9.60, 751.33)    south, facing a 63 um channel
+history 1   R0           (726.83, 751.33)  south, facing the filter datapath
+I/Q         MX           (9.60, 550.99)    north, sharing the channel under history 0
+fit         R0           (9.60, 399.62)    south, facing the west datapath
+==========  ===========  ================  ==============================================
+
+The filter datapath fills the east half between the history row and the port region, and the
+demodulator, log and fit datapaths the west half. Every signal port lies on the south edge within
+600 um of the south-east corner (x from 840 to 1,440 um), 316 pins on Metal2 and Metal4 alternately.
+The clock pin is on the south edge at x = 810.24 um, beside the port region. Signals use Metal1 to
+Metal5. The grid is Metal1 rails, Metal5 straps (also over the SRAMs' Metal4 supply pins) and
+TopMetal1 straps, which are the lane's supply pins.
+
+Top
+---
+
+The lanes sit 2 x 2 around a central cross. The vertical arm is a plain channel 40 um wide. The
+horizontal arm is a band for the top logic and the capture SRAMs. The top's 13,000 cells take about
+206,000 um\ :sup:`2`, and the two 1P 512x64 macros of 784.48 x 191.34 um take 300,205 um\ :sup:`2`.
+At 52% over the die width this needs 334 um, so the band is 90 rows, 340.20 um. The die is 2 x
+1,440.00 + 40.00 = 2,920.00 um wide and 2 x 899.64 + 340.20 = 2,139.48 um high.
+
+=========  ===========  ====================  ================================================
+instance   orientation  origin (um)           note
+=========  ===========  ====================  ================================================
+lane 3     MX           (0, 0)                south-west
+lane 2     R180         (1,480.00, 0)         south-east
+lane 0     R0           (0, 1,239.84)         north-west
+lane 1     MY           (1,480.00, 1,239.84)  north-east
+capture 0  R0           (10.08, 1,048.50)     west end of the band, pins facing south
+capture 1  MY           (2,125.44, 1,048.50)  east end of the band, pins facing south
+=========  ===========  ====================  ================================================
+
+The band spans y = 899.64 to 1,239.84 um. The capture macros lie flat against its north edge with
+148.86 um of open core in front of their pins, and end 15.7 um short of the H-tree branches at x =
+810.24 and 2,109.76 um. Their outputs go straight into registers (6.4 ns clock-to-output at the
+slow corner). The lanes' port regions open into the band near its centre, where the ADC input
+registers, kick merge, tracker, NCO, fit gain, sequencer and capture packer sit.
+
+==========  ===================================  ==============================================
+edge        pins                                 place
+==========  ===================================  ==============================================
+north       ``clk`` (x = 1,460), ``rst_n``,      inside the channel, Metal2 and Metal4
+            ``axi_aclken``, ``adc_*`` (36)       alternately, about 0.96 um apart on each
+south       ``kick_data``, ``kick_marker`` (65)  inside the channel, as north
+west        ``xbus_in`` (72)                     band, below capture 0
+east        ``xbus_out``, ``s_axi_*``,           band, below capture 1
+            ``scan_*``, ``test_mode`` (209)
+==========  ===================================  ==============================================
+
+The ADC and kick nets cross the channel with buffers only. The crossing bus runs along the band on
+Metal5, which is free over the SRAMs. Top signals use Metal1 to TopMetal1. Power is TopMetal1 straps
+in the band and channel and TopMetal2 straps across the whole die, which reach the lanes' TopMetal1
+pins. The top is fed at the ends of its TopMetal2 straps on the west and east edges.
+
+Static IR drop is at most 3% per rail, split 1% inside a lane and 2% at the top, since the two add.
+
+Clock tree
+----------
+
+``clk`` enters at the north centre. A scripted H-tree runs down the channel on TopMetal1 to the band
+centre (y = 1,069.74 um), east and west along the band on Metal5 to x = 810.24 and 2,109.76 um, and
+up and down on TopMetal1 to the four lane clock pins, with the same buffers at mirrored places. The
+taps must arrive within 100 ps of each other. The top's own registers and SRAMs hang on a separate
+tree from the band centre, balanced to the lanes' registers.
+
+The budget is about 1.8 ns to the taps and 1.5 ns inside a lane, 3.3 ns against the 5.1 ns limit on
+insertion delay. Flat skew is at most 0.8 ns and hold buffers stay under 10% of the cell area. Lane
+hops and lane-to-top paths launch and capture on different branches, so each ns of branch delay costs
+about 0.1 ns of hold margin under 5% OCV, and the tree is kept short for that reason.
+
+Port budgets are counted from the ``clk`` pin and include the insertion delay. A balanced output
+register clocked at 3.3 ns (3.47 ns with OCV) cannot meet them, because ``xbus_out`` must be valid
+8.40 - 4.20 - 0.25 = 3.95 ns after the pin edge and ``kick_*`` 8.40 - 3.40 - 0.25 = 4.75 ns after it.
+The kick output registers (T11) and the second crossing-bus stage are therefore clocked from an early
+branch of about 2.6 ns, which leaves about 1.2 ns (``xbus_out``) and 2.0 ns (``kick_*``) from the
+register to the pin. The path into them gains the difference as setup margin and loses nothing in
+hold. This rule is checked by the top's timing in the first full pass.
