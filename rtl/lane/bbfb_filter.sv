@@ -1,0 +1,70 @@
+module bbfb_filter (
+  input  logic             clk,
+  input  logic             lane_rst_n,
+  input  logic [7:0]       sample,
+  input  logic [7:1][7:0]  past_samples,
+  input  logic [7:0][15:0] taps,
+  input  logic             valid,
+  input  logic             first,
+  output logic [15:0]      kick_data,
+  output logic             kick_marker
+);
+
+  logic [7:0][7:0]         samples;
+  logic signed [23:0]      product [8];
+  logic signed [24:0]      pair_sum [4];
+  logic signed [25:0]      quad_sum [2];
+  logic signed [26:0]      accumulator;
+  logic signed [19:0]      scaled;
+  logic [15:0]             saturated;
+
+  assign samples = {past_samples, sample};
+
+  // products (L3)
+  always_ff @(posedge clk) begin
+    for (int tap = 0; tap < 8; tap++) begin
+      product[tap] <= $signed(samples[tap]) * $signed(taps[tap]);
+    end
+  end
+
+  // adder tree (L4 to L6)
+  always_ff @(posedge clk) begin
+    for (int pair = 0; pair < 4; pair++) begin
+      pair_sum[pair] <= 25'(product[2 * pair]) + 25'(product[2 * pair + 1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int quad = 0; quad < 2; quad++) begin
+      quad_sum[quad] <= 26'(pair_sum[2 * quad]) + 26'(pair_sum[2 * quad + 1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    accumulator <= 27'(quad_sum[0]) + 27'(quad_sum[1]);
+  end
+
+  // scale by 2^-7 and saturate (L7)
+  assign scaled = 20'(accumulator >>> 7);
+
+  always_comb begin
+    if (scaled > 20'sd32767) begin
+      saturated = 16'h7fff;
+    end else if (scaled < -20'sd32768) begin
+      saturated = 16'h8000;
+    end else begin
+      saturated = scaled[15:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!lane_rst_n || !valid) begin
+      kick_data <= '0;
+      kick_marker <= 1'b0;
+    end else begin
+      kick_data <= saturated;
+      kick_marker <= first;
+    end
+  end
+
+endmodule
