@@ -55,7 +55,7 @@
   ],
   "timescale": "1ns/1ps",
   "seconds": 20,
-  "instance": "dut.u_lane0",
+  "instance": "dut.g_lane[0].u_lane",
   "plusargs": [
    "+test=workload",
    "+test=reset_core",
@@ -74,7 +74,8 @@
  "spec": "doc/plan.rst",
  "model": "model/bbfb_model.py",
  "macros": [
-  "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  "RM_IHPSG13_2P_256x32_c2_bm_bist",
+  "RM_IHPSG13_1P_512x64_c2_bm_bist"
  ],
  "platform": "ihp-sg13g2",
  "flow": {

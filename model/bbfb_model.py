@@ -11,7 +11,7 @@ import numpy as np
 import cordic
 import fit
 import timing
-from lane import Controls, Lanes
+from lane import TAPS, Controls, Lanes
 
 ID_VALUE = 0x42424642
 
@@ -76,12 +76,14 @@ class Stimulus:
 
 
 class Operation:
-    def __init__(self, cycle, kind, address, data=0, partial=False):
+    def __init__(self, cycle, kind, address, data=0, partial=False, strobe=0x3):
         self.cycle = cycle
         self.kind = kind
         self.address = address
         self.data = data & MASK32
         self.partial = partial
+        # the bench drives these strobes on a partial write, 4'b0011 when given as 0
+        self.strobe = (strobe & 0xF or 0x3) if partial else 0xF
         self.response = RESPONSE_OKAY
         self.expected = data & MASK32 if kind == "write" else 0
         self.alternative = 0
@@ -132,6 +134,7 @@ class Model:
         self.kick_marker = np.zeros(cycles, bool)
         self.sample_i = np.zeros((cycles + 4, 4), np.int64)
         self.sample_q = np.zeros((cycles + 4, 4), np.int64)
+        self.sample_word = np.zeros((cycles + 4, 4, 2), np.int64)
         self.capture_memory = np.zeros((RECORDS, 64), np.int64)
         self.record_done = np.full(RECORDS, -1, np.int64)
         self.lanes = Lanes()
@@ -187,10 +190,11 @@ class Model:
         self.warm = warm
         self.error = error
         self.error_times = np.flatnonzero(error)
-        self.tick_sample = self.find_ticks()
+        self.tick_sample = self.find_position(timing.TICK_SLOT)
+        self.update_sample = self.find_position(timing.UPDATE_SLOT)
 
-    def find_ticks(self):
-        ticks = np.zeros(self.cycles, bool)
+    def find_position(self, position):
+        hits = np.zeros(self.cycles, bool)
         aligned = False
         reset = self.in_reset.tolist()
         marker = self.stimulus.marker.tolist()
@@ -201,9 +205,9 @@ class Model:
                 continue
             if marker[t]:
                 aligned = True
-            if aligned and slot[t] == 128:
-                ticks[t] = True
-        return ticks
+            if aligned and slot[t] == position:
+                hits[t] = True
+        return hits
 
     def make_dither(self):
         cycles = self.cycles
@@ -229,17 +233,20 @@ class Model:
         self.freq_load = None
         self.phase = 0
         self.freq = 0
+        self.cos_ready = (0, 0)
+        self.loop = (0, 0, 0, 0)
+        self.amplitude = 0
         self.state = IDLE
-        self.count = 0
-        self.fit_running = False
-        self.fit_state = None
+        self.remaining = 0
+        self.fit_in_damp2 = 0
         self.fit_aborted = False
         self.fit_valid = False
-        self.abort_time = None
         self.fit_turn = 0
+        self.previous_tick = t
         self.capture_running = False
         self.capture_turn = 0
         self.records_presented = 0
+        self.capture_series = (1, 0)
         self.capture_done = False
         self.record_buffer = None
         self.presented = Controls()
@@ -259,6 +266,7 @@ class Model:
         starts[1:cycles] |= self.in_reset[1:] != self.in_reset[:-1]
         starts[:cycles] |= (~self.in_reset) & (self.slot == 0)
         starts[:cycles] |= self.tick_sample
+        starts[:cycles] |= self.update_sample
         for operation in self.operations:
             if operation.cycle < cycles:
                 starts[operation.cycle] = True
@@ -272,6 +280,8 @@ class Model:
                 operation = queue.pop(0)
                 operation.duration += a - operation.cycle
                 self.operate(operation)
+            if self.update_sample[a]:
+                self.update(a)
             if self.tick_sample[a]:
                 self.tick(a)
             if self.slot[a] == 0:
@@ -302,6 +312,8 @@ class Model:
             self.kick_marker[a + latency:end] = (slots == 0)[:count]
         self.sample_i[a:b] = i.T
         self.sample_q[a:b] = q.T
+        self.sample_word[a:b, :, 0] = word_a.T
+        self.sample_word[a:b, :, 1] = word_b.T
 
         for readout in self.readouts:
             if len(readout.passes) >= 2 or readout.reset_time is not None or readout.cancelled:
@@ -310,13 +322,8 @@ class Model:
                 t = a + index
                 if t < readout.operation.cycle - timing.READOUT_UNCERTAIN_CYCLES:
                     continue
-                lane = readout.lane
-                if readout.half == 0:
-                    value = ((int(word_b[lane, index]) & 0xFFFF) << 16) | (int(word_a[lane, index]) & 0xFFFF)
-                else:
-                    value = ((int(q[lane, index]) & 0xFFFF) << 16) | (int(i[lane, index]) & 0xFFFF)
                 if len(readout.passes) < 2:
-                    readout.passes.append((t, value))
+                    readout.passes.append((t, self.readout_value(readout, t)))
 
         if turn.record is not None and self.record_buffer is not None:
             record, selection = turn.record
@@ -330,9 +337,6 @@ class Model:
                 self.record_buffer = None
                 if record == RECORDS - 1:
                     self.capture_done = True
-
-        if self.fit_running and self.abort_time is None and warm.any():
-            self.abort_time = a + int(np.argmax(warm)) + timing.WARM_STATUS_CYCLES
 
         if slots[0] == 0:
             self.windows.append(a)
@@ -356,14 +360,36 @@ class Model:
             for lane in range(4):
                 acc_i += int(self.sample_i[start + lane:start + 256 + lane, lane].sum())
                 acc_q += int(self.sample_q[start + lane:start + 256 + lane, lane].sum())
-            self.tracker_result = (start + 258 + timing.TRACKER_READY_CYCLES, acc_i, acc_q)
+            self.tracker_result = (start + timing.TRACKER_READY_CYCLES, acc_i, acc_q)
         self.windows = remaining
 
-    def next_phase(self, state, lengths):
+    def first_phase(self, state, lengths):
         for candidate in range(state + 1, 4):
             if lengths[candidate] > 0:
                 return candidate
         return IDLE
+
+    def update(self, t):
+        enable, kp_shift, ki_shift, target = self.loop
+        error = None
+        if self.tracker_result is not None and self.tracker_result[0] <= t:
+            _, acc_i, acc_q = self.tracker_result
+            self.tracker_result = None
+            if enable:
+                angle = cordic.vector(acc_i, acc_q)
+                error = signed(target - angle, 16) << 16
+        if error is not None:
+            self.freq = (self.freq + (error >> ki_shift)) & MASK32
+            self.phase = (self.phase + self.freq + (error >> kp_shift)) & MASK32
+        else:
+            self.phase = (self.phase + self.freq) & MASK32
+        self.cos_ready = cordic.rotate_scalar(self.phase)
+
+    def warm_since_tick(self, t):
+        low = max(self.previous_tick - timing.WARM_SEEN_BEFORE, 0)
+        high = max(t - timing.WARM_SEEN_AFTER, low)
+        self.previous_tick = t
+        return bool(self.warm[low:high + 1].any())
 
     def tick(self, t):
         remaining = []
@@ -375,89 +401,85 @@ class Model:
         self.pending = remaining
         effective = self.effective
 
-        control = effective[CONTROL]
-        tracker_enable = (control >> 2) & 1
-        fit_phase = (control >> 3) & 1
-        tracker = effective[TRACKER_CONFIG]
-        kp_shift = tracker & 15
-        ki_shift = (tracker >> 4) & 15
-        target = (tracker >> 16) & 0xFFFF
-
-        error = None
-        if self.tracker_result is not None and self.tracker_result[0] <= t:
-            _, acc_i, acc_q = self.tracker_result
-            self.tracker_result = None
-            if tracker_enable:
-                angle = cordic.vector(acc_i, acc_q)
-                error = signed(angle - target, 16) << 16
+        # nco: frequency load, loop settings and drive amplitude
         if self.freq_load is not None:
             self.freq = self.freq_load
             self.freq_load = None
-        elif error is not None:
-            self.freq = (self.freq + (error >> ki_shift)) & MASK32
-        proportional = (error >> kp_shift) if error is not None else 0
-        self.phase = (self.phase + self.freq + proportional) & MASK32
-        cos, sin = cordic.rotate_scalar(self.phase)
+        control = effective[CONTROL]
+        tracker = effective[TRACKER_CONFIG]
+        self.loop = ((control >> 2) & 1, tracker & 15, (tracker >> 4) & 15, (tracker >> 16) & 0xFFFF)
+        self.amplitude = effective[DRIVE_AMPLITUDE] & 0x7FFF
+        cos, sin = self.cos_ready
 
+        # sequencer
+        fit_phase = (control >> 3) & 1
         lengths = [0, effective[SEQ_DAMP1_TURNS], effective[SEQ_GROW_TURNS], effective[SEQ_DAMP2_TURNS]]
-        if self.fit_running and self.abort_time is not None and self.abort_time <= t:
-            self.fit_aborted = True
-        previous = self.state
-        ended = False
-        if self.abort_request:
-            self.state = IDLE
-            self.count = 0
-        elif self.start_request and self.state == IDLE:
-            self.fit_valid = False
-            self.fit_aborted = False
-            self.capture_done = False
-            self.state = self.next_phase(IDLE, lengths)
-            self.count = 0
-        elif self.state != IDLE:
-            self.count += 1
-            if self.count >= lengths[self.state]:
-                self.state = self.next_phase(self.state, lengths)
-                self.count = 0
-                ended = True
-        aborted_by_request = self.abort_request
+        abort = self.abort_request
+        starting = self.start_request and self.state == IDLE and not abort
         self.start_request = False
         self.abort_request = False
+        previous = self.state
+        if abort:
+            state, remaining = IDLE, 0
+        elif self.state == IDLE:
+            state, remaining = IDLE, self.remaining
+            if starting:
+                state = self.first_phase(IDLE, lengths)
+                remaining = max(lengths[state] - 1, 0)
+        elif self.remaining:
+            state, remaining = self.state, self.remaining - 1
+        else:
+            state = self.first_phase(self.state, lengths)
+            remaining = max(lengths[state] - 1, 0)
 
-        if self.fit_running and self.state != self.fit_state:
-            if ended and not aborted_by_request and not self.fit_aborted:
-                self.fit_valid = True
-            self.fit_running = False
-        wanted = GROW if fit_phase == 0 else DAMP2
-        if self.state != previous and self.state == wanted:
-            self.fit_running = True
-            self.fit_state = self.state
-            self.abort_time = None
+        fit_state = DAMP2 if (fit_phase if starting else self.fit_in_damp2) else GROW
+        fit_update = self.presented.fit_update
+        fit_turn = self.presented.fit_turn
+        warm_seen = self.warm_since_tick(t)
+        warm_abort = fit_update and warm_seen
+        continuing = fit_update and not warm_abort and fit_turn != 0xFFFF
+        next_update = 0
+        next_turn = 0
+        if state == fit_state and state != previous:
+            next_update = 1
+        elif state == fit_state and continuing:
+            next_update = 1
+            next_turn = fit_turn + 1
+        if starting:
+            self.fit_in_damp2 = fit_phase
+            self.fit_valid = False
+            self.fit_aborted = False
+        elif warm_abort and not abort:
+            self.fit_aborted = True
+        elif fit_update and not next_update and not abort:
+            self.fit_valid = True
+        self.state = state
+        self.remaining = remaining
+        self.fit_turn = next_turn
 
         controls = Controls()
         role = effective[ROLE_MAP]
-        controls.coef_set = (role >> 1) & 1 if self.state == GROW else role & 1
+        controls.coef_set = (role >> 1) & 1 if state == GROW else role & 1
         controls.cos = cos
         controls.sin = sin
-        controls.drive = (effective[DRIVE_AMPLITUDE] & 0x7FFF) * cos >> 15
-        controls.gains = self.presented.gains
-        controls.fit_turn = self.presented.fit_turn
-        if self.fit_running and not self.fit_aborted and self.count <= 65535:
-            controls.fit_update = 1
-            controls.fit_turn = self.count
-            controls.gains = fit.gain(self.count)
-            self.fit_turn = self.count
+        controls.drive = self.amplitude * cos >> 15
+        controls.fit_update = next_update
+        controls.fit_turn = next_turn
+        controls.gains = fit.gain(next_turn)
 
-        if self.state == GROW and previous != GROW:
+        # every and count are taken at the trigger, the list entries when the record is collected
+        if state == GROW and previous != GROW:
             self.capture_running = True
             self.capture_turn = 0
             self.records_presented = 0
             self.capture_done = False
+            configuration = effective[CAPTURE_CONFIG]
+            self.capture_series = (configuration & 0xFFFF or 1, min((configuration >> 16) & 0x7F, 64))
         elif self.capture_running:
             self.capture_turn += 1
         if self.capture_running:
-            every = effective[CAPTURE_CONFIG] & 0xFFFF or 1
+            every, count = self.capture_series
             if self.capture_turn % every == 0:
-                count = min((effective[CAPTURE_CONFIG] >> 16) & 0x7F, 64)
                 selection = [(entry, effective[SELECT + 4 * entry] & 0x3FF) for entry in range(count)]
                 controls.record = (self.records_presented, selection)
                 self.records_presented += 1
@@ -500,7 +522,7 @@ class Model:
         value = operation.data
         if uncertain:
             operation.expect_any()
-        if operation.partial:
+        if operation.strobe != 0xF:
             if not uncertain:
                 operation.expect(0, RESPONSE_SLVERR)
             return
@@ -524,7 +546,8 @@ class Model:
                 if not uncertain:
                     operation.expect(0, RESPONSE_SLVERR)
                 return
-            self.lanes.coefficients[coefficient_set, tap] = signed(value, 16)
+            if tap < TAPS:
+                self.lanes.coefficients[coefficient_set, tap] = signed(value, 16)
             return
         if address == MARKER_CLEAR:
             for lane in range(4):
@@ -575,7 +598,8 @@ class Model:
             operation.mask = mask
         elif address == NCO_FREQ:
             operation.expect(self.freq)
-            if self.tick_sample[max(c - 12, 0):c + 4].any():
+            window = slice(max(c - 12, 0), c + 4)
+            if self.tick_sample[window].any() or self.update_sample[window].any():
                 operation.mask = 0
         elif address in STORED:
             operation.expect(self.registers[address])
@@ -603,8 +627,24 @@ class Model:
             readout = Readout(operation, bunch & 3, bunch >> 2, half)
             operation.readout = readout
             self.readouts.append(readout)
+            self.look_back(readout, c)
         else:
             operation.expect(0, RESPONSE_SLVERR)
+
+    def readout_value(self, readout, t):
+        lane = readout.lane
+        if readout.half == 0:
+            a, b = self.sample_word[t, lane]
+            return ((int(b) & 0xFFFF) << 16) | (int(a) & 0xFFFF)
+        return ((int(self.sample_q[t, lane]) & 0xFFFF) << 16) | (int(self.sample_i[t, lane]) & 0xFFFF)
+
+    def look_back(self, readout, c):
+        # the lane pipeline is longer than the request path, so samples taken before
+        # the read was issued can still answer it
+        low = max(c - timing.READOUT_UNCERTAIN_CYCLES, self.last_reset, 0)
+        for t in range(low, c):
+            if not self.in_reset[t] and self.slot[t] == readout.slot and len(readout.passes) < 2:
+                readout.passes.append((t, self.readout_value(readout, t)))
 
     def resolve_readouts(self):
         uncertain = timing.READOUT_UNCERTAIN_CYCLES
@@ -619,10 +659,10 @@ class Model:
             if reset_time is not None and (first is None or first[0] > reset_time):
                 if reset_time >= c + 8 and (first is None or first[0] > reset_time + uncertain):
                     operation.expect(0, RESPONSE_SLVERR)
-                    operation.duration = reset_time - c + timing.READ_CYCLES
+                    operation.duration = reset_time - c + timing.RESET_READ_CYCLES
                 else:
                     operation.expect_any()
-                    operation.duration = reset_time - c + timing.READ_CYCLES
+                    operation.duration = reset_time - c + timing.RESET_READ_CYCLES
                 continue
             if first is None or first[0] > c + timeout + uncertain:
                 operation.expect(0, RESPONSE_SLVERR)

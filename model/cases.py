@@ -61,6 +61,8 @@ def operation_lines(operations):
         value |= (operation.alternative & model.MASK32) << 40
         value |= (operation.mask & model.MASK32) << 8
         value |= int(operation.alternative_valid) | (int(operation.partial) << 1)
+        if operation.partial:
+            value |= operation.strobe << 4
         lines.append("%040x" % value)
     lines.append("%040x" % (15 << 124))
     return lines

@@ -2,7 +2,7 @@ import numpy as np
 
 import fit
 
-TAPS = 8
+TAPS = 6
 SLOTS = 256
 LANES = 4
 

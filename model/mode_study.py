@@ -9,9 +9,9 @@ import pathlib
 import numpy as np
 
 import fit
+from lane import TAPS
 
 BUNCHES = 1024
-TAPS = 8
 TURNS = 600
 NATURAL_GROWTH = 1.0e-3
 KICK_GAIN = 0.04

@@ -109,14 +109,14 @@ class Case:
     def at(self, turn, slot=WINDOW_FIRST):
         self.cursor = self.cycle(turn, slot)
 
-    def add(self, cycle, kind, address, data=0, partial=False, spacing=SPACING):
-        operation = model.Operation(cycle, kind, address, data, partial)
+    def add(self, cycle, kind, address, data=0, partial=False, spacing=SPACING, strobe=0x3):
+        operation = model.Operation(cycle, kind, address, data, partial, strobe)
         self.operations.append(operation)
         self.cursor = max(self.cursor, cycle + spacing)
         return operation
 
-    def write(self, address, data, partial=False):
-        return self.add(self.place(), "write", address, data, partial)
+    def write(self, address, data, partial=False, strobe=0x3):
+        return self.add(self.place(), "write", address, data, partial, strobe=strobe)
 
     def read(self, address):
         return self.add(self.place(), "read", address)
@@ -145,8 +145,9 @@ class Case:
         return turn + turns
 
 
-DAMP_TAPS = [0, 1794, 412, -2912, -956, 2343, 841, -759]
-GROW_TAPS = [-175, -855, 300, 1482, -114, -1275, -78, 444]
+# six-tap sets of the mode study: damping at tunes 0.2371 and 0.3127, or at 0.2371 only
+DAMP_TAPS = [1145, 8677, -1445, -1717, -2652, -2976]
+GROW_TAPS = [3381, 4856, -338, -1248, -4933, 679]
 
 
 def load_sets(case, damp=DAMP_TAPS, grow=GROW_TAPS):

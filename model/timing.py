@@ -11,7 +11,7 @@ KICK_LATENCY = 12
 LANE_STAGE_OFFSET = 1
 
 # lane stage that holds a sample in the cycle whose dither LFSR value it uses
-DITHER_STAGE = 8
+DITHER_STAGE = 9
 
 # the dither LFSR holds its reset value during cycle c when rst_n line c - 3 was low
 LFSR_RESET_CYCLES = 3
@@ -19,11 +19,17 @@ LFSR_RESET_CYCLES = 3
 # a register write issued in cycle c takes effect at the first tick sample >= c + 16
 WRITE_APPLY_CYCLES = 16
 
-# a tracker window whose last lane 3 sample is t serves the ticks from sample t + 32 on
-TRACKER_READY_CYCLES = 32
+# the top's tick and nco update, at these slots of the sample in T0
+TICK_SLOT = 128
+UPDATE_SLOT = 64
 
-# a warm lane sample t is seen by the sequencer from sample t + 4 on
-WARM_STATUS_CYCLES = 4
+# a tracker window whose lane 0 slot-0 sample is t serves the nco updates from sample t + 283 on
+TRACKER_READY_CYCLES = 283
+
+# the tick of sample t checks the warm flags of samples from the previous tick's sample minus 6
+# up to t - 2 (lane warmup status and the sum chain's warm-up flag)
+WARM_SEEN_BEFORE = 6
+WARM_SEEN_AFTER = 2
 
 # a readout read issued in cycle c is answered by a pass of sample t >= c - 16, and a pass
 # with t < c + 16 may also be missed (then the next pass answers)
@@ -38,3 +44,7 @@ DONT_CARE_AFTER_MARKER = 16
 # longest duration of an AXI operation, for scheduling and reset overlap
 WRITE_CYCLES = 12
 READ_CYCLES = 12
+
+# a readout waiting at a core reset ends with SLVERR within 3 cycles of the first sample in
+# reset, so the next access may be issued from that sample on and waits at most that long
+RESET_READ_CYCLES = 0

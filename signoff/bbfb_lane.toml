@@ -17,6 +17,10 @@ sdc = ["constraints/bbfb_lane.sdc", "constraints/bbfb_lane_scan.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# the capture SRAM stands in the bench, around the lane
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
 # lane port budgets, closed once for all four placements
 [[timing.port]]
 name = "sum_in_*"

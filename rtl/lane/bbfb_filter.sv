@@ -1,18 +1,22 @@
-module bbfb_filter (
-  input  logic             clk,
-  input  logic             lane_rst_n,
-  input  logic [7:0]       sample,
-  input  logic [7:1][7:0]  past_samples,
-  input  logic [7:0][15:0] taps,
-  input  logic             valid,
-  input  logic             first,
-  output logic [15:0]      kick_data,
-  output logic             kick_marker
+module bbfb_filter #(
+  parameter int TAPS = 6
+) (
+  input  logic                  clk,
+  input  logic                  lane_rst_n,
+  input  logic [7:0]            sample,
+  input  logic [TAPS-1:1][7:0]  past_samples,
+  input  logic [TAPS-1:0][15:0] taps,
+  input  logic                  valid,
+  input  logic                  first,
+  output logic [15:0]           kick_data,
+  output logic                  kick_marker
 );
 
-  logic [7:0][7:0]         samples;
-  logic signed [23:0]      product [8];
-  logic signed [24:0]      pair_sum [4];
+  localparam int PAIRS = (TAPS + 1) / 2;
+
+  logic [TAPS-1:0][7:0]    samples;
+  logic signed [23:0]      product [TAPS];
+  logic signed [24:0]      pair_sum [PAIRS];
   logic signed [25:0]      quad_sum [2];
   logic signed [26:0]      accumulator;
   logic signed [19:0]      scaled;
@@ -22,21 +26,35 @@ module bbfb_filter (
 
   // products (L3)
   always_ff @(posedge clk) begin
-    for (int tap = 0; tap < 8; tap++) begin
+    for (int tap = 0; tap < TAPS; tap++) begin
       product[tap] <= $signed(samples[tap]) * $signed(taps[tap]);
     end
   end
 
-  // adder tree (L4 to L6)
-  always_ff @(posedge clk) begin
-    for (int pair = 0; pair < 4; pair++) begin
-      pair_sum[pair] <= 25'(product[2 * pair]) + 25'(product[2 * pair + 1]);
+  // adder tree (L4 to L6), a last odd product passes alone
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
+    if (2 * pair + 1 < TAPS) begin : g_add
+      always_ff @(posedge clk) begin
+        pair_sum[pair] <= 25'(product[2 * pair]) + 25'(product[2 * pair + 1]);
+      end
+    end else begin : g_pass
+      always_ff @(posedge clk) begin
+        pair_sum[pair] <= 25'(product[2 * pair]);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int quad = 0; quad < 2; quad++) begin
-      quad_sum[quad] <= 26'(pair_sum[2 * quad]) + 26'(pair_sum[2 * quad + 1]);
+    quad_sum[0] <= 26'(pair_sum[0]) + 26'(pair_sum[1]);
+  end
+
+  if (PAIRS == 4) begin : g_quad_add
+    always_ff @(posedge clk) begin
+      quad_sum[1] <= 26'(pair_sum[2]) + 26'(pair_sum[3]);
+    end
+  end else begin : g_quad_pass
+    always_ff @(posedge clk) begin
+      quad_sum[1] <= 26'(pair_sum[2]);
     end
   end
 

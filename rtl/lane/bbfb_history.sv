@@ -1,13 +1,13 @@
 module bbfb_history #(
-  parameter int TAPS = 8
+  parameter int TAPS = 6
 ) (
-  input  logic            clk,
-  input  logic [7:0]      read_addr,
-  input  logic [7:0]      sample,
-  input  logic            warm,
-  input  logic            write_enable,
-  input  logic [7:0]      write_addr,
-  output logic [7:1][7:0] past_samples
+  input  logic                 clk,
+  input  logic [7:0]           read_addr,
+  input  logic [7:0]           sample,
+  input  logic                 warm,
+  input  logic                 write_enable,
+  input  logic [7:0]           write_addr,
+  output logic [TAPS-1:1][7:0] past_samples
 );
 
   localparam int OLDER_BYTES = TAPS - 5;
@@ -52,7 +52,7 @@ module bbfb_history #(
 
   // warm-up zeroing
   assign history = warm ? '0 : {older_word, recent_word};
-  assign past_samples = 56'(history);
+  assign past_samples = history;
 
   // shift by one turn and write back
   assign recent_write_data = {history[23:0], sample};

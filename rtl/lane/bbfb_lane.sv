@@ -1,5 +1,5 @@
 module bbfb_lane #(
-  parameter int TAPS = 8
+  parameter int TAPS = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -54,8 +54,8 @@ module bbfb_lane #(
   logic [5:2]        stage_warm;
   logic              error_clear;
   logic              capture_source;
-  logic [7:0][15:0]  taps;
-  logic [7:1][7:0]   past_samples;
+  logic [TAPS-1:0][15:0] taps;
+  logic [TAPS-1:1][7:0]  past_samples;
   logic [15:0]       demod_i;
   logic [15:0]       demod_q;
   logic [11:0]       log_magnitude;
@@ -139,7 +139,9 @@ module bbfb_lane #(
     .past_samples (past_samples)
   );
 
-  bbfb_filter u_filter (
+  bbfb_filter #(
+    .TAPS (TAPS)
+  ) u_filter (
     .clk          (clk),
     .lane_rst_n   (lane_rst_n),
     .sample       (sample_stage[2]),

@@ -35,6 +35,12 @@ def build():
     case.read(model.SEQ_GROW_TURNS)
     case.write(model.SELECT + 8, 0x2AA, partial=True)
     case.read(model.SELECT + 8)
+    case.write(model.SEQ_GROW_TURNS, 0x5678, partial=True, strobe=0xE)
+    case.write(model.CAPTURE_CONFIG, 0x00400001, partial=True, strobe=0x8)
+    case.read(model.SEQ_GROW_TURNS)
+    case.read(model.CAPTURE_CONFIG)
+    case.write(model.COEFFICIENT + 4 * (8 + 6), 0x1234)
+    case.write(model.COEFFICIENT + 4 * (8 + 7), 0x4321)
     for address in UNMAPPED:
         case.write(address, 0x12345678)
         case.read(address)

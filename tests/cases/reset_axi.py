@@ -30,8 +30,8 @@ def build():
         end = axi_reset(case, operation.cycle + offset)
         case.read_at(end, model.ID)
     operation = case.readout(513)
-    axi_reset(case, operation.cycle + 10)
-    case.cursor = operation.cycle + 40
+    end = axi_reset(case, operation.cycle + 10)
+    case.read_at(end, model.ID)
     case.readout(100)
     case.readout(100, 1)
     return case

@@ -52,6 +52,7 @@ def build():
     turn = case.next_turn(2)
     setup(case)
     end = reset_during_readout(case, turn + 8, 1)
+    case.read_at(end, model.ID)
     case.at(turn + 9)
     case.read(model.STATUS)
     case.readout(77)
