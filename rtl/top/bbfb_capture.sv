@@ -68,6 +68,10 @@ module bbfb_capture (
   logic [63:0]     memory_data_q [2];
   logic [63:0]     read_selected;
   logic [639:0]    select_flat;
+  logic [6:0]      entry_position [4];
+  logic [1:0]      entry_lane [4];
+  logic [3:0]      entry_byte [4];
+  logic [7:0]      entry_data [4];
 
   // lane capture bytes and the lane 0 slot-0 flag, registered at the top
   always_ff @(posedge clk) begin
@@ -131,16 +135,19 @@ module bbfb_capture (
   // up to four consecutive list entries fall in one slot
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      logic [6:0] position;
-      position = index_now + 7'(t);
-      hit[t] = (position < entries) & (select_flat[10*position[5:0]+2 +: 8] == slot);
+      entry_position[t] = index_now + 7'(t);
+      entry_lane[t] = select_flat[10*entry_position[t][5:0] +: 2];
+      entry_byte[t] = {1'b0, index_now[2:0]} + 4'(t);
+      entry_data[t] = bytes[8*entry_lane[t] +: 8];
+      hit[t] = (entry_position[t] < entries) & (select_flat[10*entry_position[t][5:0]+2 +: 8] == slot);
     end
-    matched[0] = collect_now & hit[0];
-    matched[1] = matched[0] & hit[1];
-    matched[2] = matched[1] & hit[2];
-    matched[3] = matched[2] & hit[3];
-    taken = 3'(matched[0]) + 3'(matched[1]) + 3'(matched[2]) + 3'(matched[3]);
   end
+
+  assign matched[0] = collect_now & hit[0];
+  assign matched[1] = matched[0] & hit[1];
+  assign matched[2] = matched[1] & hit[2];
+  assign matched[3] = matched[2] & hit[3];
+  assign taken = 3'(matched[0]) + 3'(matched[1]) + 3'(matched[2]) + 3'(matched[3]);
 
   assign index_next = index_now + 7'(taken);
   assign word_complete = ({1'b0, index_now[2:0]} + {1'b0, taken}) > 4'd7;
@@ -148,20 +155,19 @@ module bbfb_capture (
 
   // byte packer: bytes of the current word and of the word after it
   always_comb begin
-    word_data = buffer_now;
-    buffer_next = word_complete ? 64'd0 : buffer_now;
-    for (int t = 0; t < 4; t++) begin
-      logic [5:0] position;
-      logic [1:0] lane;
-      logic [3:0] lane_byte;
-      position = index_now[5:0] + 6'(t);
-      lane = select_flat[10*position +: 2];
-      lane_byte = {1'b0, index_now[2:0]} + 4'(t);
-      if (matched[t] && !lane_byte[3]) begin
-        word_data[8*lane_byte[2:0] +: 8] = bytes[8*lane +: 8];
-      end
-      if (matched[t] && (lane_byte[3] || !word_complete)) begin
-        buffer_next[8*lane_byte[2:0] +: 8] = bytes[8*lane +: 8];
+    for (int position = 0; position < 8; position++) begin
+      word_data[8*position +: 8] = buffer_now[8*position +: 8];
+      buffer_next[8*position +: 8] = word_complete ? 8'd0 : buffer_now[8*position +: 8];
+      for (int t = 0; t < 4; t++) begin
+        if (matched[t] && (entry_byte[t] == 4'(position))) begin
+          word_data[8*position +: 8] = entry_data[t];
+        end
+        if (matched[t] && (entry_byte[t] == 4'(position + 8))) begin
+          buffer_next[8*position +: 8] = entry_data[t];
+        end
+        if (matched[t] && !word_complete && (entry_byte[t] == 4'(position))) begin
+          buffer_next[8*position +: 8] = entry_data[t];
+        end
       end
     end
   end
