@@ -1,0 +1,77 @@
+source flow/top/libraries.tcl
+set build $::env(TOP_BUILD)
+set start [clock seconds]
+proc elapsed {step} {
+  puts [format "elapsed %-22s %5d s" $step [expr {[clock seconds] - $::start}]]
+}
+
+read_db $build/2_floorplan.odb
+foreach sdc $::env(TOP_SDC) {
+  read_sdc $sdc
+}
+source $platform/setRC.tcl
+set_routing_layers -signal Metal2-TopMetal1
+set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2}]
+file mkdir $build/reports
+
+# global placement, not timing driven: the scan chains are open until stitched
+global_placement -density 0.60 -pad_left 1 -pad_right 1
+elapsed global_placement
+
+source flow/top/scan_stitch.tcl
+
+# ports, slew, capacitance and setup
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+elapsed repair_design
+repair_timing -setup -setup_margin 0.05
+elapsed repair_timing
+
+detailed_placement
+check_placement -verbose
+elapsed detailed_placement
+
+global_connect
+write_db $build/3_place.odb
+
+# band utilization: cells and SRAMs in the band over the band's area
+set block [ord::get_db_block]
+set lane [[ord::get_db] findMaster bbfb_lane]
+set lane_height [ord::dbu_to_microns [$lane getHeight]]
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die xMax]]
+set band_top [expr {[ord::dbu_to_microns [$die yMax]] - $lane_height}]
+set used 0.0
+set channel_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {$master eq $lane} continue
+  set box [$inst getBBox]
+  set y [ord::dbu_to_microns [$box yMin]]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {$y >= $lane_height && $y < $band_top} {
+    set used [expr {$used + $area}]
+  } else {
+    incr channel_cells
+  }
+}
+set band_area [expr {$die_width * ($band_top - $lane_height)}]
+set utilization [format "band utilization %.1f%% (%.0f of %.0f um2), %d cells in the channel" \
+  [expr {100 * $used / $band_area}] $used $band_area $channel_cells]
+puts $utilization
+set report [open $build/reports/place_band.rpt w]
+puts $report $utilization
+close $report
+
+# reports: setup at the slow corner, hold at the fast one
+estimate_parasitics -placement
+report_worst_slack -max > $build/reports/place_slack.rpt
+report_tns >> $build/reports/place_slack.rpt
+report_worst_slack -min >> $build/reports/place_slack.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/reports/place_slack.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $build/reports/place_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 3 -digits 3 >> $build/reports/place_paths.rpt
+report_design_area > $build/reports/place_area.rpt
+
+elapsed reports
