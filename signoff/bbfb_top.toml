@@ -27,6 +27,70 @@ lef = "build/top/lane_abstract/bbfb_lane.lef"
 gds = "build/lane/6_final.gds"
 lib = { slow = "build/top/lane_abstract/bbfb_lane_slow.lib", typical = "build/top/lane_abstract/bbfb_lane_typ.lib", fast = "build/top/lane_abstract/bbfb_lane_fast.lib" }
 
+# axi_clk in shift follows clk through the open gate
+[[timing.clock]]
+name = "axi_clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+# core control inputs, half the period
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "axi_aclken"
+input_ns = [0.0, 4.2]
+
+# scan ports: a quarter of the period in each mode
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.1]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.1]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+# functional ports keep their budgets while shifting
+[[timing.port]]
+name = "adc_*"
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "kick_*"
+modes = ["shift"]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "xbus_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "xbus_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 8.4]
+output_ns = [0.0, 8.4]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
