@@ -1,5 +1,6 @@
 SHELL := /bin/bash
 PYTHON ?= python3
+PYTHON_EXE ?= /opt/eda/bin/python3
 export TMPDIR := /tmp
 
 .PHONY: all cases model-study ci ci-function ci-lane ci-early signoff clean
@@ -18,10 +19,12 @@ model-study:
 	$(PYTHON) model/fit_study.py
 	$(PYTHON) model/mode_study.py
 
-# bench, lock and design at both levels
+# bench, lock, design and mutants at both levels
 ci-function: cases
 	signoff run signoff/bbfb_top.toml -j 4 --only lock,design,bench --out build/signoff/top_function
 	signoff run signoff/bbfb_lane.toml -j 4 --only lock,design,bench --out build/signoff/lane_function
+	signoff run signoff/bbfb_top.toml -j 8 --only mutants --out build/signoff/top_mutants
+	signoff run signoff/bbfb_lane.toml -j 8 --only mutants --out build/signoff/lane_mutants
 
 # lane flow through placement and its floorplan and scan targets
 ci-lane: lane-place lane-check lane-check-cases
@@ -35,3 +38,12 @@ ci: ci-function ci-lane ci-early
 
 clean:
 	rm -rf build/*
+
+# layout picture of the placed lane
+PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+
+runs/lane_placed.png: build/lane/3_4_detail_place.odb scripts/layout_image.py
+	DATABASE=$< DEF=build/lane/3_4_detail_place.def openroad -exit -no_init scripts/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_image.py build/lane/3_4_detail_place.def $@ \
+	  $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef

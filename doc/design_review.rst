@@ -4,8 +4,9 @@ Design review
 
 The plan was reviewed against the requirements before any design work. Each fault below was shown
 with a concrete failing case, and the specification carries its fix. Cases A1 to A6 come from a
-second review, and the last row records an inconsistency in the plan's latency rule. A fault stays
-open until the test or run named for it passes. Bench runs are named by their ``+test`` argument.
+second review, row L1 records an inconsistency in the plan's latency rule, and row I1 a fault found
+when the top was integrated. A fault stays open until the test or run named for it passes, and a
+check marked planned is not written yet. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +35,7 @@ open until the test or run named for it passes. Bench runs are named by their ``
      - moderate
      - None to the units. The specification states that the grow set selects modes only by their
        tune.
-     - mode study of the reference model
+     - mode study of the reference model (model/mode_study.py)
    * - R4
      - A core reset during a waiting read means RVALID never comes, an AXI reset alone leaves a
        stale request whose data goes to the next read, and a one-cycle reply is missed on one
@@ -49,65 +50,67 @@ open until the test or run named for it passes. Bench runs are named by their ``
      - serious
      - A warm-up zeroes read data for 256 samples after a reset or realignment, the tracker drops
        those windows, and marker errors are sticky and realign.
-     - ``warmup``, ``marker``, four-state simulation after reset
+     - ``warmup``, ``marker``. The four-state simulation after reset is planned.
    * - R6
      - A registered scan enable is itself a scan flop, so every chain through a lane fails on the
        first pattern.
      - moderate
      - ``clk``, ``scan_en``, ``test_mode`` and ``scan_in`` are not registered in the lane.
-     - scan shift simulation through every chain, lane and top netlists
+     - The scan shift simulation through every chain of the lane and top netlists is planned.
    * - R7
      - A covariance recursion needs 52 to 68-bit words and over 400 cycles a turn, truncated
        increments bias the slope by a factor of two, and a wrapping n breaks a + b n.
      - serious
      - Closed-form gain with one division per turn, sent as mantissa and shift, formats derived
        from the longest fit, and a fit that never passes n = 65,534.
-     - ``fit``, fit-range study of the reference model
+     - ``fit``, fit-range study (model/fit_study.py)
    * - R8
      - A 1P 512x64 capture SRAM west of the centre spans x = 710 um and covers the H-tree branch
        point below the lanes' clock pins.
      - serious
      - The capture SRAMs lie flat at the band ends, and the lane clock pins move to 810 um from the
        outer edge.
-     - top floorplan run with the macro and H-tree scripts, check_placement, tap-arrival report at
-       the slow and fast corners
+     - Top floorplan script (capture SRAM placement). The H-tree script and its tap-arrival report
+       at the slow and fast corners are planned.
    * - R9
      - The 65 south pins need 62.4 um on Metal2 alone, against a 40 um channel.
      - moderate
      - Pins alternate between Metal2 and Metal4, about 0.96 um apart on each.
-     - top pin placement, CI floorplan check of the pin sides
+     - Top floorplan script (pin placement). The CI check of the top's pin sides is planned.
    * - R10
      - Two history SRAMs take 1,405.66 um of a 1,420 um lane, and stock margins and halos need
        1,480 um.
      - moderate
      - The lane is 1,440.00 x 899.64 um with its own margins and macro gap.
-     - lane floorplan run, check_placement, CI floorplan check of utilization and keep-outs
+     - Lane floorplan and the CI floorplan check (die size, utilization, macro orientation, open
+       core at the macro pins, pin sides, scan chains)
    * - A1
      - With a marker repeated every 128 cycles or stuck high, the lane never reaches the requested
        slot and the AXI read channel hangs.
      - serious
      - A readout with no reply after 512 core cycles ends with SLVERR and is dropped.
-     - ``marker``
+     - Built, tested by ``marker``.
    * - A2
      - Control registers had no stated reset, so an AXI reset alone could change the live feedback
        through the role map.
      - serious
      - Operating controls are reset by the core reset only. The AXI reset clears only handshake
        state and pending requests.
-     - ``reset_axi``
+     - Built and stated in the interface specification, tested by ``reset_axi``.
    * - A3
      - A marker error during a fit restarts the lane's warm-up, and the fit then reports a false
        growth rate.
      - serious
-     - The sequencer stops the fit on any warm-up during a fit turn and sets fit_aborted.
-     - ``warmup``
+     - At each tick of a fit, the sequencer stops the fit and sets fit_aborted if any warm-up flag
+       was 1 since the previous tick.
+     - Built, tested by ``warmup``.
    * - A4
      - Rounding to nearest gives zero increments once kb e and ka e fall below half an LSB, so the
        16-bit fit state freezes in long fits.
      - serious
      - Unbiased dithered rounding, with the error against exact least squares stated from the
        fit-range study.
-     - ``fit``, fit-range study of the reference model
+     - Built, shown by the fit-range study (model/fit_study.py), tested by ``fit``.
    * - A5
      - Top registers balanced to the lanes at 3.3 ns (3.47 ns with OCV) leave almost nothing of the
        3.95 ns by which ``xbus_out`` must be valid after the ``clk`` pin edge
@@ -115,17 +118,24 @@ open until the test or run named for it passes. Bench runs are named by their ``
      - serious
      - The kick and ``xbus_out`` output registers are clocked from an early branch of about 2.6 ns,
        and port budgets include the insertion delay.
-     - rule in the specification, checked by the top's timing in the first full pass
+     - Rule in the specification. Open until the top's clock tree is built and timed.
    * - A6
      - The lane had no ports for its warm-up status, marker error or reply slot, so the top could
        neither abort a fit nor match a reply to its request.
      - moderate
      - Ports ``warmup``, ``marker_error``, ``readout_reply_slot``, ``sum_in_warmup``,
        ``sum_out_warmup`` and ``chain_head`` were added.
-     - ``warmup``, ``marker``, ``readout``
+     - Built, tested by ``warmup``, ``marker`` and ``readout``.
    * - L1
      - The plan counted 12 cycles from the edge that captures ``adc_data`` to the edge that launches
        ``kick_data``. The same count makes a two-register bus 1 cycle, against its 2-cycle target.
      - moderate
      - Latency is the number of registers on the path, 12 for the kick and 2 for the crossing bus.
      - ``workload`` (kick and crossing-bus latency figures), ``registers``
+   * - I1
+     - The planned tracker error err = angle - target is positive feedback. A phase step that
+       follows a positive error raises the measured angle further, so the NCO runs away from the
+       target.
+     - serious
+     - The error is err = target - angle, so the loop settles with the angle at the target.
+     - ``drive``, ``workload``

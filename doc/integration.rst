@@ -42,9 +42,9 @@ lane     tap position (um)         orientation
 3        (810.24, 899.64)          MX
 =======  ========================  ===========
 
-The taps arrive within 100 ps of each other, and the H-tree script writes a tap-arrival report at the
-slow and fast corners. Insertion delay is at most 5.1 ns, budgeted at about 1.8 ns to the taps and
-1.5 ns inside a lane. Flat skew is at most 0.8 ns.
+The taps must arrive within 100 ps of each other. The H-tree script, which is not written yet, is to
+report the tap arrivals at the slow and fast corners. Insertion delay is at most 5.1 ns, budgeted at
+about 1.8 ns to the taps and 1.5 ns inside a lane. Flat skew is at most 0.8 ns.
 
 ``axi_clk`` is made inside the block from ``clk`` by a clock gate enabled by ``axi_aclken``. The AXI
 master must run on the divided clock whose edges are the ``clk`` edges that close a cycle with

@@ -326,7 +326,7 @@ the lane's own reset register, one cycle after the top's.
    * - ``cfg_valid``
      - in
      - 1
-     - configuration write strobe
+     - configuration write strobe, one cycle per write
      - none
    * - ``cfg_addr``
      - in
@@ -381,7 +381,7 @@ the lane's own reset register, one cycle after the top's.
    * - ``warmup``
      - out
      - 1
-     - registered warm-up flag
+     - warm flag of the sample in L2
      - 1
    * - ``marker_error``
      - out
@@ -401,21 +401,21 @@ control registers are reset to 0 by the core reset.
 ============  ================================================================
 ``cfg_addr``  meaning of ``cfg_data``
 ============  ================================================================
-0 to 7        set 0, tap j = ``cfg_addr``, Q1.15
-8 to 15       set 1, tap j = ``cfg_addr`` - 8, Q1.15
+0 to 5        set 0, tap j = ``cfg_addr``, Q1.15
+8 to 13       set 1, tap j = ``cfg_addr`` - 8, Q1.15
 16            lane control, bit 0 ``capture_source`` (0 raw sample, 1 log byte)
 17            clear ``marker_error`` (data ignored)
+6, 7, 14, 15  ignored (taps at or above TAPS = 6 have no register)
 18 to 31      ignored
 ============  ================================================================
-
-Taps j at or above TAPS are ignored.
 
 AXI4-Lite slave
 ===============
 
 The slave runs on ``axi_clk``. It takes one read and one write at a time, and the two channels work
-independently. A write is accepted when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high at an
-``axi_clk`` edge with both readies high, and it takes effect at that edge. ``s_axi_awready``,
+independently. The write address and data are taken at their own handshakes, and the write takes
+effect at the first ``axi_clk`` edge after both, the edge that raises ``s_axi_bvalid``. Only writes
+with ``s_axi_wstrb`` = 4'hf are carried out. ``s_axi_awready``,
 ``s_axi_wready`` and ``s_axi_arready`` are low while either reset is seen and while a transfer of
 their channel is outstanding. Every SLVERR leaves every register unchanged. A read answered with
 SLVERR returns data 0. Reserved bits are ignored on writes and read as 0.
@@ -463,7 +463,7 @@ All read-write registers are reset by the core reset only. The AXI reset clears 
      - tracker_enable
      - RW
      - 0
-     - closes the tracker loop
+     - closes the tracker loop, latched at the tick
    * -
      -
      - 3
@@ -561,7 +561,7 @@ All read-write registers are reset by the core reset only. The AXI reset clears 
      - freq
      - RW
      - 0
-     - a write loads the tracker frequency at the next tick, a read gives the current
+     - a write loads the NCO frequency at the next tick, a read gives the current
        frequency
    * - 0x020
      - DRIVE_AMPLITUDE
@@ -569,14 +569,14 @@ All read-write registers are reset by the core reset only. The AXI reset clears 
      - amplitude
      - RW
      - 0
-     - drive amplitude A
+     - drive amplitude A, latched at the tick
    * - 0x024
      - TRACKER_CONFIG
      - 3:0
      - kp_shift
      - RW
      - 0
-     - proportional shift
+     - proportional shift, latched at the tick with the other fields
    * -
      -
      - 7:4
@@ -597,14 +597,14 @@ All read-write registers are reset by the core reset only. The AXI reset clears 
      - every
      - RW
      - 0
-     - record every N-th turn, 0 acts as 1
+     - record every N-th turn, 0 acts as 1, taken at the capture trigger
    * -
      -
      - 22:16
      - count
      - RW
      - 0
-     - list entries used, above 64 acts as 64
+     - list entries used, above 64 acts as 64, taken at the capture trigger
    * -
      -
      - 24
@@ -632,7 +632,7 @@ All read-write registers are reset by the core reset only. The AXI reset clears 
      - n
      - RO
      - 0
-     - current fit turn index
+     - n on the lanes' ``fit_turn``, 0 outside a fit and after an abort
    * - 0x100 + 4i
      - SELECT[i]
      - 9:0
@@ -646,7 +646,7 @@ All read-write registers are reset by the core reset only. The AXI reset clears 
      - tap
      - WO
      - 0
-     - set s = 0 or 1, tap j = 0 to 7, reads 0
+     - set s = 0 or 1, tap j = 0 to 7, reads 0, taps 6 and 7 accepted and ignored
    * - 0x2000 to 0x3FFF
      - capture window
      - 31:0
@@ -662,11 +662,14 @@ All read-write registers are reset by the core reset only. The AXI reset clears 
      - none
      - see Windows
 
-Every other address is unmapped. Writes to ROLE_MAP, SEQ_*, NCO_FREQ, DRIVE_AMPLITUDE,
-TRACKER_CONFIG, CONTROL, SELECT and CAPTURE_CONFIG.every and count reach the core at the first tick
-after the write is accepted. Coefficients, ``capture_source`` and the MARKER_CLEAR bits reach every
-lane's configuration port within 8 core cycles. A read of a read-write register returns the value
-last written, from the cycle after the write.
+Every other address is unmapped. Writes to CONTROL, ROLE_MAP, SEQ_*, NCO_FREQ, DRIVE_AMPLITUDE
+and TRACKER_CONFIG reach the core at the first tick after the write takes effect. The capture takes
+CAPTURE_CONFIG.every and count at its trigger and the SELECT entries while it collects each record.
+Writes of COEF, CAPTURE_CONFIG.capture_source and the MARKER_CLEAR lane bits are held on every
+addressed lane's ``cfg_*`` ports for one cycle from the ``axi_clk`` edge at which the write takes
+effect, and the top marker error is cleared at that edge. A read of a read-write register returns
+the value last written, from the cycle after the write, except NCO_FREQ, which returns the frequency
+in use.
 
 Windows
 -------
@@ -674,7 +677,8 @@ Windows
 The capture window holds 128 records of 64 bytes. Byte i of record r is at address 0x2000 + 64r + i,
 so word k of the window holds bytes 4k to 4k+3, with the lower byte address in the lower bits.
 Reads return the current contents, whether or not the capture is done. Bytes not yet written since
-power-up are undefined.
+power-up are undefined. ``s_axi_rvalid`` rises 4 ``clk`` cycles after the AR handshake, or 6 when a
+capture write takes the SRAM port first.
 
 The readout window holds two words per bunch b (0 to 1023).
 
@@ -685,10 +689,13 @@ address          data
 0x4000 + 8b + 4  {Q[31:16], I[15:0]}
 ===============  ===========================
 
-Each read sends its own request to lane b mod 4 for slot b div 4, and returns the values that the
-lane wrote back when the slot last passed. The two words of one bunch come from separate passes and
-can belong to different turns. A read completes within one turn, from the request to the reply, and
-the reply is held until an ``axi_clk`` edge takes it, so both ``axi_aclken`` phases are served.
+Each read sends its own request to lane b mod 4 for slot b div 4. The request reaches the lane's
+ports at the ``clk`` edge after the AR handshake edge E and is registered in the lane one cycle
+later. The reply comes from the first pass of the slot through the lane's write-back stage after
+that, so it can return the values of a sample driven on ``adc_data`` up to 10 cycles before E. The
+two words of one bunch come from separate passes and can belong to different turns. A read
+completes within one turn, from the request to the reply, and the reply is held until an
+``axi_clk`` edge takes it, so both ``axi_aclken`` phases are served.
 
 Requests that meet
 ==================
@@ -706,9 +713,20 @@ Requests that meet
        set.
    * - capture write and AXI read on one capture SRAM
      - The write goes first. The read waits at most one cycle and returns the word as written.
+   * - SELECT write during a capture
+     - The records collected around the write are unspecified.
+   * - CAPTURE_CONFIG write during a capture
+     - every and count apply from the next trigger. capture_source changes the lanes' capture bytes
+       from the configuration write on.
+   * - capture trigger during a capture
+     - The capture restarts at record 0 with the every and count of the new trigger, and
+       capture_done is cleared.
+   * - NCO_FREQ write and tracker correction
+     - The written frequency is loaded at the tick, and the next step adds the integral correction
+       to it if a fresh angle exists.
    * - readout and core reset
-     - A read still waiting for its reply when the core reset is seen ends with SLVERR and data 0.
-       No read is accepted until the reset has ended.
+     - A read still waiting for its reply ends with SLVERR and data 0 within 3 cycles of the first
+       cycle in which ``rst_n`` is low. No read is accepted until the reset has ended.
    * - readout and AXI reset
      - The request is cancelled, the lane's request is dropped and no response is given. The next
        read after the reset gets its own bunch's data.
@@ -716,11 +734,12 @@ Requests that meet
      - After 512 core cycles without a reply the read ends with SLVERR and data 0, and the request
        is dropped.
    * - write and core reset
-     - A write accepted before the core reset is seen keeps its response. The registers then take
+     - A write that would take effect while the core reset is seen is answered SLVERR and changes
+       nothing. A write that took effect before keeps its response, and the registers then take
        their reset values. No write is accepted during the reset.
    * - write and AXI reset
-     - A write accepted before the AXI reset has taken effect and gets no response. A write not yet
-       accepted has no effect.
+     - A write whose address and data were both taken before the AXI reset takes effect and gets no
+       response. A write not yet taken has no effect.
    * - both resets together
      - The outcome of the AXI reset holds for the transfer, and the core reset clears the core.
    * - read and write of one register at one edge
@@ -737,5 +756,6 @@ Requests that meet
      - SLVERR on writes and reads, read data 0.
    * - write with ``s_axi_wstrb`` other than 4'hf
      - SLVERR, nothing changes, on every address.
-   * - coefficient tap j at or above TAPS
-     - OKAY, ignored by the lanes.
+   * - coefficient tap j at or above TAPS (6 and 7)
+     - Answered as a write to the other taps of its set (OKAY while the set is writable) and
+       ignored by the lanes.

@@ -24,7 +24,7 @@ Every sample passes four units in one fixed lane pipeline.
 ==================  ==================================  =========================================
 unit                per-bunch state                     operation
 ==================  ==================================  =========================================
-feedback filter     last seven samples, two SRAMs       8-tap filter on the bunch's turn series
+feedback filter     last five samples, two SRAMs        6-tap filter on the bunch's turn series
 demodulator         I and Q, one SRAM                   low-pass of x cos and x sin at the tune
 log magnitude       none                                log2 of the magnitude of the new I and Q
 growth fit          intercept a and slope b, one SRAM   least-squares line through the log
@@ -42,7 +42,10 @@ per cycle, and then to the tune tracker at the top. The top holds the tune NCO a
 gain, the grow-damp sequencer, the kick merge, the capture of selected bunches into two single-port
 512x64 SRAMs, the AXI4-Lite slave and the two stages of the vertical-plane processor's crossing bus.
 
-TAPS is 8 in this design. The RTL accepts 6 to 8 without a change of throughput or latency.
+The filter length is the parameter TAPS. Eight taps were planned and 6 to 8 are accepted without a
+change of throughput or latency. TAPS is 6, the setting in that range nearest to the estimate of
+17,000 cells per lane, since at TAPS 8 the lane measured 19,662 logic cells without buffers and ties
+at the first synthesis. The rest of this document is written for TAPS = 6.
 
 Lane units
 ==========
@@ -68,23 +71,24 @@ Feedback filter
 ---------------
 
 The filter computes, for each bunch, a direct-form FIR over the bunch's own samples on successive
-turns. The sample x(n) is 8-bit signed. The seven older samples are held in two history words at the
-bunch's slot.
+turns. The sample x(n) is 8-bit signed. The five older samples x(n-1) to x(n-5) are held in two
+history words at the bunch's slot.
 
-=======  ============================  ============================
+=======  ============================  ===============================
 word     read (byte 3 to byte 0)       written back (byte 3 to byte 0)
-=======  ============================  ============================
+=======  ============================  ===============================
 H0       x(n-4) x(n-3) x(n-2) x(n-1)   x(n-3) x(n-2) x(n-1) x(n)
-H1       0 x(n-7) x(n-6) x(n-5)        0 x(n-6) x(n-5) x(n-4)
-=======  ============================  ============================
+H1       0 0 0 x(n-5)                  0 0 0 x(n-4)
+=======  ============================  ===============================
 
-Bytes for taps at or above TAPS are written as 0. The output is
+The output is
 
   acc = sum over j = 0 to TAPS-1 of h(j) x(n-j), exact in 27 bits signed,
 
   f = sat16(floor(acc / 2^7)),
 
-where h(j) are 16-bit signed Q1.15 coefficients of the set chosen by ``coef_set``. The kick LSB is
+where h(j) are 16-bit signed Q1.15 coefficients of the set chosen by ``coef_set``. The filter has
+TAPS products only, and coefficient registers exist for taps 0 to TAPS-1. The kick LSB is
 therefore 1/256 of an ADC LSB at unity gain. Floor is an arithmetic shift right and sat16 clamps to
 -32768 to 32767.
 
@@ -100,8 +104,30 @@ sample per cycle.
 
 The filter acts on each bunch's own turn series, so every coupled-bunch mode sees the same response
 at a given tune. A grow set therefore selects modes only by their tune. It leaves undamped the modes
-whose tune falls where its response gives no damping. The mode study of the reference model shows
-this with two modes at different tunes.
+whose tune falls where its response gives no damping. The mode study of the reference model
+(model/mode_study.py) shows this with two coupled-bunch modes of 1,024 bunches at different tunes,
+each with a natural growth rate of 1.0e-3 per turn, over 600 turns at a kick gain of 0.04. The
+damping set is designed for a response of 0.25 at both tunes, and the grow set for 0.25 at mode 5
+and 0 at mode 40.
+
+.. list-table:: Growth rate of the mode amplitude, natural log per turn (mode study, TAPS = 6)
+   :header-rows: 1
+
+   * - mode
+     - tune
+     - no feedback
+     - damping set
+     - grow set
+   * - 5
+     - 0.2371
+     - 1.00e-3
+     - -4.01e-3
+     - -4.04e-3
+   * - 40
+     - 0.3127
+     - 1.00e-3
+     - -4.02e-3
+     - 9.91e-4
 
 Demodulator
 -----------
@@ -169,8 +195,8 @@ The dither comes from a 32-bit Fibonacci LFSR in each lane, with next state {s[3
 xor s[1] xor s[0]} and reset value 0x0000_0001. It holds its reset value while the lane is in reset
 and steps in every other cycle, warm-up included. r_a is s[15:0] and r_b is s[31:16] of the state held
 in the cycle in which the sample occupies lane stage L9. At the pins, a sample driven on ``adc_data``
-in cycle t uses the state of cycle t+10. If ``rst_n`` was last low in cycle t0, the state in cycle
-t0+3 is 0x0000_0001. All four lanes hold the same sequence.
+in cycle t uses the state of cycle t+10. The state in cycle d is 0x0000_0001 whenever ``rst_n`` was
+low in cycle d-3. All four lanes hold the same sequence.
 
 Readout
 -------
@@ -178,7 +204,9 @@ Readout
 ``readout_req`` and ``readout_slot`` are registered at the lane's port. While the request is 1 and the
 sample in the write-back stage L11 has the requested slot, the lane registers readout_data = {b', a',
 Q', I'} (the values written back in that pass), ``readout_reply_slot`` = that slot and a one-cycle
-``readout_valid``. The lane keeps no request state. Warm samples reply too, with their restart values.
+``readout_valid``. The reply thus comes from the first pass of the slot through L11 while the
+registered request is 1. The lane keeps no request state. Warm samples reply too, with their restart
+values.
 
 Capture data
 ------------
@@ -195,30 +223,47 @@ Turn position and the mid-turn tick
 The top keeps its own turn position p, the slot of the sample in the ADC input register T0, with the
 lane's marker rules and without a warm-up. A marker at p other than 0 sets the top marker error
 (STATUS bit 16) and realigns p. The tick occurs when the top is aligned and the T0 sample is slot
-128. At the tick the top updates every per-turn control output for the next turn. The outputs are
-registers, all 0 from reset to the first tick, and change only in the cycle after a tick. The lanes
-take them 129 cycles later, when the next slot-0 sample enters L1.
+128, and the NCO step when it is slot 64. At the tick the top updates every per-turn control output
+for the next turn. The outputs are registers, all 0 from reset to the first tick, and change only in
+the cycle after a tick. The lanes take them 129 cycles later, when the next slot-0 sample enters L1.
 
-A register write whose B handshake completes before a tick is applied at that tick. This holds for
-every read-write register except those forwarded to the lanes' configuration port (coefficients,
-``capture_source`` and the marker-error clears), which reach every lane within 8 cycles.
+A register write whose B handshake completes before a tick is applied at that tick. Writes forwarded
+to the lanes' configuration port (coefficients, ``capture_source`` and the lane marker-error clears)
+are the exception. They are held on every lane's cfg ports for one cycle from the ``axi_clk`` edge
+after the AW and W handshake.
 
 Kick merge and drive
 --------------------
 
   drive = floor(A cos_n / 2^15), kick_k = sat16(f_k + drive),
 
-where A is DRIVE_AMPLITUDE[14:0] and cos_n the ``nco_cos`` that the lanes used in turn n. The drive
-value changes only with lane 0's kick of slot 0 (its ``kick_marker``), so every kick of turn n
-carries the drive of cos_n. Three registers follow the merge register to the pins.
-``kick_marker`` is lane 0's marker delayed alike. From a core reset until valid kicks arrive,
-``kick_data`` and ``kick_marker`` are 0.
+where cos_n is the ``nco_cos`` that the lanes used in turn n and A is DRIVE_AMPLITUDE[14:0] as
+latched at the tick that presented cos_n. The drive value changes only with lane 0's kick of slot 0
+(its ``kick_marker``), so every kick of turn n carries the drive of cos_n. Three registers follow
+the merge register to the pins. ``kick_marker`` is lane 0's marker delayed alike. From a core reset
+until valid kicks arrive, ``kick_data`` and ``kick_marker`` are 0.
 
 NCO
 ---
 
-The phase is 32 bits (2^32 is one turn of angle) and the tune word ``freq`` is tune times 2^32. The
-cosine and sine for a turn come from a 16-iteration rotation CORDIC on that turn's phase.
+The phase is 32 bits (2^32 is one turn of angle) and the tune word ``freq`` is tune times 2^32. Both
+are 0 after a core reset. The NCO steps once per turn, when the T0 sample is slot 64. If the tracker
+is enabled and a fresh angle exists (see Tracker), the step first corrects the frequency and then
+advances the phase with the corrected value:
+
+  freq' = freq + ((err << 16) >>> ki_shift),
+
+  phase = phase + freq' + ((err << 16) >>> kp_shift), and freq takes the value freq',
+
+where err is sign-extended to 32 bits before the shift. Otherwise the step is phase = phase + freq.
+An angle is fresh from its arrival until the next step, so it serves one step at most.
+
+CONTROL.tracker_enable, TRACKER_CONFIG and DRIVE_AMPLITUDE are latched at the tick. A write to
+NCO_FREQ loads ``freq`` at the tick, and the next step advances the phase by the loaded value,
+corrected as above if a fresh angle exists. The cosine and sine of the stepped phase come from a
+16-iteration rotation CORDIC, which ends before the tick, and are presented at the tick. A frequency
+write thus first reaches the cosine presented at the tick after next. Cosine and sine are 0 from
+reset until the first step.
 
 1. theta = phase[31:16]. If theta[15] differs from theta[14], fold = 1 and theta = theta + 0x8000
    (mod 2^16), else fold = 0. Signed theta then lies in -2^14 to 2^14 - 1.
@@ -249,17 +294,11 @@ comes from a vectoring CORDIC.
    x = x - (y >>> i), y = y + (x >>> i), z = z - atan_i.
 3. angle = z[19:4], 16 bits, where 2^16 is one turn.
 
-With err = angle - target (16-bit wrap, target = TRACKER_CONFIG[31:16]) and the tracker enabled, the
-frequency is updated first and the phase then advances with the updated frequency:
-
-  freq = freq + ((sext32(err) << 16) >>> ki_shift),
-
-  phase_next = phase + freq + ((sext32(err) << 16) >>> kp_shift).
-
-With the tracker disabled, or the window dropped, phase_next = phase + freq. Window n sets the
-phase of turn n+2, whose cosine and sine are presented at the tick of turn n+1. A write to NCO_FREQ
-loads ``freq`` at the next tick, and in that turn the phase advances by the loaded value without a
-tracker correction.
+The error is err = target - angle (16-bit wrap, target = TRACKER_CONFIG[31:16]), so the loop
+settles with the angle at the target. A window's angle is usable for a step from 283 samples after
+its lane-0 slot-0 sample. The window that starts in turn n therefore serves the step at slot 64 of
+turn n+1, whose cosine and sine are presented at the tick of turn n+1 and used by the lanes in turn
+n+2.
 
 Fit gain
 --------
@@ -290,27 +329,34 @@ length L presents its set for exactly L turns. Phases of length 0 are skipped, a
 in IDLE. A seq_start outside IDLE is ignored. CONTROL.seq_abort returns to IDLE at the next tick.
 Phase lengths are read at the tick that enters the phase.
 
-The fit runs in GROW (CONTROL.fit_phase = 0) or in DAMP2 (fit_phase = 1), as set at the tick that
-enters that phase. In its first turn n = 0, and n rises by one per turn. ``fit_update`` is 1 while the
-phase lasts and the fit is not aborted. Because the phase length is 16 bits, n never passes 65,534
-and never wraps. STATUS.fit_valid is set when the fit phase ends normally and cleared when a sequence
-starts. If any lane reports warm-up (its ``warmup`` status or the sum chain's warm-up flag) during a
-fit turn, the sequencer sets ``fit_update`` to 0 for the rest of the phase, sets STATUS.fit_aborted
-and leaves fit_valid at 0. An abort by seq_abort leaves fit_valid at 0 and does not set fit_aborted.
+The fit runs in GROW (CONTROL.fit_phase = 0) or in DAMP2 (fit_phase = 1), as read at the tick that
+starts the sequence. In its first turn n = 0, and n rises by one per turn. ``fit_update`` is 1 while
+the phase lasts and the fit is not aborted. Because the phase length is 16 bits, n never passes
+65,534 and never wraps. ``fit_turn`` and FIT_TURN are 0 outside a fit and after an abort.
+STATUS.fit_valid is set when the fit phase ends normally, and both fit_valid and fit_aborted are
+cleared when a sequence starts.
+
+At each tick with ``fit_update`` at 1, the sequencer stops the fit if any lane's ``warmup`` or the
+sum chain's warm-up flag at the tracker was 1 in any cycle since the previous tick. ``fit_update``
+is then 0 for the rest of the phase, STATUS.fit_aborted is set and fit_valid stays 0. A seq_abort
+pending at the same tick takes priority and sets neither flag.
 
 The first turn of GROW triggers the capture.
 
 Capture
 -------
 
-The selection list holds up to 64 bunch numbers (10 bits) in strictly ascending order, of which
-CAPTURE_CONFIG.count are used (values above 64 act as 64). From the trigger turn on, every N-th turn
-is recorded, N = CAPTURE_CONFIG.every (0 acts as 1). Record r (0 to 127) holds in byte i the capture
-byte of bunch SELECT[i] in that turn for i < count, and 0 for the other bytes. The turns are counted
-at the kick side, from lane 0's ``kick_marker``, so a record holds the samples of one lane turn. After
-128 records the capture stops and STATUS.capture_done is set. A new trigger clears capture_done and
-restarts the capture at record 0. Neither the end of a sequence nor seq_abort stops a capture.
-With a list that is not strictly ascending, the records are unspecified.
+The selection list holds up to 64 bunch numbers (10 bits) in strictly ascending order. The capture
+takes CAPTURE_CONFIG.every (N, 0 acts as 1) and count (values above 64 act as 64) at the trigger.
+From the trigger turn on, every N-th turn is recorded. Record r (0 to 127) holds in byte i the
+capture byte of bunch SELECT[i] in that turn for i < count, and 0 for the other bytes, so a count of
+0 gives records of zeros. The list entries are read while each record is collected, and a list write
+during a capture leaves the records collected around it unspecified, as does a list that is not
+strictly ascending. The turns are counted at the kick side, from lane 0's ``kick_marker``, so a
+record holds the samples of one lane turn. After 128 records the capture stops and
+STATUS.capture_done is set. capture_done is cleared only by a trigger (or a core reset), and a
+trigger restarts the capture at record 0, also while one is running. Neither the end of a sequence
+nor seq_abort stops a capture.
 
 Record byte i of record r lies in 64-bit word w = 8r + floor(i/8), bits 8(i mod 8)+7 to 8(i mod 8).
 Words 0 to 511 are in capture SRAM 0 and 512 to 1023 in capture SRAM 1. Capture writes take the
@@ -434,7 +480,7 @@ L1. The warm-up thus lasts exactly 256 samples from the sample that started it. 
 every SRAM read datum (history, I/Q and fit) is forced to 0 as it leaves its read register. Writes go
 on with data computed from the zeroed reads, so after one full turn every
 word has been written. A warm sample sets ``sum_out_warmup``, and the tracker drops its window. The
-lane's ``warmup`` status is the registered warm flag.
+lane's ``warmup`` status is the warm flag of the sample in L2.
 
 Fit formats
 ===========
@@ -451,28 +497,107 @@ with a shift of 0 to 30 covers both, and the 5-bit shift field leaves one code s
 At late n the exact increments kb e and ka e are far below half an LSB of b and a. Rounding to
 nearest then gives 0 in every turn and freezes the fit. Dithered rounding keeps each increment
 unbiased, so the fit follows the exact least-squares line on average at the cost of a small added
-noise. The precision against exact least squares is given by the fit-range study of the reference
-model (``make model-study``).
+noise. The fit-range study (model/fit_study.py) compares the fixed-point fit with a double-precision
+least-squares fit of the same Q5.8 input. Dithered figures are the mean, the standard deviation and
+the largest magnitude over 1,000 dither seeds. Errors are in LSBs of b (2^-20 log2 units per turn)
+and of a (2^-10 log2 units). The step case shows the freeze, since rounding to nearest leaves b at 0.
 
-.. list-table:: Fit precision against exact least squares (figures from the fit-range study run)
+.. list-table:: Fit error against exact least squares, in LSBs of b and a (fit-range study)
    :header-rows: 1
 
    * - case
      - turns
-     - error of a (log2 units)
-     - error of b (log2 units per turn)
-   * - fastest growth
+     - rounding
+     - b error, mean
+     - b error, std
+     - b error, max
+     - a error, mean
+     - a error, max
+   * - b = 0.03 per turn
+     - 550
+     - dithered
+     - -0.16
+     - 4.92
+     - 18.32
+     - 0.16
+     - 8.01
+   * - b = 0.03 per turn
+     - 550
+     - nearest
+     - -6.32
+     - 0
+     - 6.32
+     - 1.01
+     - 1.01
+   * - b = 2.44e-4 per turn (m rises by 16)
      - 65,535
-     - see the fit-range study run
-     - see the fit-range study run
-   * - slowest growth
+     - dithered
+     - -0.01
+     - 0.52
+     - 2.00
+     - -5.69
+     - 114.12
+   * - b = 2.44e-4 per turn (m rises by 16)
      - 65,535
-     - see the fit-range study run
-     - see the fit-range study run
+     - nearest
+     - 9.00
+     - 0
+     - 9.00
+     - -1.12
+     - 1.12
+   * - growth time 100,000 turns
+     - 65,535
+     - dithered
+     - -0.03
+     - 0.50
+     - 2.13
+     - -3.47
+     - 96.00
+   * - growth time 100,000 turns
+     - 65,535
+     - nearest
+     - 0.87
+     - 0
+     - 0.87
+     - 0
+     - 0
    * - m steps from 4 to 5 at n = 20,000
      - 40,000
-     - see the fit-range study run
-     - see the fit-range study run
+     - dithered
+     - -0.59
+     - 2.21
+     - 6.68
+     - 11.68
+     - 275.02
+   * - m steps from 4 to 5 at n = 20,000
+     - 40,000
+     - nearest
+     - -39.32
+     - 0
+     - 39.32
+     - 255.98
+     - 255.98
+   * - constant m = 8
+     - 65,535
+     - dithered
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - constant m = 8
+     - 65,535
+     - nearest
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+
+b saturates at plus or minus 0.03125 log2 units per turn. A fit whose b has reached the limit must be
+treated as out of range. The fit should start after the demodulator has settled, since I and Q
+follow a change with a time constant of 16 turns. A fit in GROW therefore needs at least 16 turns of
+DAMP1 before it.
 
 The lane's a and b are compared exactly with the bit-accurate model in the testbench's fit run.
 
@@ -506,32 +631,36 @@ Floorplan
 Lane
 ----
 
-The lane is estimated at 270,000 um\ :sup:`2` of cells after scan and repair plus 385,000 um\
-:sup:`2` of SRAM (four 2P 256x32 macros of 702.83 x 136.97 um, 96,267 um\ :sup:`2` each). At 52%
-this needs 1,259,600 um\ :sup:`2`. The width is set by the two history macros side by side, 2 x
-702.83 + 14.40 um gap = 1,420.06 um, plus core margins of about 10 um, giving 1,440.00 um (3,000
-sites of 0.48 um). At 1.6:1 the height is 900 um, so 238 rows of 3.78 um give 899.64 um. The core
-inside margins of 9.60 um (west, east) and 11.34 um (north, south) is 1,420.80 x 876.96 um, and the
-estimate fills 52.6% of it. Width and height on the site and row grid keep the pins of mirrored
-copies on the routing tracks.
+The lane holds four 2P 256x32 macros of 702.83 x 136.97 um, 385,069 um\ :sup:`2` in all. The
+width is set by the two history macros side by side, 2 x 702.83 + 14.00 um gap = 1,419.66 um. Core
+margins of 9.60 um (west, east) and 11.34 um (north, south) take the place of the platform's
+17.5 um, so the die is 1,440.00 x 899.64 um, 3,000 sites of 0.48 um by 238 rows of 3.78 um (1.60:1).
+The core of 1,420.80 x 876.96 um holds 232 rows of 2,960 sites. The cells were estimated at
+270,000 um\ :sup:`2` and took about 307,000 um\ :sup:`2` after scan insertion and repair at the
+first placement, where cells and macros filled about 55% of the core against the 52% planned. Width
+and height on the site and row grid keep the pins of mirrored copies on the routing tracks.
 
 In the lane's own R0 frame the outer edges are north and west. All macro pins lie on one long edge.
 
 ==========  ===========  ================  ==============================================
 macro       orientation  origin (um)       pin edge
 ==========  ===========  ================  ==============================================
-history 0   R0           (9.60, 751.33)    south, facing a 63 um channel
-history 1   R0           (726.83, 751.33)  south, facing the filter datapath
-I/Q         MX           (9.60, 550.99)    north, sharing the channel under history 0
-fit         R0           (9.60, 399.62)    south, facing the west datapath
+history 0   R0           (9.60, 751.33)    south, facing a 64.26 um channel
+history 1   R0           (726.43, 751.33)  south, facing the filter datapath
+I/Q         MX           (9.60, 550.10)    north, sharing the channel under history 0
+fit         R0           (9.60, 399.13)    south, facing the west datapath
 ==========  ===========  ================  ==============================================
 
 The filter datapath fills the east half between the history row and the port region, and the
 demodulator, log and fit datapaths the west half. Every signal port lies on the south edge within
-600 um of the south-east corner (x from 840 to 1,440 um), 316 pins on Metal2 and Metal4 alternately.
-The clock pin is on the south edge at x = 810.24 um, beside the port region. Signals use Metal1 to
-Metal5. The grid is Metal1 rails, Metal5 straps (also over the SRAMs' Metal4 supply pins) and
-TopMetal1 straps, which are the lane's supply pins.
+600 um of the south-east corner (x from 840 to 1,430.40 um), 316 pins on Metal2 and Metal4. The clock
+pin is on the south edge at x = 810.24 um on Metal2, beside the port region. Signals use Metal1 to
+Metal5.
+
+The grid is Metal1 rails under TopMetal1 straps 2.2 um wide at a pitch of 75.6 um, which are the
+lane's supply pins. Metal5 straps 2.0 um wide at a pitch of 20 um run only across the SRAMs, where
+they take the macros' Metal4 supply pins up to TopMetal1. Metal5 straps across the whole core failed
+the grid generator's channel repair, so the core has none.
 
 Top
 ---
@@ -597,4 +726,44 @@ register clocked at 3.3 ns (3.47 ns with OCV) cannot meet them, because ``xbus_o
 The kick output registers (T11) and the second crossing-bus stage are therefore clocked from an early
 branch of about 2.6 ns, which leaves about 1.2 ns (``xbus_out``) and 2.0 ns (``kick_*``) from the
 register to the pin. The path into them gains the difference as setup margin and loses nothing in
-hold. This rule is checked by the top's timing in the first full pass.
+hold. The rule stays open until the top's clock tree is built and timed.
+
+Lane port budgets
+-----------------
+
+The lane is closed once for all four placements against the budgets below. Each is set against the
+mean clock arrival at the lane's registers (``at_mean_arrival`` in the lane constraints), so the
+lane's own insertion delay is not charged to its ports, and each is a share of the period, so the
+shift mode keeps the same shares. The times in parentheses are for the 8.40 ns period.
+
+.. list-table:: Lane port budgets
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - ports
+     - budget
+     - derivation
+   * - registered inputs (``sample_*``, ``rst_n``, ``chain_head``, per-turn controls, ``cfg_*``,
+       ``readout_req``, ``readout_slot``)
+     - input delay 60% (5.04 ns)
+     - The top's launching register and the route from the band take 60%, and a port-to-register
+       path of buffers needs the rest.
+   * - registered outputs (``kick_*``, ``capture_data``, ``warmup``, ``marker_error``,
+       ``readout_*``)
+     - output delay 60% (5.04 ns)
+     - The route to the band and the top's capturing register take 60%, and the lane's register
+       reaches its port in the rest.
+   * - ``sum_in_*``
+     - input delay 50% (4.20 ns)
+     - The previous lane's register and the route between lanes take half, which leaves
+       8.40 - 4.20 - 0.25 = 3.95 ns for the adder to the ``sum_out`` register.
+   * - ``sum_out_*``
+     - output delay 75% (6.30 ns)
+     - The route and the next lane's adder take 75%, so the register must reach its port within a
+       quarter of the period.
+   * - ``scan_en``, ``test_mode``
+     - input delay 20% (1.68 ns)
+     - Each fans out to every scan flop and clock gate of the lane, so its buffer tree gets 80%.
+
+``scan_in`` and ``scan_out`` take the 60% shares of the registered ports, which matter only in the
+shift mode.

@@ -1,0 +1,24 @@
+====
+Runs
+====
+
+Each run is named as in the records below. Timing is at the slow corner with 5% OCV and 0.25 ns
+setup uncertainty; hold is at the fast corner. Before the clock tree the clocks are ideal and the
+parasitics are estimated. Area is standard-cell area plus macros where a database exists.
+
+=======================  ===========  =========  ========  ==========  =========  ========  ====  ===============================
+run                      commit       stage      WNS (ns)  TNS (ns)    hold (ns)  overflow  DRC   area
+=======================  ===========  =========  ========  ==========  =========  ========  ====  ===============================
+lane-synth-taps8         61338e5      synthesis  n/a       n/a         n/a        n/a       n/a   19,662 logic cells, 265,479 um2
+lane-place-taps8         61338e5      placement  +0.156    0           -0.51      n/a       n/a   691,827 um2, 55.5%
+lane-synth-taps6         610f249      synthesis  n/a       n/a         n/a        n/a       n/a   17,393 logic cells
+lane-place-taps6         610f249      placement  +0.23     0           -0.49      n/a       n/a   660,955 um2, 53%
+top-place-1              before       placement  -2.20     -593        -0.05      n/a       n/a   22,735 logic cells, band 49.3%
+                         610f249
+mutants-baseline-1       610f249      mutants    n/a       n/a         n/a        n/a       n/a   failed: capture reads
+mutants-2                0ff9671      mutants    n/a       n/a         n/a        n/a       n/a   passed, 5 survivors
+=======================  ===========  =========  ========  ==========  =========  ========  ====  ===============================
+
+Records: `lane first synthesis and TAPS <lane-first-synthesis.rst>`_,
+`lane placement <lane-placement.rst>`_, `top first placement <top-first-placement.rst>`_,
+`capture packer and the mutant baseline <capture-packer.rst>`_.
