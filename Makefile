@@ -34,7 +34,16 @@ ci-early: lane-place top-synth
 	signoff run signoff/bbfb_lane.toml -j 4 --early build/lane/3_4_detail_place.odb --out build/signoff/lane_early
 	signoff run signoff/bbfb_top.toml -j 4 --early $(TOP_NETLIST) --out build/signoff/top_early
 
-ci: ci-function ci-lane ci-early
+# every step runs; any failure fails ci
+CI_STEPS = ci-function ci-lane ci-early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "step $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf build/*
