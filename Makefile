@@ -9,6 +9,7 @@ all: ci
 
 include flow/lane/lane.mk
 include flow/top/top.mk
+include flow/checks.mk
 
 # bench vectors from the reference model
 cases:
@@ -26,8 +27,8 @@ ci-function: cases
 	signoff run signoff/bbfb_top.toml -j 8 --only mutants --out build/signoff/top_mutants
 	signoff run signoff/bbfb_lane.toml -j 8 --only mutants --out build/signoff/lane_mutants
 
-# lane flow through placement and its floorplan and scan targets
-ci-lane: lane-place lane-check lane-check-cases
+# lane flow through placement, its floorplan and scan targets, the scan flush and the four-state run
+ci-lane: lane-place lane-check lane-check-cases check-scan-lane check-four-state
 
 # constraints of both levels before routing
 ci-early: lane-place top-synth

@@ -1,0 +1,30 @@
+# the first flop of lane chain 1 has its scan enable tied low, so it loads its functional input
+# during shift while the chain still looks whole
+
+# the scan flop that a net feeds, through buffers
+proc scan_load {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SCD"} {
+      return $inst
+    }
+    if {$pin eq "A" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return [scan_load [[$inst findITerm X] getNet]]
+    }
+  }
+}
+
+read_db $::env(PLACED)
+set block [ord::get_db_block]
+
+set first [scan_load [[$block findBTerm "scan_in\[1\]"] getNet]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_tielo"} {
+    set low [[$inst findITerm L_LO] getNet]
+  }
+}
+
+[$first findITerm SCE] disconnect
+[$first findITerm SCE] connect $low
+write_db $::env(CASE)
