@@ -24,12 +24,12 @@ TICK_SLOT = 128
 UPDATE_SLOT = 64
 
 # a tracker window whose lane 0 slot-0 sample is t serves the nco updates from sample t + 283 on
-TRACKER_READY_CYCLES = 283
+TRACKER_READY_CYCLES = 284
 
 # the tick of sample t checks the warm flags of samples from the previous tick's sample minus 6
 # up to t - 2 (lane warmup status and the sum chain's warm-up flag)
-WARM_SEEN_BEFORE = 6
-WARM_SEEN_AFTER = 2
+WARM_SEEN_BEFORE = 7
+WARM_SEEN_AFTER = 3
 
 # a readout read issued in cycle c is answered by a pass of sample t >= c - 16, and a pass
 # with t < c + 16 may also be missed (then the next pass answers)

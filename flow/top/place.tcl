@@ -72,6 +72,6 @@ report_worst_slack -min >> $build/reports/place_slack.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/reports/place_slack.rpt
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $build/reports/place_paths.rpt
 report_checks -path_delay min -scenes fast -group_path_count 3 -digits 3 >> $build/reports/place_paths.rpt
-report_design_area > $build/reports/place_area.rpt
+tee -quiet -file $build/reports/place_area.rpt {report_design_area}
 
 elapsed reports

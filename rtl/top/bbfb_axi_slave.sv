@@ -1,4 +1,7 @@
 module bbfb_axi_slave (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        top_reset_n,
   input  logic        axi_clk,
   input  logic        axi_reset_n,
   input  logic        core_reset_n,
@@ -39,87 +42,99 @@ module bbfb_axi_slave (
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
-  logic active;
   logic address_held;
   logic data_held;
   logic read_complete;
+  logic address_held_next;
+  logic data_held_next;
+  logic bvalid_next;
+  logic read_pending_next;
+  logic rvalid_next;
+  logic address_open;
+  logic data_open;
+  logic read_open;
+  logic ready_reset_n;
 
-  // no transfer is accepted in either reset or while one is outstanding
-  always_ff @(posedge axi_clk) begin
-    if (!axi_reset_n) begin
-      active <= 1'b0;
-    end else begin
-      active <= 1'b1;
-    end
-  end
-
-  assign s_axi_awready = active & core_reset_n & ~address_held & ~s_axi_bvalid;
-  assign s_axi_wready = active & core_reset_n & ~data_held & ~s_axi_bvalid;
-  assign s_axi_arready = active & core_reset_n & ~read_pending & ~s_axi_rvalid;
-
-  // write channel
+  // channel state after this axi_clk edge
   assign write_execute = address_held & data_held;
+  assign read_complete = read_pending & (read_ready | ~core_reset_n);
 
-  always_ff @(posedge axi_clk) begin
+  always_comb begin
+    address_held_next = address_held | (s_axi_awvalid & s_axi_awready);
+    data_held_next = data_held | (s_axi_wvalid & s_axi_wready);
+    bvalid_next = s_axi_bvalid & ~s_axi_bready;
+    if (write_execute) begin
+      address_held_next = 1'b0;
+      data_held_next = 1'b0;
+      bvalid_next = 1'b1;
+    end
+    read_pending_next = read_pending | (s_axi_arvalid & s_axi_arready);
+    rvalid_next = s_axi_rvalid & ~s_axi_rready;
+    if (read_complete) begin
+      read_pending_next = 1'b0;
+      rvalid_next = 1'b1;
+    end
     if (!axi_reset_n) begin
-      address_held <= 1'b0;
-      data_held <= 1'b0;
-      s_axi_bvalid <= 1'b0;
-      s_axi_bresp <= OKAY;
-    end else begin
-      if (write_execute) begin
-        address_held <= 1'b0;
-        data_held <= 1'b0;
-        s_axi_bvalid <= 1'b1;
-        s_axi_bresp <= (write_error | ~core_reset_n) ? SLVERR : OKAY;
-      end else begin
-        if (s_axi_awvalid & s_axi_awready) begin
-          address_held <= 1'b1;
-        end
-        if (s_axi_wvalid & s_axi_wready) begin
-          data_held <= 1'b1;
-        end
-        if (s_axi_bready) begin
-          s_axi_bvalid <= 1'b0;
-        end
-      end
+      address_held_next = 1'b0;
+      data_held_next = 1'b0;
+      bvalid_next = 1'b0;
+      read_pending_next = 1'b0;
+      rvalid_next = 1'b0;
     end
   end
 
+  // a channel is open while the AXI reset is off and no transfer of it is outstanding
   always_ff @(posedge axi_clk) begin
-    if (s_axi_awvalid & s_axi_awready) begin
+    address_held <= address_held_next;
+    data_held <= data_held_next;
+    s_axi_bvalid <= bvalid_next;
+    read_pending <= read_pending_next;
+    s_axi_rvalid <= rvalid_next;
+    address_open <= axi_reset_n & ~address_held_next & ~bvalid_next;
+    data_open <= axi_reset_n & ~data_held_next & ~bvalid_next;
+    read_open <= axi_reset_n & ~read_pending_next & ~rvalid_next;
+  end
+
+  // copy of the stretched core reset for the readies only. It can fall between axi_clk
+  // edges, and its path to the pins needs the early clock branch of the port registers
+  always_ff @(posedge clk) begin
+    ready_reset_n <= rst_n & top_reset_n;
+  end
+
+  assign s_axi_awready = ready_reset_n & address_open;
+  assign s_axi_wready = ready_reset_n & data_open;
+  assign s_axi_arready = ready_reset_n & read_open;
+
+  always_ff @(posedge axi_clk) begin
+    if (!axi_reset_n) begin
+      s_axi_bresp <= OKAY;
+    end else if (write_execute) begin
+      s_axi_bresp <= (write_error | ~core_reset_n) ? SLVERR : OKAY;
+    end
+  end
+
+  // address and data follow the bus until held, which keeps the readies off these enables
+  always_ff @(posedge axi_clk) begin
+    if (!address_held) begin
       write_address <= s_axi_awaddr[15:2];
     end
-    if (s_axi_wvalid & s_axi_wready) begin
+    if (!data_held) begin
       write_data <= s_axi_wdata;
       write_strobe <= s_axi_wstrb;
     end
   end
 
   // read channel; a core reset ends a waiting read with an error
-  assign read_complete = read_pending & (read_ready | ~core_reset_n);
-
   always_ff @(posedge axi_clk) begin
     if (!axi_reset_n) begin
-      read_pending <= 1'b0;
-      s_axi_rvalid <= 1'b0;
       s_axi_rresp <= OKAY;
     end else if (read_complete) begin
-      read_pending <= 1'b0;
-      s_axi_rvalid <= 1'b1;
       s_axi_rresp <= (read_error | ~core_reset_n) ? SLVERR : OKAY;
-    end else begin
-      if (s_axi_arvalid & s_axi_arready) begin
-        read_pending <= 1'b1;
-      end
-      if (s_axi_rready) begin
-        s_axi_rvalid <= 1'b0;
-      end
     end
   end
 
   always_ff @(posedge axi_clk) begin
-    if (s_axi_arvalid & s_axi_arready) begin
+    if (!read_pending) begin
       read_address <= s_axi_araddr[15:2];
     end
   end

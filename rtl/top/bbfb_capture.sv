@@ -43,7 +43,6 @@ module bbfb_capture (
   logic [6:0]      record_now;
   logic [3:0]      hit;
   logic [3:0]      matched;
-  logic [2:0]      taken;
   logic [6:0]      index_next;
   logic            word_complete;
   logic            finishing;
@@ -68,7 +67,14 @@ module bbfb_capture (
   logic [63:0]     memory_data_q [2];
   logic [63:0]     read_selected;
   logic [639:0]    select_flat;
-  logic [6:0]      entry_position [4];
+  logic [7:0]      slot_following;
+  logic [63:0]     slot_hit;
+  logic [6:0]      window_position [4];
+  logic [3:0]      window_hit;
+  logic [1:0]      window_lane [4];
+  logic [3:0]      first_hit;
+  logic [6:0]      index_step [5];
+  logic [4:0]      reach;
   logic [1:0]      entry_lane [4];
   logic [3:0]      entry_byte [4];
   logic [7:0]      entry_data [4];
@@ -132,14 +138,28 @@ module bbfb_capture (
 
   assign select_flat = select_list;
 
-  // up to four consecutive list entries fall in one slot
+  // every entry compares its slot one cycle ahead, so only one hit bit per entry is selected below
+  assign slot_following = (~reset_n | lane_marker) ? 8'd0 : slot + 8'd1;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 64; i++) begin
+      slot_hit[i] <= select_flat[10*i+2 +: 8] == slot_following;
+    end
+  end
+
+  // up to four consecutive list entries fall in one slot. They are looked up at the held
+  // index and at entry 0 in parallel and the marker picks last, to keep the wide selects
+  // on register outputs
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      entry_position[t] = index_now + 7'(t);
-      entry_lane[t] = select_flat[10*entry_position[t][5:0] +: 2];
+      window_position[t] = index + 7'(t);
+      window_hit[t] = (window_position[t] < entries) & slot_hit[window_position[t][5:0]];
+      window_lane[t] = select_flat[10*window_position[t][5:0] +: 2];
+      first_hit[t] = (7'(t) < entries) & slot_hit[t];
+      hit[t] = marker ? first_hit[t] : window_hit[t];
+      entry_lane[t] = marker ? select_flat[10*t +: 2] : window_lane[t];
       entry_byte[t] = {1'b0, index_now[2:0]} + 4'(t);
       entry_data[t] = bytes[8*entry_lane[t] +: 8];
-      hit[t] = (entry_position[t] < entries) & (select_flat[10*entry_position[t][5:0]+2 +: 8] == slot);
     end
   end
 
@@ -147,11 +167,35 @@ module bbfb_capture (
   assign matched[1] = matched[0] & hit[1];
   assign matched[2] = matched[1] & hit[2];
   assign matched[3] = matched[2] & hit[3];
-  assign taken = 3'(matched[0]) + 3'(matched[1]) + 3'(matched[2]) + 3'(matched[3]);
 
-  assign index_next = index_now + 7'(taken);
-  assign word_complete = ({1'b0, index_now[2:0]} + {1'b0, taken}) > 4'd7;
-  assign finishing = collect_now & (index_next >= entries);
+  // next index and list end for each number of entries taken, chosen by the matches
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      index_step[k] = index_now + 7'(k);
+      reach[k] = index_step[k] >= entries;
+    end
+  end
+
+  always_comb begin
+    index_next = index_step[0];
+    finishing = collect_now & reach[0];
+    for (int k = 1; k < 5; k++) begin
+      if (matched[k-1]) begin
+        index_next = index_step[k];
+        finishing = collect_now & reach[k];
+      end
+    end
+  end
+
+  // the word is complete once its byte 7 is taken
+  always_comb begin
+    word_complete = 1'b0;
+    for (int t = 0; t < 4; t++) begin
+      if (matched[t] && (entry_byte[t] == 4'd7)) begin
+        word_complete = 1'b1;
+      end
+    end
+  end
 
   // byte packer: bytes of the current word and of the word after it
   always_comb begin

@@ -2,7 +2,8 @@ module bbfb_fit_gain (
   input  logic        clk,
   input  logic        reset_n,
   input  logic        tick,
-  input  logic [15:0] next_turn,
+  input  logic        counting,
+  input  logic [15:0] turn_index,
   output logic [16:0] fit_gain_a,
   output logic [16:0] fit_gain_b
 );
@@ -19,6 +20,7 @@ module bbfb_fit_gain (
   localparam logic [16:0] GAIN_ONE = {5'd0, 12'd1024};
 
   state_t       state;
+  logic         started;
   logic  [15:0] turn;
   logic  [33:0] denominator;
   logic  [33:0] multiplicand;
@@ -42,6 +44,15 @@ module bbfb_fit_gain (
   assign fits = remainder_doubled >= denominator;
   assign mantissa_negated = -{1'b0, quotient};
 
+  // the computation starts in the cycle after the tick, from the registered turn index
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      started <= 1'b0;
+    end else begin
+      started <= tick;
+    end
+  end
+
   // D = (n + 1)(n + 2) by shift and add, then for each gain the shift s with
   // N * 2^s >= D and 11 quotient bits of N * 2^s / D by restoring division
   always_ff @(posedge clk) begin
@@ -54,13 +65,13 @@ module bbfb_fit_gain (
     end else begin
       case (state)
         IDLE: begin
-          if (tick) begin
+          if (started) begin
             state <= MULTIPLY;
             ready <= 1'b0;
-            turn <= next_turn + 16'd1;
+            turn <= turn_index + 16'd1;
             denominator <= 34'd0;
-            multiplicand <= 34'(next_turn) + 34'd2;
-            multiplier <= 17'(next_turn) + 17'd3;
+            multiplicand <= 34'(turn_index) + 34'd2;
+            multiplier <= 17'(turn_index) + 17'd3;
             count <= 5'd0;
           end
         end
@@ -137,8 +148,8 @@ module bbfb_fit_gain (
       fit_gain_a <= 17'd0;
       fit_gain_b <= 17'd0;
     end else if (tick) begin
-      fit_gain_a <= (next_turn == 16'd0) ? GAIN_ONE : gain_a;
-      fit_gain_b <= (next_turn == 16'd0) ? 17'd0 : gain_b;
+      fit_gain_a <= counting ? gain_a : GAIN_ONE;
+      fit_gain_b <= counting ? gain_b : 17'd0;
     end
   end
 
@@ -146,7 +157,7 @@ module bbfb_fit_gain (
   always_ff @(posedge clk) begin
     if (reset_n && tick) begin
       assert (ready);
-      assert (next_turn == 16'd0 || turn == next_turn);
+      assert (!counting || turn == turn_index + 16'd1);
     end
   end
 

@@ -24,6 +24,7 @@ module bbfb_nco (
   logic         [3:0] ki_turn;
   logic        [15:0] target_turn;
   logic               angle_fresh;
+  logic               angle_arrived;
   logic        [15:0] error;
   logic signed [31:0] error_scaled;
   logic        [31:0] integral_step;
@@ -90,21 +91,34 @@ module bbfb_nco (
     end
   end
 
+  // the loop steps are registered, so an angle counts one cycle after it arrives
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      angle_arrived <= 1'b0;
+    end else begin
+      angle_arrived <= angle_valid;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       angle_fresh <= 1'b0;
-    end else if (angle_valid) begin
+    end else if (angle_arrived) begin
       angle_fresh <= 1'b1;
     end else if (update) begin
       angle_fresh <= 1'b0;
     end
   end
 
-  // phase and frequency update, once per turn
   assign error = target_turn - angle;
   assign error_scaled = {error, 16'd0};
-  assign integral_step = error_scaled >>> ki_turn;
-  assign proportional_step = error_scaled >>> kp_turn;
+
+  always_ff @(posedge clk) begin
+    integral_step <= error_scaled >>> ki_turn;
+    proportional_step <= error_scaled >>> kp_turn;
+  end
+
+  // phase and frequency update, once per turn
   assign frequency_corrected = frequency + integral_step;
   assign correct = enable_turn & angle_fresh;
 

@@ -24,17 +24,24 @@ module bbfb_readout_control (
   state_t      state;
   state_t      state_next;
   logic [1:0]  lane;
+  logic [3:0]  lane_selected;
   logic [8:0]  waited;
+  logic [3:0]  lane_reply;
   logic        reply;
   logic [63:0] reply_word;
-  logic [31:0] slot_flat;
-  logic [255:0] data_flat;
 
   assign lane = bunch[1:0];
-  assign slot_flat = reply_slot;
-  assign data_flat = reply_data;
-  assign reply = reply_valid[lane] & (slot_flat[8*lane +: 8] == lane_slot);
-  assign reply_word = data_flat[64*lane +: 64];
+
+  // the lane replies are selected by a registered one-hot lane, taken with the slot
+  always_comb begin
+    reply_word = 64'd0;
+    for (int k = 0; k < 4; k++) begin
+      lane_reply[k] = lane_selected[k] & reply_valid[k] & (reply_slot[k] == lane_slot);
+      reply_word = reply_word | (lane_selected[k] ? reply_data[k] : 64'd0);
+    end
+  end
+
+  assign reply = |lane_reply;
 
   always_comb begin
     state_next = state;
@@ -74,6 +81,9 @@ module bbfb_readout_control (
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
       lane_slot <= bunch[9:2];
+      for (int k = 0; k < 4; k++) begin
+        lane_selected[k] <= lane == 2'(k);
+      end
     end
   end
 

@@ -48,10 +48,10 @@ module bbfb_registers (
   output logic             seq_start_write,
   output logic             seq_abort_write,
   output logic             frequency_write,
-  output logic             coef_write,
-  output logic             source_write,
-  output logic             clear_write,
-  output logic             top_clear_write
+  output logic             coef_request,
+  output logic             source_request,
+  output logic             clear_request,
+  output logic             top_clear_request
 );
 
   localparam logic [3:0] ID = 4'd0;
@@ -123,10 +123,13 @@ module bbfb_registers (
   assign seq_start_write = write_pulse & write_control & (write_register == CONTROL) & write_data[0];
   assign seq_abort_write = write_pulse & write_control & (write_register == CONTROL) & write_data[1];
   assign frequency_write = write_pulse & write_control & (write_register == NCO_FREQ);
-  assign coef_write = write_pulse & write_coef;
-  assign source_write = write_pulse & write_control & (write_register == CAPTURE_CONFIG);
-  assign clear_write = write_pulse & write_control & (write_register == MARKER_CLEAR);
-  assign top_clear_write = clear_write & write_data[4];
+
+  // lane configuration writes as levels for the whole axi_clk cycle; the coefficient
+  // port adds axi_aclken last, since it arrives late
+  assign coef_request = write_accept & write_coef;
+  assign source_request = write_accept & write_control & (write_register == CAPTURE_CONFIG);
+  assign clear_request = write_accept & write_control & (write_register == MARKER_CLEAR);
+  assign top_clear_request = clear_request & write_data[4];
 
   // control registers, cleared by the core reset only
   always_ff @(posedge axi_clk) begin

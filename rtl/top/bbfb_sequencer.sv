@@ -16,7 +16,7 @@ module bbfb_sequencer (
   output logic        coef_set,
   output logic [15:0] fit_turn,
   output logic        fit_update,
-  output logic [15:0] next_fit_turn,
+  output logic        fit_counting,
   output logic        fit_valid,
   output logic        fit_aborted,
   output logic        capture_trigger
@@ -35,7 +35,9 @@ module bbfb_sequencer (
   logic [1:0]  next_state;
   logic [15:0] next_remaining;
   logic        next_update;
+  logic [15:0] next_fit_turn;
   logic        warm_seen;
+  logic        warm_now;
   logic        warm_abort;
   logic        entering;
   logic        starting;
@@ -54,18 +56,27 @@ module bbfb_sequencer (
     end
   end
 
-  // warm-up seen by the lanes since the last tick
+  // warm-up seen by the lanes since the last tick, registered first because the lane
+  // outputs arrive late in the cycle
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      warm_now <= 1'b0;
+    end else begin
+      warm_now <= (|lane_warmup) | sum_warmup;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       warm_seen <= 1'b0;
     end else if (tick) begin
       warm_seen <= 1'b0;
-    end else if ((|lane_warmup) | sum_warmup) begin
+    end else if (warm_now) begin
       warm_seen <= 1'b1;
     end
   end
 
-  assign warm_abort = fit_update & (warm_seen | (|lane_warmup) | sum_warmup);
+  assign warm_abort = fit_update & (warm_seen | warm_now);
 
   // phase order with empty phases skipped
   always_comb begin
@@ -115,6 +126,9 @@ module bbfb_sequencer (
       next_fit_turn = fit_turn + 16'd1;
     end
   end
+
+  // the next turn goes on with the fit, so its turn index is not 0
+  assign fit_counting = (next_state == fit_state) & ~entering & continuing;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -74,7 +74,7 @@ module bbfb_top (
   logic [16:0]      fit_gain_b;
   logic [15:0]      fit_turn;
   logic             fit_update;
-  logic [15:0]      next_fit_turn;
+  logic             fit_counting;
   logic [3:0]       cfg_valid;
   logic [4:0]       cfg_addr;
   logic [15:0]      cfg_data;
@@ -124,10 +124,10 @@ module bbfb_top (
   logic             seq_start_write;
   logic             seq_abort_write;
   logic             frequency_write;
-  logic             coef_write;
-  logic             source_write;
-  logic             clear_write;
-  logic             top_clear_write;
+  logic             coef_request;
+  logic             source_request;
+  logic             clear_request;
+  logic             top_clear_request;
 
   // clocks and resets
   bbfb_reset_control u_reset_control (
@@ -159,14 +159,15 @@ module bbfb_top (
   );
 
   bbfb_turn_counter u_turn_counter (
-    .clk          (clk),
-    .reset_n      (core_reset_n),
-    .marker       (adc_marker),
-    .clear_error  (top_clear_write),
-    .tick         (tick),
-    .update       (update),
-    .turn_start   (turn_start),
-    .marker_error (top_marker_error)
+    .clk           (clk),
+    .reset_n       (core_reset_n),
+    .marker        (adc_marker),
+    .axi_aclken    (axi_aclken),
+    .clear_request (top_clear_request),
+    .tick          (tick),
+    .update        (update),
+    .turn_start    (turn_start),
+    .marker_error  (top_marker_error)
   );
 
   // lanes; the sum chain runs from lane 0 to lane 3 and on to the tracker
@@ -238,7 +239,7 @@ module bbfb_top (
     .coef_set        (coef_set),
     .fit_turn        (fit_turn),
     .fit_update      (fit_update),
-    .next_fit_turn   (next_fit_turn),
+    .fit_counting    (fit_counting),
     .fit_valid       (fit_valid),
     .fit_aborted     (fit_aborted),
     .capture_trigger (capture_trigger)
@@ -248,7 +249,8 @@ module bbfb_top (
     .clk        (clk),
     .reset_n    (core_reset_n),
     .tick       (tick),
-    .next_turn  (next_fit_turn),
+    .counting   (fit_counting),
+    .turn_index (fit_turn),
     .fit_gain_a (fit_gain_a),
     .fit_gain_b (fit_gain_b)
   );
@@ -283,21 +285,22 @@ module bbfb_top (
   );
 
   bbfb_coefficient_port u_coefficient_port (
-    .clk          (clk),
-    .reset_n      (core_reset_n),
-    .turn_start   (turn_start),
-    .coef_set     (coef_set),
-    .coef_write   (coef_write),
-    .coef_index   (write_address[5:2]),
-    .coef_data    (write_data[15:0]),
-    .source_write (source_write),
-    .source_data  (write_data[24]),
-    .clear_write  (clear_write),
-    .clear_lanes  (write_data[3:0]),
-    .set_writable (set_writable),
-    .cfg_valid    (cfg_valid),
-    .cfg_addr     (cfg_addr),
-    .cfg_data     (cfg_data)
+    .clk            (clk),
+    .reset_n        (core_reset_n),
+    .axi_aclken     (axi_aclken),
+    .turn_start     (turn_start),
+    .coef_set       (coef_set),
+    .coef_request   (coef_request),
+    .coef_index     (write_address[5:2]),
+    .coef_data      (write_data[15:0]),
+    .source_request (source_request),
+    .source_data    (write_data[24]),
+    .clear_request  (clear_request),
+    .clear_lanes    (write_data[3:0]),
+    .set_writable   (set_writable),
+    .cfg_valid      (cfg_valid),
+    .cfg_addr       (cfg_addr),
+    .cfg_data       (cfg_data)
   );
 
   // kick output
@@ -350,6 +353,9 @@ module bbfb_top (
 
   // register interface on axi_clk
   bbfb_axi_slave u_axi_slave (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .top_reset_n   (core_reset_n),
     .axi_clk       (axi_clk),
     .axi_reset_n   (axi_reset_n),
     .core_reset_n  (stretched_reset_n),
@@ -432,10 +438,10 @@ module bbfb_top (
     .seq_start_write   (seq_start_write),
     .seq_abort_write   (seq_abort_write),
     .frequency_write   (frequency_write),
-    .coef_write        (coef_write),
-    .source_write      (source_write),
-    .clear_write       (clear_write),
-    .top_clear_write   (top_clear_write)
+    .coef_request      (coef_request),
+    .source_request    (source_request),
+    .clear_request     (clear_request),
+    .top_clear_request (top_clear_request)
   );
 
   // crossing bus for the vertical-plane processor

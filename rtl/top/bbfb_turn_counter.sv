@@ -2,7 +2,8 @@ module bbfb_turn_counter (
   input  logic       clk,
   input  logic       reset_n,
   input  logic       marker,
-  input  logic       clear_error,
+  input  logic       axi_aclken,
+  input  logic       clear_request,
   output logic       tick,
   output logic       update,
   output logic       turn_start,
@@ -36,14 +37,23 @@ module bbfb_turn_counter (
       marker_error <= 1'b0;
     end else if (marker_misplaced | marker_missing) begin
       marker_error <= 1'b1;
-    end else if (clear_error) begin
+    end else if (clear_request & axi_aclken) begin
       marker_error <= 1'b0;
     end
   end
 
-  // position is the slot of the sample held in the input register
-  assign tick = aligned & (position == 8'd128);
-  assign turn_start = aligned & (position == 8'd0);
-  assign update = aligned & (position == 8'd64);
+  // position is the slot of the sample held in the input register; the strobes for it
+  // are registered from the next position
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      tick <= 1'b0;
+      update <= 1'b0;
+      turn_start <= 1'b0;
+    end else begin
+      tick <= ~marker & aligned & (position_next == 8'd128);
+      update <= ~marker & aligned & (position_next == 8'd64);
+      turn_start <= marker | (aligned & (position_next == 8'd0));
+    end
+  end
 
 endmodule

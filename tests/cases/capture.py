@@ -13,7 +13,8 @@ def build():
     case.at(1)
     load_sets(case)
     case.write(model.NCO_FREQ, tune_word(0.2371))
-    case.select([16 * entry + (entry % 4) for entry in range(64)])
+    # four entries share slot 0, the others are one slot in four with every address bit used
+    case.select([0, 1, 2, 3] + [16 * entry + 4 * (entry // 2 % 4) + entry % 4 for entry in range(4, 64)])
     case.write(model.CAPTURE_CONFIG, (64 << 16) | 1)
     case.read(model.CAPTURE_CONFIG)
     case.write(model.SEQ_GROW_TURNS, 200)

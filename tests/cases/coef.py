@@ -37,6 +37,14 @@ def build():
         case.write(tap(1, index), (DAMP_TAPS[index] + 300) & 0xFFFF)
         case.read(model.STATUS)
         case.at(turn + 4)
+
+    # the set swaps at a slot 0 whose marker is missing; the old set is free in that turn
+    turn = case.next_turn()
+    case.write(model.CONTROL, 0b0001)
+    case.stimulus.marker[case.cycle(turn + 3)] = False
+    case.write_at(case.cycle(turn + 3, 40), tap(0, 1), GROW_TAPS[1] & 0xFFFF)
+    case.write_at(case.cycle(turn + 3, 60), tap(1, 1), DAMP_TAPS[1] & 0xFFFF)
+    case.at(turn + 5)
     case.read(model.STATUS)
     case.read(tap(1, 0))
     return case
