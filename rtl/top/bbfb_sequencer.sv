@@ -48,8 +48,9 @@ module bbfb_sequencer (
       start_pending <= 1'b0;
       abort_pending <= 1'b0;
     end else if (tick) begin
-      start_pending <= 1'b0;
-      abort_pending <= 1'b0;
+      // a write in the tick cycle waits for the next tick
+      start_pending <= start_write & (next_state == IDLE);
+      abort_pending <= abort_write;
     end else begin
       start_pending <= start_pending | (start_write & (state == IDLE));
       abort_pending <= abort_pending | abort_write;
