@@ -639,7 +639,8 @@ All read-write registers are reset by the core reset only. The AXI reset clears 
      - bunch
      - RW
      - 0
-     - i = 0 to 63, strictly ascending bunch numbers
+     - i = 0 to 63, strictly ascending bunch numbers; a write reaches the capture one cycle after
+       it is accepted, not at a tick
    * - 0x200 + 4(8s + j)
      - COEF[s][j]
      - 15:0

@@ -295,7 +295,7 @@ comes from a vectoring CORDIC.
 3. angle = z[19:4], 16 bits, where 2^16 is one turn.
 
 The error is err = target - angle (16-bit wrap, target = TRACKER_CONFIG[31:16]), so the loop
-settles with the angle at the target. A window's angle is usable for a step from 283 samples after
+settles with the angle at the target. A window's angle is usable for a step from 284 samples after
 its lane-0 slot-0 sample. The window that starts in turn n therefore serves the step at slot 64 of
 turn n+1, whose cosine and sine are presented at the tick of turn n+1 and used by the lanes in turn
 n+2.
@@ -337,7 +337,9 @@ STATUS.fit_valid is set when the fit phase ends normally, and both fit_valid and
 cleared when a sequence starts.
 
 At each tick with ``fit_update`` at 1, the sequencer stops the fit if any lane's ``warmup`` or the
-sum chain's warm-up flag at the tracker was 1 in any cycle since the previous tick. ``fit_update``
+sum chain's warm-up flag at the tracker was 1 for any sample from 7 cycles before the previous tick's
+T0 sample to 3 cycles before this tick's (the flags are registered on their way to the sequencer).
+``fit_update``
 is then 0 for the rest of the phase, STATUS.fit_aborted is set and fit_valid stays 0. A seq_abort
 pending at the same tick takes priority and sets neither flag.
 
@@ -382,13 +384,13 @@ L4     lane       filter adder tree, log magnitude
 L5     lane       filter adder tree, log magnitude
 L6     lane       filter adder tree, log magnitude
 L7     lane       ``kick_data``, ``kick_marker`` and ``capture_data`` output registers
-T8     top        kick merge (drive added, saturated)
-T9     top        delay
+T8     top        lane kicks registered, drive of the turn selected
+T9     top        kick merge (drive added, saturated)
 T10    top        delay
 T11    top        kick output register (early clock branch)
 =====  =========  =====================================================================
 
-T9 and T10 bring the path to the 12 registers that the ring's timing system fixes and give the long
+T10 brings the path to the 12 registers that the ring's timing system fixes and give the long
 route from the band centre to the south pins its own cycles. The fit runs beside the kick path and
 ends after it. The fit word is read one cycle ahead of the sample's entry into L4 and registered in
 L5, the error e_sat is registered in L8 and the products mant e_sat in L9. The increments are rounded
@@ -726,7 +728,10 @@ register clocked at 3.3 ns (3.47 ns with OCV) cannot meet them, because ``xbus_o
 The kick output registers (T11) and the second crossing-bus stage are therefore clocked from an early
 branch of about 2.6 ns, which leaves about 1.2 ns (``xbus_out``) and 2.0 ns (``kick_*``) from the
 register to the pin. The path into them gains the difference as setup margin and loses nothing in
-hold. The rule stays open until the top's clock tree is built and timed.
+hold. The AXI slave's copy of the core reset (``ready_reset_n``), which gates the three AXI ready
+outputs, goes on the same early branch, because the core reset can fall at a ``clk`` edge between
+two ``axi_clk`` edges and the ready must be low at the next ``axi_clk`` edge. The rule stays open until
+the top's clock tree is built and timed.
 
 Lane port budgets
 -----------------
