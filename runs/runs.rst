@@ -17,8 +17,11 @@ top-place-1              before       placement  -2.20     -593        -0.05    
                          610f249
 mutants-baseline-1       610f249      mutants    n/a       n/a         n/a        n/a       n/a   failed: capture reads
 mutants-2                0ff9671      mutants    n/a       n/a         n/a        n/a       n/a   passed, 5 survivors
+top-place-2              f6a04a4      placement  -1.08     -3.70       -0.38      n/a       n/a   20,639 logic cells, band 49.3%
+mutants-3                f6a04a4      mutants    n/a       n/a         n/a        n/a       n/a   26 of 30, 19 of 20 control
 =======================  ===========  =========  ========  ==========  =========  ========  ====  ===============================
 
 Records: `lane first synthesis and TAPS <lane-first-synthesis.rst>`_,
 `lane placement <lane-placement.rst>`_, `top first placement <top-first-placement.rst>`_,
-`capture packer and the mutant baseline <capture-packer.rst>`_.
+`capture packer and the mutant baseline <capture-packer.rst>`_,
+`top timing at placement <top-placement-timing.rst>`_.

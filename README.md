@@ -26,12 +26,13 @@ clocks and estimated parasitics at the slow corner with 5% OCV and 0.25 ns uncer
 | samples per cycle (workload) | at least 4.0 | 4.000 | bench workload, 0ff9671 |
 | sample-to-kick latency | at most 12, constant | 12 in every run | bench, 0ff9671 |
 | crossing-bus latency | exactly 2 | 2 in every run | bench, 0ff9671 |
-| mutants caught (top) | 26 of 30, 14 of 20 control | passed, 5 survivors listed | signoff `--only mutants`, 0ff9671 |
+| mutants caught (top) | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | signoff `--only mutants`, f6a04a4 |
+| mutants caught (lane) | 26 of 30, 14 of 20 control | passed, 1 survivor | signoff `--only mutants`, 0ff9671 |
 | lane cells at synthesis (logic, no buffers or ties) | estimate 17,000, limit 34,000 | 17,393 at TAPS 6 | lane-synth-taps6, 610f249 |
-| top cells at synthesis (logic, no buffers or ties) | estimate 13,000, limit 26,000 | 22,735 | top-place-1, before 610f249 |
+| top cells (logic, no buffers or ties) | estimate 13,000, limit 26,000 | 20,639 | top-place-2, f6a04a4 |
 | lane placed setup WNS, slow | no worse than -0.42 ns | +0.23 ns, TNS 0 | lane-place-taps6, 610f249 |
 | lane utilization | 52% | 53% | lane-place-taps6, 610f249 |
-| top placed setup WNS, slow | met | -2.20 ns, TNS -593 ns | top-place-1, before 610f249 |
+| top placed setup WNS, slow | met | -1.08 ns (AXI ready outputs), TNS -3.70 ns | top-place-2, f6a04a4 |
 | lane and top constraints (`signoff --early`) | pass | lock, sdc, constrained, exceptions pass | lane-early, top-early, 4839735 |
 | clock insertion, tap spread, flat skew, hold-buffer share | 5.1 ns, 100 ps, 0.8 ns, 10% | not built yet | |
 | static IR drop | 1% lane, 2% top | not measured yet | |
