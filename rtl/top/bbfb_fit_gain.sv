@@ -1,6 +1,7 @@
 module bbfb_fit_gain (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        port_reset_n,
   input  logic        tick,
   input  logic        counting,
   input  logic [15:0] turn_index,
@@ -153,9 +154,11 @@ module bbfb_fit_gain (
     end
   end
 
-  // the gain for the next turn must be complete by the tick that presents it
+  // the gain for the next turn must be complete by the tick that presents it. The check also
+  // waits for the reset pin, because the registered reset holds any value until the pin's first
+  // low level has passed through it.
   always_ff @(posedge clk) begin
-    if (reset_n && tick) begin
+    if (port_reset_n && reset_n && tick) begin
       assert (ready);
       assert (!counting || turn == turn_index + 16'd1);
     end

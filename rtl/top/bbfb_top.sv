@@ -246,13 +246,14 @@ module bbfb_top (
   );
 
   bbfb_fit_gain u_fit_gain (
-    .clk        (clk),
-    .reset_n    (core_reset_n),
-    .tick       (tick),
-    .counting   (fit_counting),
-    .turn_index (fit_turn),
-    .fit_gain_a (fit_gain_a),
-    .fit_gain_b (fit_gain_b)
+    .clk          (clk),
+    .reset_n      (core_reset_n),
+    .port_reset_n (rst_n),
+    .tick         (tick),
+    .counting     (fit_counting),
+    .turn_index   (fit_turn),
+    .fit_gain_a   (fit_gain_a),
+    .fit_gain_b   (fit_gain_b)
   );
 
   bbfb_tracker u_tracker (
