@@ -1,19 +1,20 @@
 LANE_BUILD = build/lane
 LANE_SYNTH = $(LANE_BUILD)/orfs/results/ihp-sg13g2/bbfb_lane/base
 LANE_OPENROAD = TMPDIR=/tmp openroad -exit -no_init -threads 4
+LANE_OPENROAD_ROUTE = TMPDIR=/tmp openroad -exit -no_init -threads 8
 LANE_SDC = constraints/bbfb_lane.sdc constraints/bbfb_lane_scan.sdc
 LANE_COMMON = flow/common/common.tcl
 
-# openroad stage: database, script, previous database
+# openroad stage: database, script, previous database, optional command
 define lane_stage
 $(LANE_BUILD)/$(1).odb: flow/lane/$(2).tcl $(3) $(LANE_COMMON) $(LANE_SDC)
 	@echo "lane: $(1)"
 	@start=$$$$(date +%s); \
-	$(LANE_OPENROAD) flow/lane/$(2).tcl > $(LANE_BUILD)/$(1).log 2>&1 || { tail -20 $(LANE_BUILD)/$(1).log; exit 1; }; \
+	$(or $(4),$(LANE_OPENROAD)) flow/lane/$(2).tcl > $(LANE_BUILD)/$(1).log 2>&1 || { tail -20 $(LANE_BUILD)/$(1).log; exit 1; }; \
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(LANE_BUILD)/run_times.txt
 endef
 
-.PHONY: lane-synth lane-floorplan lane-place lane-check lane-check-cases
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-global-route lane-route lane-final lane-check lane-check-cases
 
 lane-synth: $(LANE_SYNTH)/1_synth.odb
 
@@ -29,10 +30,22 @@ $(eval $(call lane_stage,3_1_global_place,global_place,$(LANE_BUILD)/2_4_pdn.odb
 $(eval $(call lane_stage,3_2_scan_stitch,scan_stitch,$(LANE_BUILD)/3_1_global_place.odb))
 $(eval $(call lane_stage,3_3_resize,resize,$(LANE_BUILD)/3_2_scan_stitch.odb))
 $(eval $(call lane_stage,3_4_detail_place,detail_place,$(LANE_BUILD)/3_3_resize.odb))
+$(eval $(call lane_stage,4_1_cts,cts,$(LANE_BUILD)/3_4_detail_place.odb,$(LANE_OPENROAD_ROUTE)))
+$(eval $(call lane_stage,5_1_global_route,global_route,$(LANE_BUILD)/4_1_cts.odb,$(LANE_OPENROAD_ROUTE)))
+$(eval $(call lane_stage,5_2_detail_route,detail_route,$(LANE_BUILD)/5_1_global_route.odb,$(LANE_OPENROAD_ROUTE)))
+$(eval $(call lane_stage,6_final,final,$(LANE_BUILD)/5_2_detail_route.odb,$(LANE_OPENROAD_ROUTE)))
 
 lane-floorplan: $(LANE_BUILD)/2_4_pdn.odb
 
 lane-place: $(LANE_BUILD)/3_4_detail_place.odb
+
+lane-cts: $(LANE_BUILD)/4_1_cts.odb
+
+lane-global-route: $(LANE_BUILD)/5_1_global_route.odb
+
+lane-route: $(LANE_BUILD)/5_2_detail_route.odb
+
+lane-final: $(LANE_BUILD)/6_final.odb
 
 lane-check: $(LANE_BUILD)/3_4_detail_place.odb
 	DATABASE=$< TARGETS=flow/lane/targets.tcl $(LANE_OPENROAD) scripts/check_floorplan.tcl
@@ -42,3 +55,41 @@ lane-check-cases: $(LANE_BUILD)/3_4_detail_place.odb
 	mkdir -p $(LANE_BUILD)/cases
 	PLACED=$< CASE=$(LANE_BUILD)/cases/macro_flipped.odb $(LANE_OPENROAD) tests/cases/lane_macro_flipped.tcl
 	! DATABASE=$(LANE_BUILD)/cases/macro_flipped.odb TARGETS=flow/lane/targets.tcl $(LANE_OPENROAD) scripts/check_floorplan.tcl
+
+# GDS from the final DEF, with the kit's cell and SRAM layouts
+LANE_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+LANE_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+LANE_LEFS = $(LANE_PLATFORM)/lef/sg13g2_tech.lef $(LANE_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(LANE_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+LANE_GDS_CELLS = $(LANE_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(LANE_KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+LANE_GDS_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+.PHONY: lane-gds lane-views
+
+lane-gds: $(LANE_BUILD)/6_final.gds
+
+# the technology file's LEF paths count from the DEF's folder, so it is
+# generated beside the DEF
+$(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_final.odb flow/lane/check_gds.py
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(LANE_PLATFORM)/sg13g2.lyt \
+	  --output $(LANE_BUILD)/bbfb_lane.lyt --lef-files $(LANE_LEFS) --reference-dir $(LANE_BUILD) \
+	  --map-files $(LANE_PLATFORM)/sg13g2.map > $(LANE_BUILD)/6_gds.log 2>&1
+	@start=$$(date +%s); \
+	GDS_ALLOW_EMPTY='$(LANE_GDS_EMPTY)' klayout -zz -rd design_name=bbfb_lane -rd in_def=$(LANE_BUILD)/6_final.def \
+	  -rd in_files="$(LANE_GDS_CELLS)" -rd seal_file= -rd out_file=$(LANE_BUILD)/6_final_partial.gds \
+	  -rd tech_file=$(LANE_BUILD)/bbfb_lane.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(LANE_BUILD)/6_gds.log 2>&1 || { tail -20 $(LANE_BUILD)/6_gds.log; exit 1; }; \
+	$(PYTHON_EXE) flow/lane/check_gds.py $(LANE_BUILD)/6_final_partial.gds bbfb_lane >> $(LANE_BUILD)/6_gds.log 2>&1 || { tail -5 $(LANE_BUILD)/6_gds.log; exit 1; }; \
+	mv $(LANE_BUILD)/6_final_partial.gds $@; \
+	echo "6_gds $$(( $$(date +%s) - start )) s" >> $(LANE_BUILD)/run_times.txt
+
+# timing views for the top, one corner per session
+lane-views: $(LANE_BUILD)/views/bbfb_lane.lef
+
+$(LANE_BUILD)/views/bbfb_lane.lef: $(LANE_BUILD)/6_final.odb flow/lane/views.tcl $(LANE_COMMON) $(LANE_SDC)
+	mkdir -p $(LANE_BUILD)/views
+	for corner in slow typ fast; do \
+	  LANE_CORNER=$$corner $(LANE_OPENROAD) flow/lane/views.tcl > $(LANE_BUILD)/views/$$corner.log 2>&1 \
+	    || { tail -20 $(LANE_BUILD)/views/$$corner.log; exit 1; }; \
+	done
