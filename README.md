@@ -12,8 +12,9 @@ with two coefficient sets, a complex demodulator, a log-magnitude stage and a pe
 The placed lane (1,440.00 x 899.64 um): history SRAMs along the north edge, the I/Q and fit SRAMs
 on the west edge, the ports on the south edge near the east corner.
 
-The design is **not signed off**. It has reached placement at both levels; the clock trees,
-routing, GDS and the full sign-off runs are the next work.
+The design is **not signed off**. The lane has been routed to GDS and run through the whole
+sign-off, which passes every check but setup on one port path (-0.435 ns) and capacitance on one
+net. The top has reached placement; its clock trees, routing, GDS and sign-off are the next work.
 
 ## Status
 
@@ -22,22 +23,29 @@ clocks and estimated parasitics at the slow corner with 5% OCV and 0.25 ns uncer
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| bench runs pass at both levels | all 12 | 12 of 12 | signoff `--only lock,design,bench`, 0ff9671 |
-| samples per cycle (workload) | at least 4.0 | 4.000 | bench workload, 0ff9671 |
-| sample-to-kick latency | at most 12, constant | 12 in every run | bench, 0ff9671 |
-| crossing-bus latency | exactly 2 | 2 in every run | bench, 0ff9671 |
+| bench runs pass at both levels | all 12 | 12 of 12 | signoff `--only lock,design,bench`, eec0c59 |
+| samples per cycle (workload) | at least 4.0 | 4.000 | bench workload, eec0c59 |
+| sample-to-kick latency | at most 12, constant | 12 in every run | bench, eec0c59 |
+| crossing-bus latency | exactly 2 | 2 in every run | bench, eec0c59 |
 | mutants caught (top) | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | signoff `--only mutants`, f6a04a4 |
-| mutants caught (lane) | 26 of 30, 14 of 20 control | passed, 1 survivor | signoff `--only mutants`, 0ff9671 |
+| mutants caught (lane) | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | lane-signoff-2, 1f2300d |
 | lane cells at synthesis (logic, no buffers or ties) | estimate 17,000, limit 34,000 | 17,393 at TAPS 6 | lane-synth-taps6, 610f249 |
 | top cells (logic, no buffers or ties) | estimate 13,000, limit 26,000 | 20,639 | top-place-2, f6a04a4 |
 | lane placed setup WNS, slow | no worse than -0.42 ns | +0.23 ns, TNS 0 | lane-place-taps6, 610f249 |
 | lane utilization | 52% | 53% | lane-place-taps6, 610f249 |
 | top placed setup WNS, slow | met | -1.08 ns (AXI ready outputs), TNS -3.70 ns | top-place-2, f6a04a4 |
-| lane and top constraints (`signoff --early`) | pass | lock, sdc, constrained, exceptions pass | lane-early, top-early, 4839735 |
-| clock insertion, tap spread, flat skew, hold-buffer share | 5.1 ns, 100 ps, 0.8 ns, 10% | not built yet | |
-| static IR drop | 1% lane, 2% top | not measured yet | |
+| lane and top constraints (`signoff --early`) | pass | lock, sdc, constrained, exceptions pass | lane-early, top-early, f6a04a4 |
+| lane sign-off (whole run, both modes) | SIGNOFF PASS | FAIL: slack -0.435 ns, one capacitance, record | lane-signoff-2, 1f2300d |
+| lane DRC, LVS, routing, antenna | clean | 0 DRC markers, LVS pass, 0 router violations | lane-signoff-2, 1f2300d |
+| lane static IR drop | at most 1% | 0.15% | lane-signoff-2, 1f2300d |
+| lane coverage | 90% lines and branches | 97.5% lines, 96.4% branches | lane-signoff-2, 1f2300d |
+| lane utilization at sign-off | 52% | 57.0% | lane-signoff-2, 1f2300d |
+| scan shift flush (lane, top's own chains) | every chain | lane 2 x 891 flops, top chains 8 and 9 | check-scan-lane, check-scan-top, 1e1e1f2 |
+| four-state reset simulation | no control output unknown | 0 of 1,036 cycles | check-four-state, 1e1e1f2 |
+| clock insertion, tap spread, flat skew, hold-buffer share | 5.1 ns, 100 ps, 0.8 ns, 10% | top clock not built yet | |
+| top static IR drop | at most 2% | not measured yet | |
 | flat timing with extracted parasitics | met | not run yet | |
-| DRC, LVS | clean | not run yet | |
+| top DRC, LVS | clean | not run yet | |
 
 Open items stand in [signoff/pending](signoff/pending).
 
@@ -71,6 +79,9 @@ The test command, which CI runs through `.ci/run`, is
 It generates the bench cases from the model, runs `signoff run --only lock,design,bench` and the
 mutant check at both levels, takes the lane through placement and holds it to the floorplan and scan
 targets (`make lane-check`, and `make lane-check-cases`, which must see that check fail on a flipped
-macro), synthesises the top and runs `signoff run --early` at both levels. Other targets:
-`make lane-place`, `make top-place`, `make model-study` (fit-range and mode studies, outside CI) and
+macro), flushes the lane's scan chains (`make check-scan-lane`), runs the four-state reset simulation
+(`make check-four-state`), synthesises the top and runs `signoff run --early` at both levels. Each
+of the project's own checks first runs on its bad input from tests/cases and must fail there. Other targets:
+`make lane-place`, `make lane-gds` and `make lane-views` (the lane through routing, GDS and its
+timing views), `make top-place`, `make check-scan-top`, `make model-study` (fit-range and mode studies, outside CI) and
 `make runs/lane_placed.png`.
