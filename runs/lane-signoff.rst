@@ -45,6 +45,6 @@ constrained, sdc, macros, routing, rtl, power (54.08 mW), ir (0.15% against 1%),
 - ``electrical``: 321.6 fF against 300 fF on ``u_history/u_recent/place4848/X``.
 - ``record``: no row in runs/signoff.csv yet.
 
-Utilization at sign-off is 57.0% against the planned 52%. The clock reaches the registers at
-1.47 ns at the slow corner, with 0.44 ns of skew. An ECO on the routed database for the two
+Utilization at sign-off is 57.1% against the planned 52%. The clock reaches the registers at
+1.49 ns at the slow corner, with 0.50 ns of skew. An ECO on the routed database for the two
 remaining violations is the next stage. Density rules were not run.

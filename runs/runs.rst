@@ -21,7 +21,7 @@ top-place-2              f6a04a4      placement  -1.08     -3.70       -0.38    
 mutants-3                f6a04a4      mutants    n/a       n/a         n/a        n/a       n/a   26 of 30, 19 of 20 control
 lane-route-1             eec0c59      routed     +0.14     0           +0.06      0         0     sign-off: slack, electrical
 lane-signoff-1           eec0c59      sign-off   -0.037    -0.037      +0.06      0         0     FAIL: gatesim, slack, electrical
-lane-route-2             1f2300d      routed     -0.23     -0.23       +0.04      0         0     57.0%, 325,266 um2 of cells
+lane-route-2             1f2300d      routed     -0.23     -0.23       +0.04      0         0     57.1%
 lane-signoff-2           1f2300d      sign-off   -0.435    -0.435      +0.041     0         0     FAIL: slack, electrical, record
 =======================  ===========  =========  ========  ==========  =========  ========  ====  ===============================
 

@@ -39,7 +39,7 @@ clocks and estimated parasitics at the slow corner with 5% OCV and 0.25 ns uncer
 | lane DRC, LVS, routing, antenna | clean | 0 DRC markers, LVS pass, 0 router violations | lane-signoff-2, 1f2300d |
 | lane static IR drop | at most 1% | 0.15% | lane-signoff-2, 1f2300d |
 | lane coverage | 90% lines and branches | 97.5% lines, 96.4% branches | lane-signoff-2, 1f2300d |
-| lane utilization at sign-off | 52% | 57.0% | lane-signoff-2, 1f2300d |
+| lane utilization at sign-off | 52% | 57.1% | lane-signoff-2, 1f2300d |
 | scan shift flush (lane, top's own chains) | every chain | lane 2 x 891 flops, top chains 8 and 9 | check-scan-lane, check-scan-top, 1e1e1f2 |
 | four-state reset simulation | no control output unknown | 0 of 1,036 cycles | check-four-state, 1e1e1f2 |
 | clock insertion, tap spread, flat skew, hold-buffer share | 5.1 ns, 100 ps, 0.8 ns, 10% | top clock not built yet | |
