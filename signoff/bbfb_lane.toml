@@ -1,10 +1,13 @@
 include = "signoff/bbfb_lane.limits.toml"
 design = "designs/bbfb_lane.json"
 
+[vars]
+stage = "6_1_eco"
+
 [files]
 synth = "build/lane/orfs/results/ihp-sg13g2/bbfb_lane/base/1_2_yosys.v"
-odb = "build/lane/6_final.odb"
-gds = "build/lane/6_final.gds"
+odb = "build/lane/$stage.odb"
+gds = "build/lane/$stage.gds"
 
 [[mode]]
 name = "func"

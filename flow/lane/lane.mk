@@ -35,6 +35,14 @@ $(eval $(call lane_stage,5_1_global_route,global_route,$(LANE_BUILD)/4_1_cts.odb
 $(eval $(call lane_stage,5_2_detail_route,detail_route,$(LANE_BUILD)/5_1_global_route.odb,$(LANE_OPENROAD_ROUTE)))
 $(eval $(call lane_stage,6_final,final,$(LANE_BUILD)/5_2_detail_route.odb,$(LANE_OPENROAD_ROUTE)))
 
+# timing and capacitance repair on the routed block, timed on sign-off's extraction
+LANE_ECO_PARASITICS = build/signoff/lane_final/parasitics/slow_1p08V_125C.spef \
+  build/signoff/lane_final/parasitics/fast_1p32V_m40C.spef
+
+$(LANE_ECO_PARASITICS) &: $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.gds
+	signoff run signoff/bbfb_lane.toml -D stage=6_final -j 8 --only parasitics --out build/signoff/lane_final
+$(eval $(call lane_stage,6_1_eco,eco,$(LANE_BUILD)/6_final.odb $(LANE_ECO_PARASITICS),$(LANE_OPENROAD_ROUTE)))
+
 lane-floorplan: $(LANE_BUILD)/2_4_pdn.odb
 
 lane-place: $(LANE_BUILD)/3_4_detail_place.odb
@@ -65,24 +73,32 @@ LANE_GDS_CELLS = $(LANE_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(LANE_KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
 LANE_GDS_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-.PHONY: lane-gds lane-views
+.PHONY: lane-gds lane-eco lane-views
 
 lane-gds: $(LANE_BUILD)/6_final.gds
 
-# the technology file's LEF paths count from the DEF's folder, so it is
-# generated beside the DEF
-$(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_final.odb flow/lane/check_gds.py
+lane-eco: $(LANE_BUILD)/6_1_eco.gds
+
+# GDS from a stage's DEF: stage, log and run-time label. The technology
+# file's LEF paths count from the DEF's folder, so it is generated beside
+# the DEF.
+define lane_gds
+$(LANE_BUILD)/$(1).gds: $(LANE_BUILD)/$(1).odb flow/lane/check_gds.py
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(LANE_PLATFORM)/sg13g2.lyt \
 	  --output $(LANE_BUILD)/bbfb_lane.lyt --lef-files $(LANE_LEFS) --reference-dir $(LANE_BUILD) \
-	  --map-files $(LANE_PLATFORM)/sg13g2.map > $(LANE_BUILD)/6_gds.log 2>&1
-	@start=$$(date +%s); \
-	GDS_ALLOW_EMPTY='$(LANE_GDS_EMPTY)' klayout -zz -rd design_name=bbfb_lane -rd in_def=$(LANE_BUILD)/6_final.def \
-	  -rd in_files="$(LANE_GDS_CELLS)" -rd seal_file= -rd out_file=$(LANE_BUILD)/6_final_partial.gds \
+	  --map-files $(LANE_PLATFORM)/sg13g2.map > $(LANE_BUILD)/$(2).log 2>&1
+	@start=$$$$(date +%s); \
+	GDS_ALLOW_EMPTY='$(LANE_GDS_EMPTY)' klayout -zz -rd design_name=bbfb_lane -rd in_def=$(LANE_BUILD)/$(1).def \
+	  -rd in_files="$(LANE_GDS_CELLS)" -rd seal_file= -rd out_file=$(LANE_BUILD)/$(1)_partial.gds \
 	  -rd tech_file=$(LANE_BUILD)/bbfb_lane.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py >> $(LANE_BUILD)/6_gds.log 2>&1 || { tail -20 $(LANE_BUILD)/6_gds.log; exit 1; }; \
-	$(PYTHON_EXE) flow/lane/check_gds.py $(LANE_BUILD)/6_final_partial.gds bbfb_lane >> $(LANE_BUILD)/6_gds.log 2>&1 || { tail -5 $(LANE_BUILD)/6_gds.log; exit 1; }; \
-	mv $(LANE_BUILD)/6_final_partial.gds $@; \
-	echo "6_gds $$(( $$(date +%s) - start )) s" >> $(LANE_BUILD)/run_times.txt
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(LANE_BUILD)/$(2).log 2>&1 || { tail -20 $(LANE_BUILD)/$(2).log; exit 1; }; \
+	$(PYTHON_EXE) flow/lane/check_gds.py $(LANE_BUILD)/$(1)_partial.gds bbfb_lane >> $(LANE_BUILD)/$(2).log 2>&1 || { tail -5 $(LANE_BUILD)/$(2).log; exit 1; }; \
+	mv $(LANE_BUILD)/$(1)_partial.gds $$@; \
+	echo "$(2) $$$$(( $$$$(date +%s) - start )) s" >> $(LANE_BUILD)/run_times.txt
+endef
+
+$(eval $(call lane_gds,6_final,6_gds))
+$(eval $(call lane_gds,6_1_eco,6_1_eco_gds))
 
 # timing views for the top, one corner per session
 lane-views: $(LANE_BUILD)/views/bbfb_lane.lef

@@ -1,0 +1,152 @@
+source flow/common/common.tcl
+read_db build/lane/6_final.odb
+read_corners RM_IHPSG13_2P_256x32_c2_bm_bist
+set ::clock_tree_built 1
+read_strict_sdc {constraints/bbfb_lane.sdc constraints/bbfb_lane_scan.sdc}
+check_constraints
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# sign-off's extraction of the routed block, one file a corner
+set parasitics build/signoff/lane_final/parasitics
+read_spef -corner slow $parasitics/slow_1p08V_125C.spef
+read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3 > build/lane/reports/6_1_eco_setup_before.rpt
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+remove_fillers
+global_route -start_incremental
+
+set block [ord::get_db_block]
+set changed {}
+
+# drive strengths up on the worst path to every endpoint within the margin
+set stronger {
+  sg13g2_buf_1 sg13g2_buf_4
+  sg13g2_buf_2 sg13g2_buf_4
+  sg13g2_nand2_1 sg13g2_nand2_2
+  sg13g2_nand2b_1 sg13g2_nand2b_2
+  sg13g2_nor2_1 sg13g2_nor2_2
+  sg13g2_a21oi_1 sg13g2_a21oi_2
+}
+set setup_margin 0.1
+for {set round 0} {$round < 4} {incr round} {
+  set sized 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max $setup_margin] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {![dict exists $stronger $master]} continue
+      set name [get_full_name $cell]
+      replace_cell $cell [dict get $stronger $master]
+      lappend changed $name
+      incr sized
+      puts "sized $name $master to [dict get $stronger $master]"
+    }
+  }
+  report_worst_slack -max
+  if {$sized == 0} break
+}
+
+# drivers over their capacitance limit, one size up
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set report [sta::redirect_string_end]
+foreach line [split $report "\n"] {
+  if {![string match "*VIOLATED*" $line]} continue
+  set cell [get_cells -of_objects [get_pins [lindex $line 0]]]
+  set master [get_property $cell ref_name]
+  if {![dict exists $stronger $master]} {
+    error "no stronger cell for [get_full_name $cell] ($master)"
+  }
+  replace_cell $cell [dict get $stronger $master]
+  lappend changed [get_full_name $cell]
+  puts "sized [get_full_name $cell] $master to [dict get $stronger $master]"
+}
+
+# The last gate of the sum_out_i[18] carry was legalized about 85 um away
+# from its three neighbours, which left two long wires on the worst path. It
+# goes back between them and is legalized again.
+set gate [$block findInst u_sum_hop/_541_]
+set neighbour [$block findInst u_sum_hop/_542_]
+$gate setLocation {*}[$neighbour getLocation]
+lappend changed u_sum_hop/_541_
+
+# only the changed cells may move
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $changed} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+foreach name $changed {
+  [$block findInst $name] setPlacementStatus PLACED
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# every net on a changed cell is routed again
+set rerouted {}
+foreach name [lsort -unique $changed] {
+  foreach term [[$block findInst $name] getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $net in $rerouted} continue
+    lappend rerouted $net
+  }
+}
+foreach net $rerouted {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "[llength [lsort -unique $changed]] cells changed, [llength $rerouted] nets rerouted"
+
+global_route -end_incremental -congestion_report_file build/lane/reports/6_1_eco_congestion.rpt
+detailed_route -output_drc build/lane/reports/6_1_eco_route_drc.rpt -verbose 1
+
+# rerouted wires can break the antenna rule again
+set rounds 0
+while {[check_antennas -report_file build/lane/reports/6_1_eco_antennas.rpt] > 0 && $rounds < 2} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  detailed_route -output_drc build/lane/reports/6_1_eco_route_drc.rpt -verbose 1
+  incr rounds
+}
+
+# plain fill only, since decap cells break Metal1 spacing (M1.b) in the kit's deck
+filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+check_placement -verbose
+global_connect
+check_supply_connections
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage build/lane/6_1_eco.odb
+write_def build/lane/6_1_eco.def
+write_verilog build/lane/6_1_eco.v
+
+# timing on extracted parasitics, as in the final stage
+define_process_corner -ext_model_index 0 $platform_dir/IHP_rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef build/lane/6_1_eco.spef
+read_spef build/lane/6_1_eco.spef
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout input_pins} -digits 3 > build/lane/reports/6_1_eco_setup_paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > build/lane/reports/6_1_eco_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > build/lane/reports/6_1_eco_electrical.rpt
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_design_area
