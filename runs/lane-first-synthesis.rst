@@ -1,6 +1,6 @@
-=====================================
+======================================
 Lane first synthesis and the tap count
-=====================================
+======================================
 
 The first synthesis of ``bbfb_lane`` at TAPS 8 (ORFS, hierarchical, ABC area script) gave 20,515
 instances: 19,662 logic cells once 829 buffers and 20 tie cells are set apart, 1,936 flip-flops,

@@ -5,15 +5,15 @@ Lane clock tree, routing and sign-off
 The lane was taken from its placed database through the clock tree, global and detailed routing,
 the final stage and GDS, then through the whole sign-off run in both modes. Two rounds were run.
 
-===================  ===================  ===================
-stage                round 1              round 2
-===================  ===================  ===================
-clock tree           +0.23 / 0 / +0.09    +0.26 / 0 / +0.09
-global route         -0.04 / -0.09 / +0.11  -0.08 / -0.15 / +0.13
-detailed route       0 violations, 731 s  0 violations, 556 s
-final (extracted)    +0.14 / 0 / +0.06    -0.23 / -0.23 / +0.04
-sign-off setup       -0.037 ns            -0.435 ns
-===================  ===================  ===================
+===================  ======================  ======================
+stage                round 1                 round 2
+===================  ======================  ======================
+clock tree           +0.23 / 0 / +0.09       +0.26 / 0 / +0.09
+global route         -0.04 / -0.09 / +0.11   -0.08 / -0.15 / +0.13
+detailed route       0 violations, 731 s     0 violations, 556 s
+final (extracted)    +0.14 / 0 / +0.06       -0.23 / -0.23 / +0.04
+sign-off setup       -0.037 ns               -0.435 ns
+===================  ======================  ======================
 
 Figures are slow-corner WNS / TNS and fast-corner hold in ns. Global route had no overflow in
 either round.
@@ -47,4 +47,4 @@ constrained, sdc, macros, routing, rtl, power (54.08 mW), ir (0.15% against 1%),
 
 Utilization at sign-off is 57.1% against the planned 52%. The clock reaches the registers at
 1.49 ns at the slow corner, with 0.50 ns of skew. An ECO on the routed database for the two
-remaining violations is the next stage. Density rules were not run.
+remaining violations followed (see the lane ECO record). Density rules were not run.

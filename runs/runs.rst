@@ -19,14 +19,19 @@ mutants-baseline-1       610f249      mutants    n/a       n/a         n/a      
 mutants-2                0ff9671      mutants    n/a       n/a         n/a        n/a       n/a   passed, 5 survivors
 top-place-2              f6a04a4      placement  -1.08     -3.70       -0.38      n/a       n/a   20,639 logic cells, band 49.3%
 mutants-3                f6a04a4      mutants    n/a       n/a         n/a        n/a       n/a   26 of 30, 19 of 20 control
-lane-route-1             eec0c59      routed     +0.14     0           +0.06      0         0     sign-off: slack, electrical
-lane-signoff-1           eec0c59      sign-off   -0.037    -0.037      +0.06      0         0     FAIL: gatesim, slack, electrical
+lane-route-1             before       routed     +0.14     0           +0.06      0         0     sign-off: slack, electrical
+                         1f2300d
+lane-signoff-1           before       sign-off   -0.037    -0.037      +0.06      0         0     FAIL: gatesim, slack, electrical
+                         1f2300d
 lane-route-2             1f2300d      routed     -0.23     -0.23       +0.04      0         0     57.1%
 lane-signoff-2           1f2300d      sign-off   -0.435    -0.435      +0.041     0         0     FAIL: slack, electrical, record
+lane-eco-1               844cd8c      ECO        +0.072    0           +0.041     0         0     326,893 um2 of cells
+lane-signoff-3           844cd8c      sign-off   +0.072    0           +0.041     0         0     all checks pass; 3 stale pending rows
 =======================  ===========  =========  ========  ==========  =========  ========  ====  ===============================
 
 Records: `lane first synthesis and TAPS <lane-first-synthesis.rst>`_,
 `lane placement <lane-placement.rst>`_, `top first placement <top-first-placement.rst>`_,
 `capture packer and the mutant baseline <capture-packer.rst>`_,
 `top timing at placement <top-placement-timing.rst>`_,
-`lane clock tree, routing and sign-off <lane-signoff.rst>`_.
+`lane clock tree, routing and sign-off <lane-signoff.rst>`_,
+`lane ECO <lane-eco.rst>`_.
