@@ -26,6 +26,12 @@ capacitance, slow               1 net over            0 over
 routing, antenna                pass                  pass
 ==============================  ====================  ====================
 
+The whole sign-off run on the ECO database passed every check. Its verdict was FAIL only because
+the pending rows for slack, electrical and record then had nothing under them. With those rows
+removed and the figures recorded in runs/signoff.csv, the next whole run gave::
+
+    SIGNOFF PASS bbfb_lane: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
 The setup margin left on the sum chain is thin. More margin would need buffering or moving cells
 of the chain, or a review of the 50% input budget of ``sum_in``. The top's lane views are still
 written from ``6_final``.

@@ -27,6 +27,7 @@ lane-route-2             1f2300d      routed     -0.23     -0.23       +0.04    
 lane-signoff-2           1f2300d      sign-off   -0.435    -0.435      +0.041     0         0     FAIL: slack, electrical, record
 lane-eco-1               844cd8c      ECO        +0.072    0           +0.041     0         0     326,893 um2 of cells
 lane-signoff-3           844cd8c      sign-off   +0.072    0           +0.041     0         0     all checks pass; 3 stale pending rows
+lane-signoff-4           066ceda      sign-off   +0.072    0           +0.041     0         0     SIGNOFF PASS
 =======================  ===========  =========  ========  ==========  =========  ========  ====  ===============================
 
 Records: `lane first synthesis and TAPS <lane-first-synthesis.rst>`_,

@@ -13,8 +13,7 @@ The placed lane (1,440.00 x 899.64 um): history SRAMs along the north edge, the 
 on the west edge, the ports on the south edge near the east corner.
 
 The design is **not signed off**. The lane has been routed to GDS, repaired by an ECO stage and
-passes every check of its whole sign-off run (lane-signoff-3; see the status table for the
-confirming run). The top has reached placement; its clock trees, routing, GDS and sign-off, and
+gives SIGNOFF PASS in its whole sign-off run (lane-signoff-4). The top has reached placement; its clock trees, routing, GDS and sign-off, and
 flat timing across both levels, are the next work.
 
 ## Status
@@ -36,7 +35,7 @@ clocks and estimated parasitics at the slow corner with 5% OCV and 0.25 ns uncer
 | lane utilization | 52% | 53% | lane-place-taps6, 610f249 |
 | top placed setup WNS, slow | met | -1.08 ns (AXI ready outputs), TNS -3.70 ns | top-place-2, f6a04a4 |
 | lane and top constraints (`signoff --early`) | pass | lock, sdc, constrained, exceptions pass | lane-early, top-early, f6a04a4 |
-| lane sign-off (whole run, both modes) | SIGNOFF PASS | every check passes; verdict FAIL only on three stale pending rows, since removed | lane-signoff-3, 844cd8c |
+| lane sign-off (whole run, both modes) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | lane-signoff-4, 066ceda |
 | lane setup and hold at sign-off | 0 or better | +0.072 ns (slow), hold +0.041 ns (fast) | lane-signoff-3, 844cd8c |
 | lane DRC, LVS, routing, antenna | clean | 0 DRC markers, LVS pass, 0 router violations | lane-signoff-3, 844cd8c |
 | lane static IR drop | at most 1% | 0.15% | lane-signoff-2, 1f2300d (ir passes again in lane-signoff-3) |
