@@ -91,6 +91,8 @@ class Operation:
         self.alternative_valid = False
         self.uncertain = False
         self.readout = None
+        self.exact = False
+        self.probe = 0
         self.duration = timing.WRITE_CYCLES if kind == "write" else timing.READ_CYCLES
 
     def expect(self, value, response=RESPONSE_OKAY):
@@ -139,6 +141,7 @@ class Model:
         self.record_done = np.full(RECORDS, -1, np.int64)
         self.lanes = Lanes()
         self.readouts = []
+        self.tracker_errors = []
         self.align()
         self.make_dither()
         self.reset_state(0)
@@ -160,6 +163,7 @@ class Model:
         slot_list = [0] * cycles
         warm_list = [True] * cycles
         error_list = [False] * cycles
+        loose_list = [False] * cycles
         for t in range(cycles):
             if reset[t]:
                 position = 0
@@ -178,6 +182,7 @@ class Model:
                 if fault:
                     good = 0
             slot_list[t] = position
+            loose_list[t] = not aligned
             warm_list[t] = (not aligned) or good < 256
             if aligned and good < 256:
                 good += 1
@@ -189,6 +194,7 @@ class Model:
         self.slot = slot
         self.warm = warm
         self.error = error
+        self.loose = np.array(loose_list, bool)
         self.error_times = np.flatnonzero(error)
         self.tick_sample = self.find_position(timing.TICK_SLOT)
         self.update_sample = self.find_position(timing.UPDATE_SLOT)
@@ -377,6 +383,7 @@ class Model:
             self.tracker_result = None
             if enable:
                 angle = cordic.vector(acc_i, acc_q)
+                self.tracker_errors.append((t, signed(target - angle, 16)))
                 error = signed(target - angle, 16) << 16
         if error is not None:
             self.freq = (self.freq + (error >> ki_shift)) & MASK32
@@ -393,11 +400,11 @@ class Model:
 
     def tick(self, t):
         remaining = []
-        for cycle, address, value in self.pending:
-            if cycle + timing.WRITE_APPLY_CYCLES <= t:
+        for effect, address, value in self.pending:
+            if effect < t + timing.TICK_EDGE:
                 self.apply(address, value)
             else:
-                remaining.append((cycle, address, value))
+                remaining.append((effect, address, value))
         self.pending = remaining
         effective = self.effective
 
@@ -509,6 +516,12 @@ class Model:
         operation.duration = int(np.argmin(axi)) + 1
         return True
 
+    def start_cycle(self, c):
+        aclken = self.stimulus.aclken
+        while c < self.cycles and not (c > 0 and aclken[c - 1]):
+            c += 1
+        return c
+
     def operate(self, operation):
         address = operation.address & 0xFFFC
         c = operation.cycle
@@ -533,7 +546,8 @@ class Model:
             else:
                 self.alternatives.pop(address, None)
             self.registers[address] = stored
-            self.pending.append((c, address, value & MASK32 if address == CONTROL else stored))
+            effect = self.start_cycle(c) + timing.WRITE_EFFECT_EDGE
+            self.pending.append((effect, address, value & MASK32 if address == CONTROL else stored))
             if address == CAPTURE_CONFIG:
                 self.lanes.capture_source = (stored >> 24) & 1
             return
@@ -655,6 +669,9 @@ class Model:
             if operation.uncertain:
                 continue
             first = readout.passes[0] if readout.passes else None
+            if operation.exact:
+                self.resolve_exact(readout)
+                continue
             reset_time = readout.reset_time
             if reset_time is not None and (first is None or first[0] > reset_time):
                 if reset_time >= c + 8 and (first is None or first[0] > reset_time + uncertain):
@@ -683,6 +700,15 @@ class Model:
                 operation.alternative_valid = True
                 operation.duration = readout.passes[1][0] - c + 2 * timing.READ_CYCLES
 
+    def resolve_exact(self, readout):
+        operation = readout.operation
+        earliest = self.start_cycle(operation.cycle) + timing.READOUT_FIRST_SAMPLE
+        answers = [entry for entry in readout.passes if entry[0] >= earliest]
+        if readout.reset_time is not None or readout.cancelled or not answers:
+            raise ValueError("exact readout at cycle %d has no undisturbed answer" % operation.cycle)
+        operation.expect(answers[0][1])
+        operation.duration = answers[0][0] - operation.cycle + 2 * timing.READ_CYCLES
+
     def make_compare(self):
         stimulus = self.stimulus
         cycles = self.cycles
@@ -698,6 +724,23 @@ class Model:
             compare[start:stop + 1] = False
         compare[:timing.KICK_LATENCY] = False
         self.compare = compare
+
+        # kick_marker alone is known once the lanes are out of reset, aligned or not
+        span = timing.KICK_LATENCY + timing.MARKER_ONLY_MARGIN
+        quiet = np.convolve((~stimulus.reset_n).astype(np.int64), np.ones(span + 1, np.int64))[:cycles] == 0
+        quiet[:span] = False
+        self.marker_compare = quiet & ~compare
+
+        # the unaligned count may restart one sample early, with the sample that enters L1 as the
+        # lane's reset register rises, so one of the two cycles ending at such a marker has it
+        loose = np.zeros(cycles, bool)
+        pulses = np.flatnonzero(self.loose & (self.slot == 0) & ~self.in_reset) + timing.KICK_LATENCY
+        for pulse in pulses[pulses < cycles].tolist():
+            if self.marker_compare[pulse - 1:pulse + 1].all():
+                loose[pulse - 1:pulse + 1] = True
+            else:
+                self.marker_compare[pulse - 1:pulse + 1] = False
+        self.marker_window = loose
 
 
 def simulate(stimulus, operations):

@@ -9,6 +9,11 @@ WINDOW_LAST = 96
 SPACING = 16
 READOUT_SPACING = 320
 
+# NCO_FREQ reads one turn apart measure the phase error of the tracker step between them
+PROBE_START = 1
+PROBE_EARLY = 2
+PROBE_SETTLED = 3
+
 
 def tune_word(tune):
     return round(tune * (1 << 32)) & model.MASK32
@@ -33,6 +38,8 @@ class Case:
         self.stimulus.marker[first_marker::TURN] = True
         self.operations = []
         self.figure = 0
+        self.tracker_tolerance = 0
+        self.tracker_ki_shift = 0
         self.cursor = 0
         self.amplitude = np.zeros((cycles, 4), np.int64)
         self.core_reset(0, reset_length)
@@ -121,15 +128,23 @@ class Case:
     def read(self, address):
         return self.add(self.place(), "read", address)
 
-    def readout(self, bunch, half=0):
-        return self.add(self.place(), "read", model.READOUT_WINDOW + 8 * bunch + 4 * half,
-                        spacing=READOUT_SPACING)
+    def readout(self, bunch, half=0, cycle=None, exact=False):
+        if cycle is None:
+            cycle = self.place()
+        operation = self.add(cycle, "read", model.READOUT_WINDOW + 8 * bunch + 4 * half, spacing=READOUT_SPACING)
+        operation.exact = exact
+        return operation
 
     def write_at(self, cycle, address, data, partial=False):
         return self.add(cycle, "write", address, data, partial)
 
     def read_at(self, cycle, address, spacing=SPACING):
         return self.add(cycle, "read", address, spacing=spacing)
+
+    def probe(self, cycle, kind):
+        operation = self.read_at(cycle, model.NCO_FREQ)
+        operation.probe = kind
+        return operation
 
     def coefficients(self, coefficient_set, taps):
         for tap, value in enumerate(taps):

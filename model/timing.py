@@ -16,8 +16,13 @@ DITHER_STAGE = 9
 # the dither LFSR holds its reset value during cycle c when rst_n line c - 3 was low
 LFSR_RESET_CYCLES = 3
 
-# a register write issued in cycle c takes effect at the first tick sample >= c + 16
-WRITE_APPLY_CYCLES = 16
+# the bench starts an operation in the first cycle s >= its issue cycle that follows an axi_clk
+# edge; a write then takes effect at edge s + 4, the edge that raises bvalid
+WRITE_EFFECT_EDGE = 4
+
+# the tick of the slot-128 sample t acts at edge t + 2, and a write reaches the core at the
+# first tick edge after the edge at which it takes effect
+TICK_EDGE = 2
 
 # the top's tick and nco update, at these slots of the sample in T0
 TICK_SLOT = 128
@@ -34,12 +39,21 @@ WARM_SEEN_AFTER = 3
 # a readout read issued in cycle c is answered by a pass of sample t >= c - 16, and a pass
 # with t < c + 16 may also be missed (then the next pass answers)
 READOUT_UNCERTAIN_CYCLES = 16
+
+# a readout read started in cycle s (AR handshake at edge s + 2) is answered exactly by the
+# first pass of a sample t >= s - 8
+READOUT_FIRST_SAMPLE = -8
+
 READOUT_TIMEOUT_CYCLES = 512
 
 # kicks are not compared from a reset start until this long after the lanes take the
 # first marker after it (the lanes take marker line m at edge m + 2)
 LANE_MARKER_CYCLES = 2
 DONT_CARE_AFTER_MARKER = 16
+
+# kick_marker alone is still compared in those cycles when rst_n was high on the kick's own
+# line and on this many lines before its sample's
+MARKER_ONLY_MARGIN = 4
 
 # longest duration of an AXI operation, for scheduling and reset overlap
 WRITE_CYCLES = 12

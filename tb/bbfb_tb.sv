@@ -23,6 +23,14 @@ module bbfb_tb;
   localparam int STIM_MARKER = 37;
   localparam int STIM_ACLKEN = 36;
 
+  localparam int KICK_COMPARE = 67;
+  localparam int MARKER_COMPARE = 66;
+  localparam int MARKER_WINDOW = 65;
+
+  localparam logic [1:0] PROBE_START = 2'd1;
+  localparam logic [1:0] PROBE_EARLY = 2'd2;
+  localparam logic [1:0] PROBE_SETTLED = 2'd3;
+
   localparam int OUTCOME_NONE = 0;
   localparam int OUTCOME_DONE = 1;
   localparam int OUTCOME_ABORTED = 2;
@@ -117,6 +125,7 @@ module bbfb_tb;
   int    failures;
   string first_failure;
   int    kick_mismatches;
+  int    marker_mismatches;
   int    xbus_mismatches;
   int    axi_mismatches;
   int    protocol_errors;
@@ -128,6 +137,9 @@ module bbfb_tb;
 
   // kick figures
   int    compared_cycles;
+  int    marker_cycles;
+  int    window_markers;
+  bit    window_open;
   int    run_start;
   int    run_length;
   int    run_lanes;
@@ -179,6 +191,13 @@ module bbfb_tb;
   int    readout_okay_even;
   int    readout_okay_odd;
   int    readout_timeouts;
+
+  // tracker phase error from frequency steps
+  logic [31:0] probe_frequency;
+  bit          probe_valid;
+  int          early_error;
+  int          settled_error;
+  int          settled_steps;
 
   // drive run
   logic [15:0] turn_drive;
@@ -276,6 +295,7 @@ module bbfb_tb;
     failures = 0;
     first_failure = "";
     kick_mismatches = 0;
+    marker_mismatches = 0;
     xbus_mismatches = 0;
     axi_mismatches = 0;
     protocol_errors = 0;
@@ -283,6 +303,14 @@ module bbfb_tb;
     stop = 0;
     xbus_candidate = '1;
     compared_cycles = 0;
+    marker_cycles = 0;
+    window_markers = 0;
+    window_open = 0;
+    probe_frequency = 32'd0;
+    probe_valid = 0;
+    early_error = 0;
+    settled_error = 0;
+    settled_steps = 0;
     run_start = 0;
     run_length = 0;
     run_lanes = 0;
@@ -431,6 +459,34 @@ module bbfb_tb;
     operation_active = 0;
   endtask
 
+  // the integral path adds (err << 16) >>> ki_shift to the frequency at each step, so a
+  // frequency difference over one step gives the phase error err exactly
+  task automatic take_probe(logic [1:0] kind, logic [31:0] frequency);
+    int          error;
+    int          magnitude;
+    logic [31:0] step;
+
+    step = frequency - probe_frequency;
+    error = int'((longint'(signed'(step)) <<< meta[3][3:0]) >>> 16);
+    magnitude = error < 0 ? -error : error;
+    if (kind != PROBE_START && !probe_valid) begin
+      fail("frequency probe without a start");
+      $display("ERROR cycle %0d: op %0d ends a phase error measurement that has no start", cycle, operation_index);
+    end else if (kind == PROBE_EARLY) begin
+      early_error = magnitude > early_error ? magnitude : early_error;
+    end else if (kind == PROBE_SETTLED) begin
+      settled_steps++;
+      settled_error = magnitude > settled_error ? magnitude : settled_error;
+      if (magnitude > int'(meta[2])) begin
+        protocol_errors++;
+        $display("ERROR cycle %0d: tracker phase error %0d after settling, tolerance %0d", cycle, error, meta[2]);
+        fail("tracker phase error over the tolerance");
+      end
+    end
+    probe_frequency = frequency;
+    probe_valid = 1;
+  endtask
+
   task automatic complete_read();
     logic [31:0] got;
     bit          data_good;
@@ -458,6 +514,9 @@ module bbfb_tb;
       $display("ERROR cycle %0d: op %0d read 0x%04h SLVERR with data %08h, not 0", cycle, operation_index, operation_address,
                seen_rdata);
       fail("SLVERR read data not 0");
+    end
+    if (operation_flags[3:2] != 2'd0) begin
+      take_probe(operation_flags[3:2], seen_rdata);
     end
 
     // a readout takes one turn unless a reset or realignment intervenes, else it times out at 512 cycles
@@ -586,7 +645,36 @@ module bbfb_tb;
 
     marker_seen[cycle] = kick_marker;
     expected = expected_kick[cycle];
-    if (expected[67]) begin
+
+    // where kick data are not compared after a reset, kick_marker still follows the lanes'
+    // slot counters, aligned or free-running; a two-cycle window carries exactly one marker
+    if (window_open && !(expected[MARKER_WINDOW] && expected[MARKER_COMPARE] && !expected[KICK_COMPARE])) begin
+      window_open = 0;
+      if (window_markers != 1) begin
+        marker_mismatches++;
+        $display("ERROR cycle %0d: %0d kick markers in the two cycles before, expected 1 from the free-running count",
+                 cycle, window_markers);
+        fail("kick_marker count wrong after a reset");
+      end
+      window_markers = 0;
+    end
+    if (!expected[KICK_COMPARE] && expected[MARKER_COMPARE] && expected[MARKER_WINDOW]) begin
+      marker_cycles++;
+      window_open = 1;
+      window_markers += kick_marker ? 1 : 0;
+    end else if (!expected[KICK_COMPARE] && expected[MARKER_COMPARE]) begin
+      marker_cycles++;
+      if (kick_marker != expected[64]) begin
+        marker_mismatches++;
+        if (marker_mismatches <= shown) begin
+          $display("ERROR cycle %0d: kick_marker expected %0d got %0d after a reset", cycle, expected[64],
+                   kick_marker);
+        end
+        fail("kick_marker mismatch after a reset");
+      end
+    end
+
+    if (expected[KICK_COMPARE]) begin
       compared_cycles++;
       lanes = 0;
       for (int lane = 0; lane < 4; lane++) begin
@@ -725,7 +813,7 @@ module bbfb_tb;
 
   // with zero taps every kick of a turn carries the same drive value
   task automatic check_drive();
-    if (!expected_kick[cycle][67]) begin
+    if (!expected_kick[cycle][KICK_COMPARE]) begin
       turn_drive_valid = 0;
       return;
     end
@@ -783,7 +871,7 @@ module bbfb_tb;
           clean &= !reset_at(other);
         end
         for (int other = at + 1; other <= at + LATENCY_SPAN; other++) begin
-          clean &= expected_kick[other][67];
+          clean &= expected_kick[other][KICK_COMPARE];
         end
         if (clean) begin
           clean_markers++;
@@ -874,6 +962,15 @@ module bbfb_tb;
       fail("marker run has no readout timeout");
       $display("ERROR marker run ended no readout with the 512-cycle timeout");
     end
+    if (meta[2] != 32'd0) begin
+      if (settled_steps == 0 || early_error <= int'(meta[2])) begin
+        fail("tracker convergence not shown");
+        $display("ERROR tracker: %0d settled steps, early phase error %0d, both needed above 0 and the tolerance %0d",
+                 settled_steps, early_error, meta[2]);
+      end
+      $display("run %s: tracker phase error %0d early, at most %0d over %0d settled steps, tolerance %0d", test_name,
+               early_error, settled_error, settled_steps, meta[2]);
+    end
     if (test_name == "drive" && drive_values < 2) begin
       fail("drive run shows no drive change");
       $display("ERROR drive run saw %0d distinct drive values at turn starts, at least 2 needed", drive_values);
@@ -881,6 +978,8 @@ module bbfb_tb;
 
     $display("run %s: %0d cycles, %0d kick cycles compared, %0d kick mismatches, %0d xbus mismatches",
              test_name, cycle, compared_cycles, kick_mismatches, xbus_mismatches);
+    $display("run %s: %0d cycles with kick_marker compared alone, %0d mismatches", test_name, marker_cycles,
+             marker_mismatches);
     $display("run %s: %0d ops, %0d completed, %0d cancelled by AXI reset, %0d response or data mismatches, %0d protocol and %0d reset errors",
              test_name, operation_count, completed_count, aborted_count, axi_mismatches, protocol_errors,
              reset_errors);

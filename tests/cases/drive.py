@@ -18,11 +18,17 @@ def build():
     case.read(model.NCO_FREQ)
     case.write(model.NCO_FREQ, tune_word(0.40))
     case.write(model.TRACKER_CONFIG, (0xC000 << 16) | (8 << 4) | 4)
-    case.write(model.CONTROL, 0b0100)
+
+    # CONTROL writes on both sides of the tick edge: the first takes effect two cycles before
+    # it and closes the loop at that tick, the second takes effect at the tick edge and opens
+    # the loop only at the next tick
+    case.write_at(case.cycle(12, 124), model.CONTROL, 0b0100)
     case.at(24)
     case.read(model.NCO_FREQ)
     case.write(model.DRIVE_AMPLITUDE, 12345)
-    case.write(model.CONTROL, 0)
+    case.write_at(case.cycle(24, 126), model.CONTROL, 0)
+    case.at(25)
+    case.read(model.CONTROL)
     case.at(30)
     case.read(model.NCO_FREQ)
     case.read(model.DRIVE_AMPLITUDE)

@@ -5,7 +5,7 @@ from scenario import Case, load_sets, tune_word
 
 
 def build():
-    case = Case("readout", 12600)
+    case = Case("readout", 13000)
     case.oscillate(0.2371, 30, mode=7, envelope=[(6, 1077469586)])
     case.oscillate(0.2371, 8, phase=0.3)
     case.finish()
@@ -29,5 +29,15 @@ def build():
                 shift += 1
             case.stimulus.aclken[shift:] = (np.arange(shift, case.cycles) % 2) == 0
             case.cursor = shift + 64
+    case.read(model.FIT_TURN)
+
+    # the reply comes from the first pass of a sample driven at least 8 cycles before the
+    # read starts (10 before the AR handshake), so a pass 9 or 10 cycles before must not answer
+    for index, lag in enumerate([8, 9, 10, 9]):
+        start = case.place()
+        if not case.stimulus.aclken[start - 1]:
+            start += 1
+        _, slot = case.position(start - lag)
+        case.readout(4 * slot + index, 1, cycle=start, exact=True)
     case.read(model.FIT_TURN)
     return case

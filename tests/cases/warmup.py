@@ -39,6 +39,9 @@ def build():
         turn = case.next_turn(2)
         start = case.cycle(turn, 140)
         case.core_reset(start, length)
+        if length == 16:
+            # the lanes stay unaligned for more than a turn, so kick_marker shows their free-running count
+            marker[case.cycle(turn + 1)] = False
         case.at(turn + 1 + length // 256)
         case.read(model.STATUS)
         case.readout(4 * 80 + 1, 1)
