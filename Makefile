@@ -3,13 +3,22 @@ PYTHON ?= python3
 PYTHON_EXE ?= /opt/eda/bin/python3
 export TMPDIR := /tmp
 
-.PHONY: all cases model-study ci ci-function ci-lane ci-early signoff clean
+.PHONY: all cases model-study ci ci-function ci-lane ci-early signoff clean FORCE
 
 all: ci
+
+# stages depend on the content of their committed inputs, not on their dates: each input has a
+# checksum file under build/stamps that is rewritten only when the content changes
+STAMPS = build/stamps
+stamp = $(patsubst %,$(STAMPS)/%.sum,$(1))
+
+$(STAMPS)/%.sum: % FORCE
+	@mkdir -p $(@D); sum=$$(sha256sum < $<); test -f $@ && test "$$(cat $@)" = "$$sum" || echo "$$sum" > $@
 
 include flow/lane/lane.mk
 include flow/top/top.mk
 include flow/checks.mk
+include flow/measure.mk
 
 # bench vectors from the reference model
 cases:
@@ -20,10 +29,10 @@ model-study:
 	$(PYTHON) model/fit_study.py
 	$(PYTHON) model/mode_study.py
 
-# bench, lock, design and mutants at both levels
+# bench, coverage, lock, design and mutants at both levels
 ci-function: cases
-	signoff run signoff/bbfb_top.toml -j 4 --only lock,design,bench --out build/signoff/top_function
-	signoff run signoff/bbfb_lane.toml -j 4 --only lock,design,bench --out build/signoff/lane_function
+	signoff run signoff/bbfb_top.toml -j 4 --only lock,design,bench,coverage --out build/signoff/top_function
+	signoff run signoff/bbfb_lane.toml -j 4 --only lock,design,bench,coverage --out build/signoff/lane_function
 	signoff run signoff/bbfb_top.toml -j 8 --only mutants --out build/signoff/top_mutants
 	signoff run signoff/bbfb_lane.toml -j 8 --only mutants --out build/signoff/lane_mutants
 
@@ -53,7 +62,7 @@ clean:
 PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 
-runs/lane_placed.png: build/lane/3_4_detail_place.odb scripts/layout_image.py
+runs/lane_placed.png: build/lane/3_4_detail_place.odb $(call stamp,scripts/layout_image.py)
 	DATABASE=$< DEF=build/lane/3_4_detail_place.def openroad -exit -no_init scripts/write_def.tcl
 	$(PYTHON_EXE) scripts/layout_image.py build/lane/3_4_detail_place.def $@ \
 	  $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef

@@ -7,7 +7,7 @@ LANE_COMMON = flow/common/common.tcl
 
 # openroad stage: database, script, previous database, optional command
 define lane_stage
-$(LANE_BUILD)/$(1).odb: flow/lane/$(2).tcl $(3) $(LANE_COMMON) $(LANE_SDC)
+$(LANE_BUILD)/$(1).odb: $(call stamp,flow/lane/$(2).tcl $(LANE_COMMON) $(LANE_SDC)) $(3)
 	@echo "lane: $(1)"
 	@start=$$$$(date +%s); \
 	$(or $(4),$(LANE_OPENROAD)) flow/lane/$(2).tcl > $(LANE_BUILD)/$(1).log 2>&1 || { tail -20 $(LANE_BUILD)/$(1).log; exit 1; }; \
@@ -18,7 +18,7 @@ endef
 
 lane-synth: $(LANE_SYNTH)/1_synth.odb
 
-$(LANE_SYNTH)/1_synth.odb: $(wildcard rtl/common/*.sv rtl/lane/*.sv) constraints/bbfb_lane.sdc flow/lane/config.mk
+$(LANE_SYNTH)/1_synth.odb: $(call stamp,$(wildcard rtl/common/*.sv rtl/lane/*.sv) constraints/bbfb_lane.sdc flow/lane/config.mk)
 	mkdir -p $(LANE_BUILD)
 	TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/lane/config.mk) synth > $(LANE_BUILD)/1_synth.log 2>&1 || { tail -20 $(LANE_BUILD)/1_synth.log; exit 1; }
 
@@ -73,7 +73,7 @@ LANE_GDS_CELLS = $(LANE_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(LANE_KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
 LANE_GDS_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-.PHONY: lane-gds lane-eco lane-views
+.PHONY: lane-gds lane-eco lane-views lane-latency
 
 lane-gds: $(LANE_BUILD)/6_final.gds
 
@@ -83,7 +83,7 @@ lane-eco: $(LANE_BUILD)/6_1_eco.gds
 # file's LEF paths count from the DEF's folder, so it is generated beside
 # the DEF.
 define lane_gds
-$(LANE_BUILD)/$(1).gds: $(LANE_BUILD)/$(1).odb flow/lane/check_gds.py
+$(LANE_BUILD)/$(1).gds: $(LANE_BUILD)/$(1).odb $(call stamp,flow/lane/check_gds.py)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(LANE_PLATFORM)/sg13g2.lyt \
 	  --output $(LANE_BUILD)/bbfb_lane.lyt --lef-files $(LANE_LEFS) --reference-dir $(LANE_BUILD) \
 	  --map-files $(LANE_PLATFORM)/sg13g2.map > $(LANE_BUILD)/$(2).log 2>&1
@@ -103,9 +103,19 @@ $(eval $(call lane_gds,6_1_eco,6_1_eco_gds))
 # timing views for the top, one corner per session
 lane-views: $(LANE_BUILD)/views/bbfb_lane.lef
 
-$(LANE_BUILD)/views/bbfb_lane.lef: $(LANE_BUILD)/6_final.odb flow/lane/views.tcl $(LANE_COMMON) $(LANE_SDC)
+$(LANE_BUILD)/views/bbfb_lane.lef: $(LANE_BUILD)/6_1_eco.odb $(call stamp,flow/lane/views.tcl $(LANE_COMMON) $(LANE_SDC))
 	mkdir -p $(LANE_BUILD)/views
 	for corner in slow typ fast; do \
 	  LANE_CORNER=$$corner $(LANE_OPENROAD) flow/lane/views.tcl > $(LANE_BUILD)/views/$$corner.log 2>&1 \
 	    || { tail -20 $(LANE_BUILD)/views/$$corner.log; exit 1; }; \
 	done
+
+# mean clock latency inside the lane at each corner, which the top's tree is balanced to
+LANE_LATENCY = $(foreach corner,slow fast,$(LANE_BUILD)/views/bbfb_lane_$(corner).latency)
+
+lane-latency: $(LANE_LATENCY)
+
+$(LANE_BUILD)/views/bbfb_lane_%.latency: $(LANE_BUILD)/views/bbfb_lane.lef $(call stamp,flow/lane/latency.tcl $(LANE_COMMON) $(LANE_SDC))
+	LANE_CORNER=$* $(LANE_OPENROAD) flow/lane/latency.tcl > $(LANE_BUILD)/views/latency_$*.log 2>&1 \
+	  || { tail -20 $(LANE_BUILD)/views/latency_$*.log; exit 1; }
+	cat $@

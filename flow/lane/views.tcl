@@ -8,7 +8,7 @@ set sram RM_IHPSG13_2P_256x32_c2_bm_bist
 # slow corner's clock to output
 read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_corner.lib
 read_liberty $sram_dir/lib/${sram}_$sram_corner.lib
-read_db build/lane/6_final.odb
+read_db build/lane/6_1_eco.odb
 source $platform_dir/setRC.tcl
 
 # the clock port keeps no driving cell, because write_timing_model would count
