@@ -117,8 +117,11 @@ check marked planned is not written yet. Bench runs are named by their ``+test``
        (8.40 - 4.20 - 0.25).
      - serious
      - The kick and ``xbus_out`` output registers are clocked from an early branch of about 2.6 ns,
-       and port budgets include the insertion delay.
-     - Rule in the specification. Open until the top's clock tree is built and timed.
+       and port budgets include the insertion delay. The AXI readies are ``axi_clk`` registers off
+       that branch. They fall at the first ``axi_clk`` edge that sees the core reset, and a transfer
+       taken at that edge is refused with SLVERR.
+     - Rule in the specification, refusal tested by ``reset_core``. Open until the top's clock tree
+       is built and timed.
    * - A6
      - The lane had no ports for its warm-up status, marker error or reply slot, so the top could
        neither abort a fit nor match a reply to its request.

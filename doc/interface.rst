@@ -415,10 +415,23 @@ AXI4-Lite slave
 The slave runs on ``axi_clk``. It takes one read and one write at a time, and the two channels work
 independently. The write address and data are taken at their own handshakes, and the write takes
 effect at the first ``axi_clk`` edge after both, the edge that raises ``s_axi_bvalid``. Only writes
-with ``s_axi_wstrb`` = 4'hf are carried out. ``s_axi_awready``,
-``s_axi_wready`` and ``s_axi_arready`` are low while either reset is seen and while a transfer of
-their channel is outstanding. Every SLVERR leaves every register unchanged. A read answered with
-SLVERR returns data 0. Reserved bits are ignored on writes and read as 0.
+with ``s_axi_wstrb`` = 4'hf are carried out. Every SLVERR leaves every register unchanged. A read
+answered with SLVERR returns data 0. Reserved bits are ignored on writes and read as 0.
+
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are ``axi_clk`` registers. They are low
+while a transfer of their channel is outstanding and after every ``axi_clk`` edge that sees either
+reset, and high after every other edge. The AXI reset is seen at the edges where ``s_axi_aresetn`` is low. The core reset is seen
+through the stretched core reset of the Fulvous-BBFB specification (Resets section), so an
+``axi_clk`` edge at ``clk`` edge e sees it when ``rst_n`` was low in cycle e - 2 or e - 3 (cycle t lies
+between ``clk`` edges t and t + 1). The readies therefore fall at the first ``axi_clk`` edge that sees
+the core reset, not before.
+
+A handshake on that first edge meets ready still high. The transfer is taken and refused. A refused
+write changes nothing and is answered SLVERR, and a refused read is answered SLVERR with data 0.
+Each gets exactly one response, in the usual order (``s_axi_bvalid`` after both the address and the
+data were taken). The refused write is not carried out even when the core reset has ended by the edge
+at which it would take effect. No port accepts a transfer while the logic behind it is in reset. For
+the AXI slave this means that every transfer taken at an edge that sees the core reset is refused.
 
 Register map
 ------------
@@ -727,7 +740,9 @@ Requests that meet
        to it if a fresh angle exists.
    * - readout and core reset
      - A read still waiting for its reply ends with SLVERR and data 0 within 3 cycles of the first
-       cycle in which ``rst_n`` is low. No read is accepted until the reset has ended.
+       cycle in which ``rst_n`` is low. A read taken at the first ``axi_clk`` edge that sees the
+       core reset is refused with SLVERR, and no other read is taken until the edges no longer see
+       it.
    * - readout and AXI reset
      - The request is cancelled, the lane's request is dropped and no response is given. The next
        read after the reset gets its own bunch's data.
@@ -736,8 +751,9 @@ Requests that meet
        is dropped.
    * - write and core reset
      - A write that would take effect while the core reset is seen is answered SLVERR and changes
-       nothing. A write that took effect before keeps its response, and the registers then take
-       their reset values. No write is accepted during the reset.
+       nothing. So is a write whose address or data was taken at the first ``axi_clk`` edge that sees
+       the core reset. A write that took effect before keeps its response, and the registers then
+       take their reset values. No other write is taken until the edges no longer see the reset.
    * - write and AXI reset
      - A write whose address and data were both taken before the AXI reset takes effect and gets no
        response. A write not yet taken has no effect.

@@ -430,14 +430,16 @@ kick outputs                           0 until valid kicks arrive       unchange
 dither LFSR                            0x0000_0001                      unchanged
 AXI handshake state                    unchanged                        cleared
 waiting readout request                read ends with SLVERR            request cancelled, no reply
-ready signals                          low while reset is seen          low during reset
+ready signals                          low after edges that see it      low during reset
 crossing bus                           no reset                         no reset
 SRAM contents                          kept, not valid                  kept
 =====================================  ===============================  =============================
 
 Control registers are reset only by the core reset, so an AXI reset alone never changes the
-feedback. Neither port accepts a transfer while the logic behind it is in reset. The lane SRAMs are
-not cleared. The warm-up hides their contents, and the capture SRAMs hold whatever was last written.
+feedback. Neither port accepts a transfer while the logic behind it is in reset. The AXI side sees the
+core reset at its ``axi_clk`` edges, so its readies fall at the first edge that sees it, and a
+transfer taken at that edge is refused with SLVERR and changes nothing. The lane SRAMs are not
+cleared. The warm-up hides their contents, and the capture SRAMs hold whatever was last written.
 
 Marker handling
 ===============
@@ -727,11 +729,16 @@ register clocked at 3.3 ns (3.47 ns with OCV) cannot meet them, because ``xbus_o
 8.40 - 4.20 - 0.25 = 3.95 ns after the pin edge and ``kick_*`` 8.40 - 3.40 - 0.25 = 4.75 ns after it.
 The kick output registers (T11) and the second crossing-bus stage are therefore clocked from an early
 branch of about 2.6 ns, which leaves about 1.2 ns (``xbus_out``) and 2.0 ns (``kick_*``) from the
-register to the pin. The path into them gains the difference as setup margin and loses nothing in
-hold. The AXI slave's copy of the core reset (``ready_reset_n``), which gates the three AXI ready
-outputs, goes on the same early branch, because the core reset can fall at a ``clk`` edge between
-two ``axi_clk`` edges and the ready must be low at the next ``axi_clk`` edge. The rule stays open until
-the top's clock tree is built and timed.
+register to the pin. The early capture costs the paths into these registers the difference in setup
+margin and gains it in hold. Only these two groups of output registers are on the early branch.
+
+The three AXI ready outputs are driven by ``axi_clk`` registers alone and are ordinary ``axi_clk``
+outputs. A ready gated by a ``clk`` register would start at a ``clk`` edge one period before the
+capturing ``axi_clk`` edge against a budget that leaves no time for it, and no clock placement meets
+both setup at the slow corner and output hold at the fast corner for such a path. The readies
+therefore fall at the first ``axi_clk`` edge that sees the stretched core reset, and a transfer taken
+at that edge is refused with SLVERR (interface specification, AXI4-Lite slave section). The rule stays
+open until the top's clock tree is built and timed.
 
 Lane port budgets
 -----------------

@@ -522,16 +522,48 @@ class Model:
             c += 1
         return c
 
+    def axi_core_reset(self, edge):
+        lines = [edge - back for back in timing.AXI_CORE_RESET_LINES]
+        return any(0 <= line < self.cycles and not self.stimulus.reset_n[line] for line in lines)
+
+    def readies_low(self, edge):
+        axi_reset = edge > 0 and not self.stimulus.axi_reset_n[edge - 1]
+        return axi_reset or self.axi_core_reset(edge)
+
+    def handshake_edge(self, c):
+        previous = self.start_cycle(c)
+        edge = self.start_cycle(previous + 1)
+        while self.readies_low(previous) and edge < self.cycles:
+            previous = edge
+            edge = self.start_cycle(edge + 1)
+        return edge
+
     def operate(self, operation):
         address = operation.address & 0xFFFC
         c = operation.cycle
         uncertain = self.reset_overlap(operation)
+        edge = self.handshake_edge(c)
+        complete = self.start_cycle(edge + 1)
+        # a handshake at the first edge that sees the core reset is refused, and a transfer that
+        # completes at an edge in reset is answered SLVERR
+        refused = self.axi_core_reset(edge)
+        readout = operation.kind == "read" and READOUT_WINDOW <= address < READOUT_WINDOW + 0x2000
+        if not readout:
+            refused |= self.axi_core_reset(complete)
+        if refused:
+            if uncertain:
+                operation.expect_any()
+            else:
+                operation.expect(0, RESPONSE_SLVERR)
+            if readout:
+                operation.duration = complete - c + timing.READ_CYCLES
+            return
         if operation.kind == "write":
-            self.write(operation, address, c, uncertain)
+            self.write(operation, address, c, complete, uncertain)
         else:
             self.read(operation, address, c, uncertain)
 
-    def write(self, operation, address, c, uncertain):
+    def write(self, operation, address, c, effect, uncertain):
         value = operation.data
         if uncertain:
             operation.expect_any()
@@ -546,7 +578,6 @@ class Model:
             else:
                 self.alternatives.pop(address, None)
             self.registers[address] = stored
-            effect = self.start_cycle(c) + timing.WRITE_EFFECT_EDGE
             self.pending.append((effect, address, value & MASK32 if address == CONTROL else stored))
             if address == CAPTURE_CONFIG:
                 self.lanes.capture_source = (stored >> 24) & 1

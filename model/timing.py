@@ -17,8 +17,13 @@ DITHER_STAGE = 9
 LFSR_RESET_CYCLES = 3
 
 # the bench starts an operation in the first cycle s >= its issue cycle that follows an axi_clk
-# edge; a write then takes effect at edge s + 4, the edge that raises bvalid
-WRITE_EFFECT_EDGE = 4
+# edge. Its handshake is at the next axi_clk edge at which the readies were high, and a write
+# takes effect at the axi_clk edge after that, the edge that raises bvalid
+
+# the AXI side sees the core reset at axi_clk edge e when rst_n line e - 2 or e - 3 is low (the
+# stretched reset register as taken at that edge). The readies are low after every such edge, and
+# a handshake at the first one is refused
+AXI_CORE_RESET_LINES = (2, 3)
 
 # the tick of the slot-128 sample t acts at edge t + 2, and a write reaches the core at the
 # first tick edge after the edge at which it takes effect

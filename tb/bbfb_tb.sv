@@ -163,6 +163,11 @@ module bbfb_tb;
   bit          aw_done;
   bit          w_done;
   bit          ar_done;
+  bit          operation_refused;
+  int          refused_writes;
+  int          refused_reads;
+  int          ready_edge;
+  int          ready_edge_before;
   int          address_cycle;
   int          address_wait;
   int          response_wait;
@@ -215,6 +220,11 @@ module bbfb_tb;
 
   function automatic bit aclken_at(int at);
     return at >= 0 && stimulus[at][STIM_ACLKEN];
+  endfunction
+
+  // the AXI side takes the stretched core reset at axi_clk edge e from rst_n lines e - 2 and e - 3
+  function automatic bit axi_core_reset_at(int at);
+    return reset_at(at - 2) || reset_at(at - 3);
   endfunction
 
   function automatic bit core_reset_near(int at);
@@ -325,6 +335,11 @@ module bbfb_tb;
     aw_done = 0;
     w_done = 0;
     ar_done = 0;
+    operation_refused = 0;
+    refused_writes = 0;
+    refused_reads = 0;
+    ready_edge = 0;
+    ready_edge_before = 0;
     address_cycle = 0;
     address_wait = 0;
     response_wait = 0;
@@ -404,6 +419,7 @@ module bbfb_tb;
     aw_done = 0;
     w_done = 0;
     ar_done = 0;
+    operation_refused = 0;
     address_wait = 0;
     response_wait = 0;
     operation_start[operation_index] = cycle;
@@ -452,8 +468,26 @@ module bbfb_tb;
     end
   endtask
 
+  // a transfer taken at the first axi_clk edge of a core reset is refused
+  task automatic check_refused(string kind, logic [1:0] response);
+    if (!operation_refused) begin
+      return;
+    end
+    if (response != 2'b10) begin
+      reset_errors++;
+      $display("ERROR cycle %0d: op %0d %s 0x%04h taken at the first edge of a core reset, response %b, expected SLVERR",
+               cycle, operation_index, kind, operation_address, response);
+      fail("transfer taken in core reset not refused");
+    end else if (kind == "write") begin
+      refused_writes++;
+    end else begin
+      refused_reads++;
+    end
+  endtask
+
   task automatic complete_write();
     check_response("write", seen_bresp);
+    check_refused("write", seen_bresp);
     operation_outcome[operation_index] = OUTCOME_DONE;
     completed_count++;
     operation_active = 0;
@@ -496,6 +530,7 @@ module bbfb_tb;
     bit          disturbed;
 
     check_response("read", seen_rresp);
+    check_refused("read", seen_rresp);
     got = seen_rdata & operation_mask;
     data_good = got == (operation_data & operation_mask) || (operation_flags[0] && got == (operation_alternative & operation_mask));
     if (!data_good) begin
@@ -523,7 +558,7 @@ module bbfb_tb;
     if (is_readout(operation_address)) begin
       latency = cycle - address_cycle;
       reset_cycles = 0;
-      for (int at = address_cycle - 1; at < cycle; at++) begin
+      for (int at = address_cycle - 3; at < cycle; at++) begin
         reset_cycles += reset_at(at) ? 1 : 0;
       end
       disturbed = last_irregular >= address_cycle - SLACK;
@@ -602,9 +637,11 @@ module bbfb_tb;
     if (operation_active && operation_kind == KIND_WRITE) begin
       if (s_axi_awvalid && seen_awready) begin
         aw_done = 1;
+        operation_refused |= axi_core_reset_at(cycle);
       end
       if (s_axi_wvalid && seen_wready) begin
         w_done = 1;
+        operation_refused |= axi_core_reset_at(cycle);
       end
       if (aw_done && w_done && operation_accept[operation_index] < 0) begin
         operation_accept[operation_index] = cycle;
@@ -613,6 +650,7 @@ module bbfb_tb;
     end
     if (operation_active && operation_kind == KIND_READ && s_axi_arvalid && seen_arready) begin
       ar_done = 1;
+      operation_refused = axi_core_reset_at(cycle);
       operation_accept[operation_index] = cycle;
       address_cycle = cycle;
     end
@@ -738,14 +776,29 @@ module bbfb_tb;
 
     readies = s_axi_awready || s_axi_wready || s_axi_arready;
 
-    // no transfer is accepted while the top sees the core reset or the AXI domain is in it
-    if (cycle >= 2 && readies && (reset_at(cycle - 1) || (aclken_at(cycle) && reset_at(cycle - 2)))) begin
+    // The readies fall at the first axi_clk edge that sees the core reset and rise at the first
+    // edge that no longer sees it, when nothing of their channel is outstanding
+    if (cycle > 0 && aclken_at(cycle - 1)) begin
+      ready_edge_before = ready_edge;
+      ready_edge = cycle;
+    end
+    if (axi_reset_seen && readies && axi_core_reset_at(ready_edge)) begin
       reset_errors++;
       if (reset_errors <= shown) begin
-        $display("ERROR cycle %0d: core reset active, ready awready %0d wready %0d arready %0d, expected 0", cycle,
-                 s_axi_awready, s_axi_wready, s_axi_arready);
+        $display("ERROR cycle %0d: core reset seen at edge %0d, awready %0d wready %0d arready %0d, expected 0", cycle,
+                 ready_edge, s_axi_awready, s_axi_wready, s_axi_arready);
       end
       fail("ready high in core reset");
+    end
+    if (axi_reset_seen && ready_edge == cycle && axi_core_reset_at(ready_edge_before) && !axi_core_reset_at(cycle)
+        && !axi_reset_at(cycle - 1) && !(operation_active && (aw_done || w_done || ar_done)) && !seen_bvalid
+        && !seen_rvalid && !(s_axi_awready && s_axi_wready && s_axi_arready)) begin
+      reset_errors++;
+      if (reset_errors <= shown) begin
+        $display("ERROR cycle %0d: core reset no longer seen, awready %0d wready %0d arready %0d, expected 1", cycle,
+                 s_axi_awready, s_axi_wready, s_axi_arready);
+      end
+      fail("ready low after the core reset");
     end
     if (axi_slave_reset && (readies || s_axi_bvalid || s_axi_rvalid)) begin
       reset_errors++;
@@ -767,8 +820,7 @@ module bbfb_tb;
         end
         fail("response channel changed between axi_clk edges");
       end
-      if (!core_reset_near(cycle - 1) && !axi_reset_at(cycle) && !axi_reset_at(cycle - 1)
-          && (s_axi_awready != seen_awready || s_axi_wready != seen_wready || s_axi_arready != seen_arready)) begin
+      if ((s_axi_awready != seen_awready || s_axi_wready != seen_wready || s_axi_arready != seen_arready)) begin
         protocol_errors++;
         if (protocol_errors <= shown) begin
           $display("ERROR cycle %0d: a ready changed between axi_clk edges", cycle);
@@ -952,6 +1004,11 @@ module bbfb_tb;
           reset_end = at;
         end
       end
+    end
+    if (test_name == "reset_core" && (refused_writes == 0 || refused_reads == 0)) begin
+      fail("reset_core run has no transfer refused at the first edge of a core reset");
+      $display("ERROR reset_core run refused %0d writes and %0d reads at the first edge of a core reset, both needed",
+               refused_writes, refused_reads);
     end
     if (test_name == "readout" && (readout_okay_even == 0 || readout_okay_odd == 0)) begin
       fail("readout run misses even or odd slots");

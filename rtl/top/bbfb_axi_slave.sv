@@ -1,7 +1,4 @@
 module bbfb_axi_slave (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        top_reset_n,
   input  logic        axi_clk,
   input  logic        axi_reset_n,
   input  logic        core_reset_n,
@@ -44,72 +41,81 @@ module bbfb_axi_slave (
 
   logic address_held;
   logic data_held;
+  logic write_refused;
+  logic read_refused;
+  logic address_taken;
+  logic data_taken;
+  logic read_taken;
+  logic write_complete;
   logic read_complete;
   logic address_held_next;
   logic data_held_next;
+  logic write_refused_next;
   logic bvalid_next;
   logic read_pending_next;
+  logic read_refused_next;
   logic rvalid_next;
-  logic address_open;
-  logic data_open;
-  logic read_open;
-  logic ready_reset_n;
+
+  assign address_taken = s_axi_awvalid & s_axi_awready;
+  assign data_taken = s_axi_wvalid & s_axi_wready;
+  assign read_taken = s_axi_arvalid & s_axi_arready;
+
+  // a refused write completes without reaching the registers
+  assign write_complete = address_held & data_held;
+  assign write_execute = write_complete & ~write_refused;
+  assign read_complete = read_refused | (read_pending & (read_ready | ~core_reset_n));
 
   // channel state after this axi_clk edge
-  assign write_execute = address_held & data_held;
-  assign read_complete = read_pending & (read_ready | ~core_reset_n);
-
   always_comb begin
-    address_held_next = address_held | (s_axi_awvalid & s_axi_awready);
-    data_held_next = data_held | (s_axi_wvalid & s_axi_wready);
+    address_held_next = address_held | address_taken;
+    data_held_next = data_held | data_taken;
+    write_refused_next = write_refused | (~core_reset_n & (address_taken | data_taken));
     bvalid_next = s_axi_bvalid & ~s_axi_bready;
-    if (write_execute) begin
+    if (write_complete) begin
       address_held_next = 1'b0;
       data_held_next = 1'b0;
+      write_refused_next = 1'b0;
       bvalid_next = 1'b1;
     end
-    read_pending_next = read_pending | (s_axi_arvalid & s_axi_arready);
+    read_pending_next = read_pending | (read_taken & core_reset_n);
+    read_refused_next = read_refused | (read_taken & ~core_reset_n);
     rvalid_next = s_axi_rvalid & ~s_axi_rready;
     if (read_complete) begin
       read_pending_next = 1'b0;
+      read_refused_next = 1'b0;
       rvalid_next = 1'b1;
     end
     if (!axi_reset_n) begin
       address_held_next = 1'b0;
       data_held_next = 1'b0;
+      write_refused_next = 1'b0;
       bvalid_next = 1'b0;
       read_pending_next = 1'b0;
+      read_refused_next = 1'b0;
       rvalid_next = 1'b0;
     end
   end
 
-  // a channel is open while the AXI reset is off and no transfer of it is outstanding
+  // The readies are plain axi_clk registers, so they fall only at the first edge that sees the
+  // core reset. A handshake at that edge is still taken and then refused.
   always_ff @(posedge axi_clk) begin
     address_held <= address_held_next;
     data_held <= data_held_next;
+    write_refused <= write_refused_next;
     s_axi_bvalid <= bvalid_next;
     read_pending <= read_pending_next;
+    read_refused <= read_refused_next;
     s_axi_rvalid <= rvalid_next;
-    address_open <= axi_reset_n & ~address_held_next & ~bvalid_next;
-    data_open <= axi_reset_n & ~data_held_next & ~bvalid_next;
-    read_open <= axi_reset_n & ~read_pending_next & ~rvalid_next;
+    s_axi_awready <= axi_reset_n & core_reset_n & ~address_held_next & ~bvalid_next;
+    s_axi_wready <= axi_reset_n & core_reset_n & ~data_held_next & ~bvalid_next;
+    s_axi_arready <= axi_reset_n & core_reset_n & ~read_pending_next & ~rvalid_next;
   end
-
-  // copy of the stretched core reset for the readies only. It can fall between axi_clk
-  // edges, and its path to the pins needs the early clock branch of the port registers
-  always_ff @(posedge clk) begin
-    ready_reset_n <= rst_n & top_reset_n;
-  end
-
-  assign s_axi_awready = ready_reset_n & address_open;
-  assign s_axi_wready = ready_reset_n & data_open;
-  assign s_axi_arready = ready_reset_n & read_open;
 
   always_ff @(posedge axi_clk) begin
     if (!axi_reset_n) begin
       s_axi_bresp <= OKAY;
-    end else if (write_execute) begin
-      s_axi_bresp <= (write_error | ~core_reset_n) ? SLVERR : OKAY;
+    end else if (write_complete) begin
+      s_axi_bresp <= (write_refused | write_error | ~core_reset_n) ? SLVERR : OKAY;
     end
   end
 
@@ -124,12 +130,12 @@ module bbfb_axi_slave (
     end
   end
 
-  // read channel; a core reset ends a waiting read with an error
+  // read channel, a core reset ends a waiting read with an error
   always_ff @(posedge axi_clk) begin
     if (!axi_reset_n) begin
       s_axi_rresp <= OKAY;
     end else if (read_complete) begin
-      s_axi_rresp <= (read_error | ~core_reset_n) ? SLVERR : OKAY;
+      s_axi_rresp <= (read_refused | read_error | ~core_reset_n) ? SLVERR : OKAY;
     end
   end
 
@@ -141,7 +147,7 @@ module bbfb_axi_slave (
 
   always_ff @(posedge axi_clk) begin
     if (read_complete) begin
-      s_axi_rdata <= core_reset_n ? read_data : 32'd0;
+      s_axi_rdata <= (core_reset_n & ~read_refused) ? read_data : 32'd0;
     end
   end
 

@@ -354,9 +354,6 @@ module bbfb_top (
 
   // register interface on axi_clk
   bbfb_axi_slave u_axi_slave (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .top_reset_n   (core_reset_n),
     .axi_clk       (axi_clk),
     .axi_reset_n   (axi_reset_n),
     .core_reset_n  (stretched_reset_n),

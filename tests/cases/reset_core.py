@@ -12,11 +12,15 @@ def setup(case):
     case.write(model.CONTROL, 0b0101)
 
 
-def reset_during_readout(case, turn, length, waiting=True):
+def reset_during_readout(case, turn, length, waiting=True, refuse=False):
     case.at(turn)
     if waiting:
         case.readout(4 * 150 + 1)
     start = case.cycle(turn, 60)
+    # An access started right after a one-cycle reset meets the first axi_clk edge that sees the
+    # reset when the reset's line is followed by an axi_clk edge, and is refused there
+    if case.stimulus.aclken[start] != refuse:
+        start += 1
     case.core_reset(start, length)
     end = start + length
     case.cursor = end
@@ -31,8 +35,13 @@ def build():
 
     case.at(1)
     setup(case)
-    end = reset_during_readout(case, 8, 1, waiting=False)
+    end = reset_during_readout(case, 8, 1, waiting=False, refuse=True)
+    case.write_at(end, model.DRIVE_AMPLITUDE, 1234)
+    case.read(model.DRIVE_AMPLITUDE)
+    case.read(model.ID)
+    end = reset_during_readout(case, 9, 1, waiting=False, refuse=True)
     case.read_at(end, model.ID)
+    case.read(model.ID)
     case.at(10)
     case.read(model.STATUS)
     case.read(model.ROLE_MAP)
