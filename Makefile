@@ -3,7 +3,8 @@ PYTHON ?= python3
 PYTHON_EXE ?= /opt/eda/bin/python3
 export TMPDIR := /tmp
 
-.PHONY: all cases model-study ci ci-function ci-lane ci-early signoff clean FORCE
+.PHONY: all cases model-study ci ci-function ci-lane ci-early signoff lane-signoff top-signoff \
+  check-scan-final clean FORCE
 
 all: ci
 
@@ -50,6 +51,30 @@ CI_STEPS = ci-function ci-lane ci-early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
+	  if $(MAKE) $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "step $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# every level from the committed files to GDS, each level's whole sign-off run, then the scan
+# flushes, the four-state run and the project's own measurements on the routed databases; every
+# step runs, and the verdicts stand in build/signoff and build/measure
+SIGNOFF_JOBS ?= 12
+SIGNOFF_STEPS = lane-signoff top-signoff check-scan-final check-four-state measure
+
+lane-signoff: build/lane/6_1_eco.gds build/lane/views/bbfb_lane.lef cases
+	signoff run signoff/bbfb_lane.toml -j $(SIGNOFF_JOBS)
+
+top-signoff: build/top/6_final.gds cases
+	signoff run signoff/bbfb_top.toml -j $(SIGNOFF_JOBS)
+
+check-scan-final: build/top/6_final.odb build/lane/6_1_eco.odb
+	$(MAKE) check-scan-lane
+	$(MAKE) check-scan-top TOP_SCAN_DB=build/top/6_final.odb
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "step $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \

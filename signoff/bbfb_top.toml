@@ -23,9 +23,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "bbfb_lane"
-lef = "build/top/lane_abstract/bbfb_lane.lef"
-gds = "build/lane/6_final.gds"
-lib = { slow = "build/top/lane_abstract/bbfb_lane_slow.lib", typical = "build/top/lane_abstract/bbfb_lane_typ.lib", fast = "build/top/lane_abstract/bbfb_lane_fast.lib" }
+lef = "build/lane/views/bbfb_lane.lef"
+gds = "build/lane/6_1_eco.gds"
+lib = { slow = "build/lane/views/bbfb_lane_slow.lib", typical = "build/lane/views/bbfb_lane_typ.lib", fast = "build/lane/views/bbfb_lane_fast.lib" }
 
 # axi_clk in shift follows clk through the open gate
 [[timing.clock]]
@@ -90,6 +90,12 @@ name = "s_axi_*"
 modes = ["shift"]
 input_ns = [0.0, 8.4]
 output_ns = [0.0, 8.4]
+
+# the kick and crossing-bus output registers and the AXI slave's ready reset copy hang on the early
+# clock branch, so that their ports meet budgets counted from the clk pin (specification, Clock tree)
+[[timing.offset]]
+name = ["u_kick_merge/kick_data*", "u_kick_merge/kick_marker*", "u_crossing_bus/bus_out*", "u_axi_slave/ready_reset_n*"]
+reason = "early clock branch for pin timing of kick_*, xbus_out and the AXI ready outputs"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

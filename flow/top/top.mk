@@ -18,7 +18,7 @@ TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_LANE_ABSTRACT=$(
   TOP_SDC="$(TOP_SDC)" PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_OPENROAD = openroad -exit -no_init -threads 4
 
-.PHONY: top-lane-estimate top-synth top-floorplan top-place top-cts top-global-route top-route top-final top-gds top-clean
+.PHONY: top-lane-estimate top-synth top-floorplan top-place top-cts top-repair top-global-route top-route top-final top-gds top-clean
 
 top-lane-estimate: $(TOP_BUILD)/lane_estimate/bbfb_lane.lef
 
@@ -49,3 +49,47 @@ top-cts: $(TOP_BUILD)/4_1_cts.odb
 
 $(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/3_place.odb $(LANE_LATENCY) $(call stamp,flow/common/common.tcl flow/top/libraries.tcl flow/top/cts.tcl $(TOP_SDC))
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/4_1_cts.log flow/top/cts.tcl
+
+$(TOP_BUILD)/4_2_setup.odb: $(TOP_BUILD)/4_1_cts.odb $(call stamp,flow/common/common.tcl flow/top/libraries.tcl flow/top/repair.tcl $(TOP_SDC))
+	$(TOP_ENV) TOP_CORNERS=slow TOP_REPAIR=setup $(TOP_OPENROAD) -log $(TOP_BUILD)/4_2_setup.log flow/top/repair.tcl
+
+$(TOP_BUILD)/4_3_hold.odb: $(TOP_BUILD)/4_2_setup.odb $(call stamp,flow/common/common.tcl flow/top/libraries.tcl flow/top/repair.tcl $(TOP_SDC))
+	$(TOP_ENV) TOP_CORNERS=fast TOP_REPAIR=hold $(TOP_OPENROAD) -log $(TOP_BUILD)/4_3_hold.log flow/top/repair.tcl
+
+top-repair: $(TOP_BUILD)/4_3_hold.odb
+
+TOP_OPENROAD_ROUTE = openroad -exit -no_init -threads 8
+
+$(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/4_3_hold.odb $(call stamp,flow/common/common.tcl flow/top/libraries.tcl flow/top/global_route.tcl $(TOP_SDC))
+	$(TOP_ENV) TOP_CORNERS=slow $(TOP_OPENROAD_ROUTE) -log $(TOP_BUILD)/5_1_global_route.log flow/top/global_route.tcl
+
+$(TOP_BUILD)/5_2_detail_route.odb: $(TOP_BUILD)/5_1_global_route.odb $(call stamp,flow/common/common.tcl flow/top/libraries.tcl flow/top/detail_route.tcl $(TOP_SDC))
+	$(TOP_ENV) $(TOP_OPENROAD_ROUTE) -log $(TOP_BUILD)/5_2_detail_route.log flow/top/detail_route.tcl
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_2_detail_route.odb $(call stamp,flow/common/common.tcl flow/top/libraries.tcl flow/top/final.tcl $(TOP_SDC))
+	$(TOP_ENV) $(TOP_OPENROAD_ROUTE) -log $(TOP_BUILD)/6_final.log flow/top/final.tcl
+
+top-global-route: $(TOP_BUILD)/5_1_global_route.odb
+
+top-route: $(TOP_BUILD)/5_2_detail_route.odb
+
+top-final: $(TOP_BUILD)/6_final.odb
+
+# GDS from the final DEF with the kit's cells, the capture SRAM and the lane's own GDS
+TOP_LEFS = $(LANE_PLATFORM)/lef/sg13g2_tech.lef $(LANE_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(LANE_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(TOP_LANE_VIEWS)/bbfb_lane.lef
+TOP_GDS_CELLS = $(LANE_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(LANE_KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(LANE_BUILD)/6_1_eco.gds
+
+top-gds: $(TOP_BUILD)/6_final.gds
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(LANE_BUILD)/6_1_eco.gds $(call stamp,flow/top/check_gds.py)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(LANE_PLATFORM)/sg13g2.lyt \
+	  --output $(TOP_BUILD)/bbfb_top.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD) \
+	  --map-files $(LANE_PLATFORM)/sg13g2.map > $(TOP_BUILD)/6_gds.log 2>&1
+	GDS_ALLOW_EMPTY='$(LANE_GDS_EMPTY)' klayout -zz -rd design_name=bbfb_top -rd in_def=$(TOP_BUILD)/6_final.def \
+	  -rd in_files="$(TOP_GDS_CELLS)" -rd seal_file= -rd out_file=$(TOP_BUILD)/6_final_partial.gds \
+	  -rd tech_file=$(TOP_BUILD)/bbfb_top.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(TOP_BUILD)/6_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/6_gds.log; exit 1; }
+	$(PYTHON_EXE) flow/top/check_gds.py $(TOP_BUILD)/6_final_partial.gds bbfb_top 2 >> $(TOP_BUILD)/6_gds.log 2>&1 || { tail -5 $(TOP_BUILD)/6_gds.log; exit 1; }
+	mv $(TOP_BUILD)/6_final_partial.gds $@

@@ -1,0 +1,370 @@
+source flow/common/common.tcl
+source flow/top/libraries.tcl
+set build $::env(TOP_BUILD)
+set start [clock seconds]
+proc elapsed {step} {
+  puts [format "elapsed %-22s %5d s" $step [expr {[clock seconds] - $::start}]]
+}
+
+read_db $build/3_place.odb
+read_strict_sdc $::env(TOP_SDC)
+source $platform/setRC.tcl
+set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2}]
+file mkdir $build/reports
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set site_width 0.48
+set clock_net [[$block findBTerm clk] getNet]
+set lane_master [$db findMaster bbfb_lane]
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die xMax]]
+set die_height [ord::dbu_to_microns [$die yMax]]
+set centre_x [expr {$die_width / 2}]
+
+# the band lies between the north and south lanes
+set band_bottom 0.0
+set band_top $die_height
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $lane_master} continue
+  set box [$inst getBBox]
+  if {[$box yMin] > [$die yMax] / 2} {
+    set band_top [expr {min($band_top, [ord::dbu_to_microns [$box yMin]])}]
+  } else {
+    set band_bottom [expr {max($band_bottom, [ord::dbu_to_microns [$box yMax]])}]
+  }
+}
+set centre_y [expr {($band_bottom + $band_top) / 2}]
+
+# registers that drive the kick, crossing-bus and AXI ready pins go on the early branch
+# (specification, Clock tree); the AXI side's own registers stay on the gated clock
+set early_instances {}
+foreach port [get_ports {kick_data[*] kick_marker xbus_out[*] s_axi_awready s_axi_wready s_axi_arready}] {
+  foreach pin [get_fanin -to $port -flat -startpoints_only] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq $clock_net && [$iterm isInputSignal]} {
+        dict set early_instances [$inst getName] 1
+      }
+    }
+  }
+}
+puts "early branch registers: [dict size $early_instances]"
+if {[dict size $early_instances] < 138} {
+  error "the early branch should hold at least the 65 kick, 72 crossing-bus and 1 ready registers"
+}
+
+# the clock net's loads before the tree: lane pins, registers, clock gates and SRAMs only
+set lane_pins {}
+set early_pins {}
+set band_pins {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {$master eq $lane_master} {
+    lappend lane_pins $iterm
+  } elseif {[dict exists $early_instances [$inst getName]]} {
+    lappend early_pins $iterm
+  } elseif {[regexp {^sg13g2_(buf|inv|clkbuf)} [$master getName]]} {
+    error "the clock net is buffered before the tree: [$inst getName]"
+  } else {
+    lappend band_pins $iterm
+  }
+}
+if {[llength $lane_pins] != 4} {
+  error "expected four lane clock pins, found [llength $lane_pins]"
+}
+
+proc row_at {y} {
+  set dbu_y [ord::microns_to_dbu $y]
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] <= $dbu_y && $dbu_y < [$box yMax]} {
+      return $row
+    }
+  }
+  error "no row at y = $y"
+}
+
+# a fixed buffer with its left edge at x on the row that holds y
+proc place_buffer {name master_name x y {status FIRM}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set row [row_at $y]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient [$row getOrient]
+  $inst setLocation [ord::microns_to_dbu $x] [[$row getBBox] yMin]
+  $inst setPlacementStatus $status
+  return $inst
+}
+
+proc make_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc on_grid {x} {
+  expr {round($x / $::site_width) * $::site_width}
+}
+
+# H-tree: the channel trunk from the north pin to the band centre on TopMetal1, east and west along
+# the band on Metal5 to the lane clock pins' x, then up and down to the pins, with one buffer type
+# at mirrored places
+set buffer sg13g2_buf_16
+set buffer_width [ord::dbu_to_microns [[$db findMaster $buffer] getWidth]]
+set trunk_x [on_grid [expr {$centre_x - $buffer_width / 2}]]
+set trunk_length [expr {$die_height - $centre_y}]
+set root [place_buffer clk_htree_root $buffer $trunk_x [expr {$die_height - 12.0}]]
+set trunk_1 [place_buffer clk_htree_trunk_1 $buffer $trunk_x [expr {$centre_y + 2 * $trunk_length / 3}]]
+set trunk_2 [place_buffer clk_htree_trunk_2 $buffer $trunk_x [expr {$centre_y + $trunk_length / 3}]]
+set centre [place_buffer clk_htree_centre $buffer $trunk_x $centre_y]
+set west_x [expr {$trunk_x - $buffer_width}]
+set east_x [expr {$die_width - $west_x - $buffer_width}]
+set west [place_buffer clk_htree_west $buffer $west_x $centre_y]
+set east [place_buffer clk_htree_east $buffer $east_x $centre_y]
+
+# branch points under the lane pins, mirrored about the die's vertical centre line
+set pin_xs {}
+foreach iterm $lane_pins {
+  lassign [$iterm getAvgXY] found x y
+  lappend pin_xs [ord::dbu_to_microns $x]
+}
+set branch_west_x [on_grid [expr {[tcl::mathfunc::min {*}$pin_xs] - $buffer_width / 2}]]
+set branch_east_x [expr {$die_width - $branch_west_x - $buffer_width}]
+set branch_west [place_buffer clk_htree_branch_west $buffer $branch_west_x $centre_y]
+set branch_east [place_buffer clk_htree_branch_east $buffer $branch_east_x $centre_y]
+
+# the top's own trees: the balanced one and the early branch, both rooted at the band centre
+set row_height [ord::dbu_to_microns [[[row_at $centre_y] getBBox] dy]]
+set band_root [place_buffer clk_band_root $buffer $trunk_x [expr {$centre_y + $row_height}]]
+
+# the floorplan kept the branch points clear with placement blockages, which now give way to
+# the buffers they were kept for
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  foreach inst [list $centre $branch_west $branch_east] {
+    set inst_box [$inst getBBox]
+    if {[$box xMin] < [$inst_box xMax] && [$inst_box xMin] < [$box xMax]
+        && [$box yMin] < [$inst_box yMax] && [$inst_box yMin] < [$box yMax]} {
+      odb::dbBlockage_destroy $blockage
+      break
+    }
+  }
+}
+
+set trunk_nets {}
+foreach {driver load name} [list $root $trunk_1 clk_htree_trunk_1 $trunk_1 $trunk_2 clk_htree_trunk_2 \
+    $trunk_2 $centre clk_htree_trunk_3 $west $branch_west clk_htree_west $east $branch_east clk_htree_east] {
+  set net [make_net $name]
+  [$driver findITerm X] connect $net
+  [$load findITerm A] connect $net
+  lappend trunk_nets $name
+}
+[$root findITerm A] connect $clock_net
+set centre_net [make_net clk_htree_centre]
+[$centre findITerm X] connect $centre_net
+foreach load [list $west $east $band_root] {
+  [$load findITerm A] connect $centre_net
+}
+
+set tap_west [make_net clk_htree_tap_west]
+set tap_east [make_net clk_htree_tap_east]
+[$branch_west findITerm X] connect $tap_west
+[$branch_east findITerm X] connect $tap_east
+foreach iterm $lane_pins {
+  lassign [$iterm getAvgXY] found x y
+  $iterm disconnect
+  $iterm connect [expr {[ord::dbu_to_microns $x] < $centre_x ? $tap_west : $tap_east}]
+}
+
+set band_net [make_net clk_band]
+[$band_root findITerm X] connect $band_net
+foreach iterm $band_pins {
+  $iterm disconnect
+  $iterm connect $band_net
+}
+# the early branch: one root for each unit's early registers, placed among them and fed straight
+# from the band centre, so that the AXI ready reset copy beside the east pins is not delayed by a
+# tree spanning the kick and crossing-bus registers
+set early_groups [dict create]
+foreach iterm $early_pins {
+  set unit [lindex [split [[$iterm getInst] getName] /] 0]
+  dict lappend early_groups [dict get {u_kick_merge kick u_crossing_bus xbus u_axi_slave ready} $unit] $iterm
+}
+set early_nets {}
+dict for {group iterms} $early_groups {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + [ord::dbu_to_microns $x]}]
+    set sum_y [expr {$sum_y + [ord::dbu_to_microns $y]}]
+  }
+  set x [on_grid [expr {$sum_x / [llength $iterms] - $buffer_width / 2}]]
+  set y [expr {$sum_y / [llength $iterms]}]
+  set root [place_buffer clk_early_${group}_root $buffer $x $y PLACED]
+  [$root findITerm A] connect $centre_net
+  set net [make_net clk_early_$group]
+  [$root findITerm X] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend early_nets clk_early_$group
+  puts [format "early branch %s: %d registers around %.1f %.1f" $group [llength $iterms] $x $y]
+}
+puts "H-tree: trunk x $trunk_x, band centre y $centre_y, branches at x $branch_west_x and $branch_east_x"
+puts "band tree sinks [llength $band_pins], early branch sinks [llength $early_pins]"
+global_connect
+elapsed h_tree
+
+# nets behind the clock gates get trees of their own
+set gated_nets {}
+set gated_sta_nets {}
+foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+  set net [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]
+  lappend gated_nets [[sta::sta_to_db_net $net] getName]
+  lappend gated_sta_nets [get_full_name $net]
+}
+puts "gated clock nets: $gated_nets"
+
+# the H-tree's nets carry no register pin, so they stay on Metal5 and TopMetal1; the trees'
+# inner nets use them too
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
+estimate_parasitics -placement
+
+# the cells' fanout limit of 8 holds on the clock too (leaf clusters of 8); the band's trunks run on
+# Metal5 and TopMetal1, where a buffer every 300 um keeps the slew
+clock_tree_synthesis -clk_nets [join [concat clk_band $early_nets $gated_nets] " "] \
+  -sink_clustering_enable \
+  -sink_clustering_size 8 \
+  -distance_between_buffers 300 \
+  -repair_clock_nets \
+  -dont_use_dummy_load \
+  -apply_ndr none
+elapsed clock_tree_synthesis
+
+# clock gate nets that the builder left over the fanout limit are split by position
+set max_fanout 8
+set split 0
+foreach net_name $gated_sta_nets {
+  set net [get_nets $net_name]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if {[llength $loads] <= $max_fanout} continue
+  set by_x [lsort -real -index 1 [lmap pin $loads {
+    list [get_full_name $pin] [lindex [[sta::sta_to_db_pin $pin] getAvgXY] 1]
+  }]]
+  set group 0
+  for {set first 0} {$first < [llength $by_x]} {incr first $max_fanout} {
+    set pins [lmap entry [lrange $by_x $first [expr {$first + $max_fanout - 1}]] {lindex $entry 0}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name -load_pins $pins \
+      -buffer_name gated_clock_leaf_${split}_$group -net_name gated_clock_leaf_${split}_$group
+    incr group
+  }
+  incr split
+}
+detailed_placement
+check_placement -verbose
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# mean arrival at the lanes' registers: their pins' arrival plus the lane's own mean latency
+proc lane_latency {corner} {
+  set file [open $::lane_abstract/bbfb_lane_$corner.latency]
+  set mean [lindex [read $file] 0]
+  close $file
+  return $mean
+}
+
+proc pin_arrival {pin_name corner} {
+  sta::worst_slack_cmd max
+  set pin [get_pins $pin_name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  expr {[dict get $times clk $corner] * 1e9}
+}
+
+proc lane_pin_names {} {
+  lmap iterm [concat [[[ord::get_db_block] findNet clk_htree_tap_west] getITerms] \
+    [[[ord::get_db_block] findNet clk_htree_tap_east] getITerms]] {
+    if {[[$iterm getInst] getMaster] ne $::lane_master} continue
+    expr {"[[$iterm getInst] getName]/clk"}
+  }
+}
+
+# mean arrival of the balanced tree's registers, the early branch left out
+proc band_mean {corner} {
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set times {}
+  dict for {pin corners} $latencies {
+    if {[dict exists $::early_instances [[sta::sta_to_db_inst [$pin instance]] getName]]} continue
+    lappend times [dict get $corners $corner]
+  }
+  expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e9}
+}
+
+proc balance_report {label} {
+  set line $label
+  foreach corner {slow fast} {
+    set taps [lmap name [lane_pin_names] {pin_arrival $name $corner}]
+    set lanes [expr {[tcl::mathop::+ {*}$taps] / [llength $taps] + [lane_latency $corner]}]
+    set band [band_mean $corner]
+    dict set ::deficit $corner [expr {$lanes - $band}]
+    append line [format "  %s: taps %.3f to %.3f, lane registers %.3f, band registers %.3f" $corner \
+      [tcl::mathfunc::min {*}$taps] [tcl::mathfunc::max {*}$taps] $lanes $band]
+  }
+  puts $line
+  return $line
+}
+
+# the balanced tree starts behind a chain of buffers that makes up the lane's own latency
+set balance_report [open $build/reports/4_1_balance.rpt w]
+puts $balance_report [balance_report "before delay"]
+set delay_cell sg13g2_buf_2
+set chain 0
+set step 0.0
+while {1} {
+  set slow_deficit [dict get $::deficit slow]
+  if {$chain > 0} {
+    set step [expr {($previous - $slow_deficit) / $added}]
+  }
+  set previous $slow_deficit
+  if {$step <= 0.0} {
+    set added [expr {$slow_deficit > 0.1 ? 1 : 0}]
+  } else {
+    set added [expr {int(round($slow_deficit / $step))}]
+  }
+  if {$added <= 0 || $chain >= 40} break
+  for {set i 0} {$i < $added} {incr i} {
+    insert_buffer -buffer_cell $delay_cell -load_pins [list clk_band_root/A] \
+      -location [list $centre_x [expr {$centre_y + 2 * $row_height}]] \
+      -buffer_name clk_band_delay_$chain -net_name clk_band_delay_$chain
+    incr chain
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts $balance_report [balance_report "after $chain delay buffers"]
+}
+close $balance_report
+elapsed balance
+
+# port budgets follow the tree, so the constraints are read again with it built
+set ::clock_tree_built 1
+read_strict_sdc $::env(TOP_SDC)
+check_constraints
+estimate_parasitics -placement
+report_clock_latency -include_internal_latency > $build/reports/4_1_clock_latency.rpt
+global_connect
+check_supply_connections
+
+set taps [open $build/reports/4_1_tap_arrival.rpt w]
+foreach corner {slow fast} {
+  foreach name [lane_pin_names] {
+    puts $taps [format "%-6s %-28s %.4f" $corner $name [pin_arrival $name $corner]]
+  }
+}
+close $taps
+report_clock_skew -digits 3
+save_stage $build/4_1_cts.odb
+elapsed done
