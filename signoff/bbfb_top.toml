@@ -91,11 +91,11 @@ modes = ["shift"]
 input_ns = [0.0, 8.4]
 output_ns = [0.0, 8.4]
 
-# the kick and crossing-bus output registers and the AXI slave's ready reset copy hang on the early
-# clock branch, so that their ports meet budgets counted from the clk pin (specification, Clock tree)
+# the kick and crossing-bus output registers hang on the early clock branch, so that their ports
+# meet budgets counted from the clk pin (specification, Clock tree)
 [[timing.offset]]
-name = ["u_kick_merge/kick_data*", "u_kick_merge/kick_marker*", "u_crossing_bus/bus_out*", "u_axi_slave/ready_reset_n*"]
-reason = "early clock branch for pin timing of kick_*, xbus_out and the AXI ready outputs"
+name = ["u_kick_merge/kick_data*", "u_kick_merge/kick_marker*", "u_crossing_bus/bus_out*"]
+reason = "early clock branch for pin timing of kick_* and xbus_out"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -37,10 +37,9 @@ foreach inst [$block getInsts] {
 }
 set centre_y [expr {($band_bottom + $band_top) / 2}]
 
-# registers that drive the kick, crossing-bus and AXI ready pins go on the early branch
-# (specification, Clock tree); the AXI side's own registers stay on the gated clock
+# registers that drive the kick and crossing-bus pins go on the early branch (specification, Clock tree)
 set early_instances {}
-foreach port [get_ports {kick_data[*] kick_marker xbus_out[*] s_axi_awready s_axi_wready s_axi_arready}] {
+foreach port [get_ports {kick_data[*] kick_marker xbus_out[*]}] {
   foreach pin [get_fanin -to $port -flat -startpoints_only] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     foreach iterm [$inst getITerms] {
@@ -51,8 +50,8 @@ foreach port [get_ports {kick_data[*] kick_marker xbus_out[*] s_axi_awready s_ax
   }
 }
 puts "early branch registers: [dict size $early_instances]"
-if {[dict size $early_instances] < 138} {
-  error "the early branch should hold at least the 65 kick, 72 crossing-bus and 1 ready registers"
+if {[dict size $early_instances] != 137} {
+  error "the early branch should hold the 65 kick and 72 crossing-bus output registers"
 }
 
 # the clock net's loads before the tree: lane pins, registers, clock gates and SRAMs only
@@ -186,12 +185,12 @@ foreach iterm $band_pins {
   $iterm connect $band_net
 }
 # the early branch: one root for each unit's early registers, placed among them and fed straight
-# from the band centre, so that the AXI ready reset copy beside the east pins is not delayed by a
-# tree spanning the kick and crossing-bus registers
+# from the band centre, since the kick registers sit by the south pins and the crossing bus by the
+# west ones
 set early_groups [dict create]
 foreach iterm $early_pins {
   set unit [lindex [split [[$iterm getInst] getName] /] 0]
-  dict lappend early_groups [dict get {u_kick_merge kick u_crossing_bus xbus u_axi_slave ready} $unit] $iterm
+  dict lappend early_groups [dict get {u_kick_merge kick u_crossing_bus xbus} $unit] $iterm
 }
 set early_nets {}
 dict for {group iterms} $early_groups {
