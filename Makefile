@@ -91,3 +91,8 @@ runs/lane_placed.png: build/lane/3_4_detail_place.odb $(call stamp,scripts/layou
 	DATABASE=$< DEF=build/lane/3_4_detail_place.def openroad -exit -no_init scripts/write_def.tcl
 	$(PYTHON_EXE) scripts/layout_image.py build/lane/3_4_detail_place.def $@ \
 	  $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+# layout picture of the routed top
+runs/top_routed.png: build/top/6_final.def $(call stamp,scripts/layout_image.py)
+	$(PYTHON_EXE) scripts/layout_image.py $< $@ $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+	  $(SRAM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(abspath build/lane/views/bbfb_lane.lef)
