@@ -65,12 +65,12 @@ SIGNOFF_STEPS = lane-signoff top-signoff check-scan-final check-four-state measu
 lane-signoff: build/lane/6_1_eco.gds build/lane/views/bbfb_lane.lef cases
 	signoff run signoff/bbfb_lane.toml -j $(SIGNOFF_JOBS)
 
-top-signoff: build/top/6_final.gds cases
+top-signoff: build/top/6_1_eco.gds cases
 	signoff run signoff/bbfb_top.toml -j $(SIGNOFF_JOBS)
 
-check-scan-final: build/top/6_final.odb build/lane/6_1_eco.odb
+check-scan-final: build/top/6_1_eco.odb build/lane/6_1_eco.odb
 	$(MAKE) check-scan-lane
-	$(MAKE) check-scan-top TOP_SCAN_DB=build/top/6_final.odb
+	$(MAKE) check-scan-top TOP_SCAN_DB=build/top/6_1_eco.odb
 
 signoff:
 	@passed=0; failed=0; \
@@ -93,6 +93,6 @@ runs/lane_placed.png: build/lane/3_4_detail_place.odb $(call stamp,scripts/layou
 	  $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
 # layout picture of the routed top
-runs/top_routed.png: build/top/6_final.def $(call stamp,scripts/layout_image.py)
+runs/top_routed.png: build/top/6_1_eco.def $(call stamp,scripts/layout_image.py)
 	$(PYTHON_EXE) scripts/layout_image.py $< $@ $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
 	  $(SRAM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(abspath build/lane/views/bbfb_lane.lef)

@@ -15,7 +15,7 @@ MEASURE_TOP_NETLIST = $(MEASURE_TOP_RUN)/layout/final.v
 MEASURE_TOP_PARASITICS = --spef slow=$(MEASURE_TOP_RUN)/parasitics/slow_1p08V_125C.spef \
   --spef fast=$(MEASURE_TOP_RUN)/parasitics/fast_1p32V_m40C.spef
 MEASURE_LANE_DB = build/lane/6_1_eco.odb
-MEASURE_TOP_DB = build/top/6_final.odb
+MEASURE_TOP_DB = build/top/6_1_eco.odb
 MEASURE_NOTE =
 
 MEASURE_FLAT = --top bbfb_top --netlist $(MEASURE_LANE_NETLIST) $(MEASURE_TOP_NETLIST) \

@@ -2,10 +2,13 @@ include = "signoff/bbfb_top.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+stage = "6_1_eco"
+
 [files]
 synth = "build/top/orfs/results/ihp-sg13g2/bbfb_top/base/1_2_yosys.v"
-odb = "build/top/6_final.odb"
-gds = "build/top/6_final.gds"
+odb = "build/top/$stage.odb"
+gds = "build/top/$stage.gds"
 
 [[mode]]
 name = "func"

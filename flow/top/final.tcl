@@ -1,5 +1,6 @@
 source flow/common/common.tcl
 source flow/top/libraries.tcl
+source flow/top/names.tcl
 set build $::env(TOP_BUILD)
 read_db $build/5_2_detail_route.odb
 set ::clock_tree_built 1
@@ -13,6 +14,8 @@ global_connect
 check_supply_connections
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+rename_clashing_instances
 
 # database, DEF and netlist before extraction, which drops the router's patches
 save_stage $build/6_final.odb

@@ -18,7 +18,7 @@ TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_LANE_ABSTRACT=$(
   TOP_SDC="$(TOP_SDC)" PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_OPENROAD = openroad -exit -no_init -threads 4
 
-.PHONY: top-lane-estimate top-synth top-floorplan top-place top-cts top-repair top-global-route top-route top-final top-gds top-clean
+.PHONY: top-lane-estimate top-synth top-floorplan top-place top-cts top-repair top-global-route top-route top-final top-gds top-eco top-clean
 
 top-lane-estimate: $(TOP_BUILD)/lane_estimate/bbfb_lane.lef
 
@@ -66,7 +66,7 @@ $(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/4_3_hold.odb $(call stamp,flow/c
 $(TOP_BUILD)/5_2_detail_route.odb: $(TOP_BUILD)/5_1_global_route.odb $(call stamp,flow/common/common.tcl flow/top/libraries.tcl flow/top/detail_route.tcl $(TOP_SDC))
 	$(TOP_ENV) $(TOP_OPENROAD_ROUTE) -log $(TOP_BUILD)/5_2_detail_route.log flow/top/detail_route.tcl
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_2_detail_route.odb $(call stamp,flow/common/common.tcl flow/top/libraries.tcl flow/top/final.tcl $(TOP_SDC))
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_2_detail_route.odb $(call stamp,flow/common/common.tcl flow/top/libraries.tcl flow/top/names.tcl flow/top/final.tcl $(TOP_SDC))
 	$(TOP_ENV) $(TOP_OPENROAD_ROUTE) -log $(TOP_BUILD)/6_final.log flow/top/final.tcl
 
 top-global-route: $(TOP_BUILD)/5_1_global_route.odb
@@ -81,15 +81,32 @@ TOP_LEFS = $(LANE_PLATFORM)/lef/sg13g2_tech.lef $(LANE_PLATFORM)/lef/sg13g2_stdc
 TOP_GDS_CELLS = $(LANE_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(LANE_KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(LANE_BUILD)/6_1_eco.gds
 
-top-gds: $(TOP_BUILD)/6_final.gds
-
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(LANE_BUILD)/6_1_eco.gds $(call stamp,flow/top/check_gds.py)
+# GDS of a stage: stage and log
+define top_gds
+$(TOP_BUILD)/$(1).gds: $(TOP_BUILD)/$(1).odb $(LANE_BUILD)/6_1_eco.gds $(call stamp,flow/top/check_gds.py)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(LANE_PLATFORM)/sg13g2.lyt \
 	  --output $(TOP_BUILD)/bbfb_top.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD) \
-	  --map-files $(LANE_PLATFORM)/sg13g2.map > $(TOP_BUILD)/6_gds.log 2>&1
-	GDS_ALLOW_EMPTY='$(LANE_GDS_EMPTY)' klayout -zz -rd design_name=bbfb_top -rd in_def=$(TOP_BUILD)/6_final.def \
-	  -rd in_files="$(TOP_GDS_CELLS)" -rd seal_file= -rd out_file=$(TOP_BUILD)/6_final_partial.gds \
+	  --map-files $(LANE_PLATFORM)/sg13g2.map > $(TOP_BUILD)/$(2).log 2>&1
+	GDS_ALLOW_EMPTY='$(LANE_GDS_EMPTY)' klayout -zz -rd design_name=bbfb_top -rd in_def=$(TOP_BUILD)/$(1).def \
+	  -rd in_files="$(TOP_GDS_CELLS)" -rd seal_file= -rd out_file=$(TOP_BUILD)/$(1)_partial.gds \
 	  -rd tech_file=$(TOP_BUILD)/bbfb_top.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py >> $(TOP_BUILD)/6_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/6_gds.log; exit 1; }
-	$(PYTHON_EXE) flow/top/check_gds.py $(TOP_BUILD)/6_final_partial.gds bbfb_top 2 >> $(TOP_BUILD)/6_gds.log 2>&1 || { tail -5 $(TOP_BUILD)/6_gds.log; exit 1; }
-	mv $(TOP_BUILD)/6_final_partial.gds $@
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(TOP_BUILD)/$(2).log 2>&1 || { tail -20 $(TOP_BUILD)/$(2).log; exit 1; }
+	$(PYTHON_EXE) flow/top/check_gds.py $(TOP_BUILD)/$(1)_partial.gds bbfb_top 2 >> $(TOP_BUILD)/$(2).log 2>&1 || { tail -5 $(TOP_BUILD)/$(2).log; exit 1; }
+	mv $(TOP_BUILD)/$(1)_partial.gds $$@
+endef
+
+$(eval $(call top_gds,6_final,6_gds))
+$(eval $(call top_gds,6_1_eco,6_1_eco_gds))
+
+top-gds: $(TOP_BUILD)/6_final.gds
+
+# timing and electrical repair on the routed top, on sign-off's extraction at the slow corner
+TOP_ECO_PARASITICS = build/signoff/top_final/parasitics/slow_1p08V_125C.spef
+
+$(TOP_ECO_PARASITICS): $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
+	signoff run signoff/bbfb_top.toml -D stage=6_final -j 8 --only parasitics --out build/signoff/top_final
+
+$(TOP_BUILD)/6_1_eco.odb: $(TOP_BUILD)/6_final.odb $(TOP_ECO_PARASITICS) $(call stamp,flow/common/common.tcl flow/top/libraries.tcl flow/top/names.tcl flow/top/eco.tcl $(TOP_SDC))
+	$(TOP_ENV) TOP_CORNERS=slow $(TOP_OPENROAD_ROUTE) -log $(TOP_BUILD)/6_1_eco.log flow/top/eco.tcl
+
+top-eco: $(TOP_BUILD)/6_1_eco.gds

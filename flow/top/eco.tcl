@@ -1,0 +1,116 @@
+source flow/common/common.tcl
+source flow/top/libraries.tcl
+source flow/top/names.tcl
+set build $::env(TOP_BUILD)
+set start [clock seconds]
+proc elapsed {step} {
+  puts [format "elapsed %-22s %5d s" $step [expr {[clock seconds] - $::start}]]
+}
+
+# the slow corner alone, on sign-off's extraction of the routed top
+read_db $build/6_final.odb
+set ::clock_tree_built 1
+read_strict_sdc $::env(TOP_SDC)
+check_constraints
+set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2}]
+read_spef build/signoff/top_final/parasitics/slow_1p08V_125C.spef
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_worst_slack -max
+report_tns -max
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $build/reports/6_1_eco_setup_before.rpt
+
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment TopMetal1 0.15
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# slew, capacitance and fanout with margins, then setup in the functional mode; the wires that
+# sign-off extracted stand for the unchanged nets
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+elapsed repair
+
+# cells that are new or resized may move; the rest stay
+set changed {}
+set changed_names [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+    dict set changed_names $name 1
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# every net on a changed cell is routed again
+set rerouted {}
+foreach inst $changed {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [dict exists $rerouted [$net getName]]} continue
+    dict set rerouted [$net getName] $net
+  }
+}
+dict for {name net} $rerouted {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "[llength $changed] cells changed, [dict size $rerouted] nets rerouted"
+
+global_route -end_incremental -congestion_report_file $build/reports/6_1_eco_congestion.rpt
+detailed_route -output_drc $build/reports/6_1_eco_route_drc.rpt -verbose 1
+elapsed detailed_route
+
+# rerouted wires can break the antenna rule again
+set rounds 0
+while {[check_antennas -report_file $build/reports/6_1_eco_antennas.rpt] > 0 && $rounds < 2} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  detailed_route -output_drc $build/reports/6_1_eco_route_drc.rpt -verbose 1
+  incr rounds
+}
+
+# plain fill only, since decap cells break Metal1 spacing (M1.b) in the kit's deck
+filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+check_placement -verbose
+global_connect
+check_supply_connections
+rename_clashing_instances
+
+save_stage $build/6_1_eco.odb
+write_def $build/6_1_eco.def
+write_verilog $build/6_1_eco.v
+
+define_process_corner -ext_model_index 0 $platform/IHP_rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $build/6_1_eco.spef
+read_spef $build/6_1_eco.spef
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $build/reports/6_1_eco_setup_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/6_1_eco_electrical.rpt
+report_worst_slack -max
+report_tns -max
+report_design_area
+elapsed done
