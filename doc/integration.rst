@@ -54,9 +54,12 @@ two consecutive cycles, since the AXI paths are timed for 16.80 ns.
 Port budgets
 ============
 
-Every port is driven by sg13g2_buf_4 and loaded with 20 fF in the budgets. The budgets are counted
-from the ``clk`` pin and include the clock insertion delay, so the ``kick_*`` and ``xbus_out`` output
-registers are clocked from an early branch of about 2.6 ns.
+Every port is driven by sg13g2_buf_4 and loaded with 20 fF in the budgets. The constraints count
+each budget from the mean clock arrival at the top's registers (``at_mean_arrival``), as sign-off
+does. Counted from the ``clk`` pin, that mean is the top's insertion delay, 2.6 ns at the slow corner
+after the tree is balanced to the lanes, so an integrator who times the pins against the ``clk`` pin
+adds it. The ``kick_*`` and ``xbus_out`` output registers are clocked from an early branch, so that
+those outputs also meet their budgets counted from the pin.
 
 =====================  ======  =================  ==========  =========
 ports                  edge    direction          budget      clock

@@ -724,7 +724,8 @@ insertion delay. Flat skew is at most 0.8 ns and hold buffers stay under 10% of 
 hops and lane-to-top paths launch and capture on different branches, so each ns of branch delay costs
 about 0.1 ns of hold margin under 5% OCV, and the tree is kept short for that reason.
 
-Port budgets are counted from the ``clk`` pin and include the insertion delay. A balanced output
+The constraints count port budgets from the mean clock arrival at the top's registers, as sign-off
+does. Counted from the ``clk`` pin they include the insertion delay. A balanced output
 register clocked at 3.3 ns (3.47 ns with OCV) cannot meet them, because ``xbus_out`` must be valid
 8.40 - 4.20 - 0.25 = 3.95 ns after the pin edge and ``kick_*`` 8.40 - 3.40 - 0.25 = 4.75 ns after it.
 The kick output registers (T11) and the second crossing-bus stage are therefore clocked from an early

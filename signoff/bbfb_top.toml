@@ -100,6 +100,18 @@ output_ns = [0.0, 8.4]
 name = ["u_kick_merge/kick_data*", "u_kick_merge/kick_marker*", "u_crossing_bus/bus_out*"]
 reason = "early clock branch for pin timing of kick_* and xbus_out"
 
+# the slave answers OKAY (00) or SLVERR (10) only, so bit 0 of each response is always 0
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "responses are OKAY or SLVERR only (specification, AXI4-Lite slave)"
+
+# registers are 32-bit words, and AXI address bits 1:0 are ignored
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "word addresses: AXI address bits 1:0 are ignored (specification, register map)"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

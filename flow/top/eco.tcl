@@ -13,6 +13,7 @@ set ::clock_tree_built 1
 read_strict_sdc $::env(TOP_SDC)
 check_constraints
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2}]
+source $platform/setRC.tcl
 read_spef build/signoff/top_final/parasitics/slow_1p08V_125C.spef
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_worst_slack -max

@@ -1,0 +1,72 @@
+===================================
+Top clock tree, routing and sign-off
+===================================
+
+Clock tree
+----------
+
+``flow/top/cts.tcl`` places the H-tree as the specification draws it: a buffer at the north pin,
+two in the channel, one at the band centre, one each way along the band, and one under each pair of
+lane clock pins, all sg13g2_buf_16 at mirrored places. The branch buffers drive the lane pins
+directly. The top's registers hang on a tree of their own from the band centre, and the tree
+builder runs only below it (``-clk_nets``), so the H-tree is not buffered again.
+
+The first tree put a repeater every 100 um (the lane's setting) and came out 20 levels deep with
+2.9 ns of latency across the 2,920 um band. At 300 um on Metal5 and TopMetal1 the band registers
+arrived at 2.18 ns against 2.64 ns for the lanes' registers, and the balancing step added four
+sg13g2_buf_2 in front of the band tree (``reports/4_1_balance.rpt``):
+
+==================  =========  ===================  ===================
+corner              taps, ns   lane registers, ns   band registers, ns
+==================  =========  ===================  ===================
+slow, before        1.181      2.639                2.176
+slow, balanced      1.174      2.632                2.611
+fast, balanced      0.659      1.325                1.314
+==================  =========  ===================  ===================
+
+The lane registers' figure is the tap arrival plus the lane's own mean latency (``make
+lane-latency``, 1.457 ns slow and 0.666 ns fast on the lane's extraction). Tap spread at placement
+is under 2 ps at both corners.
+
+One corner per repair session
+-----------------------------
+
+With the slow and fast corners loaded together, the generated ``axi_clk`` took the fast corner's
+latency at the capturing register against slow launch data: the capture clock read 0.046 ns through
+the root buffer where the launch read 0.123 ns, and every clk to axi_clk path looked 1.3 ns short.
+Setup repair now runs with the slow corner alone and hold repair with the fast corner alone
+(``flow/top/repair.tcl``); the false violations went.
+
+AXI ready outputs
+-----------------
+
+The readies were gated by a clk register (``ready_reset_n``) so that they fell at the next
+``axi_clk`` edge after a core reset that starts between two ``axi_clk`` edges. That path starts at a
+clk edge 8.40 ns before the capturing ``axi_clk`` edge, and the port budget leaves 8.40 ns before
+that edge, so nothing is left for the path. On the early branch it met setup at the slow corner
+(+0.44 ns at placement) and missed output hold at the fast corner by 0.46 ns, since the budget's
+hold side counts from the mean arrival as well. Sign-off of the first routed top (top-signoff-1)
+read -1.41 ns of output hold. No clock for that register meets both, so the RTL changed: the readies
+are ``axi_clk`` registers, and a transfer whose handshake falls on the first ``axi_clk`` edge that
+sees a core reset is refused with SLVERR (doc/interface.rst). The early branch keeps only the kick
+and crossing-bus output registers.
+
+Names
+-----
+
+The H-tree named its buffers and their nets alike. Yosys can't read a netlist with a cell and a net
+of one name (``Cannot add cell \clk_htree_centre``), so top-signoff-1 could not run rtl, equiv,
+structure, crossings, power, ir or gatesim, and five H-tree nets had no parasitics. The final and
+ECO stages now rename such cells with a ``_cell`` suffix.
+
+ECO
+---
+
+Sign-off's extraction of the routed top read -1.23 ns and 333 failing endpoints at the slow corner,
+mostly on nets that the router lengthened past what global routing estimated (sg13g2_o21ai_1 into
+101 fF, sg13g2_nor2b_2 into 241 fF, 1.5 ns slews). ``make top-eco`` reads sign-off's SPEF, repairs
+slew, capacitance and setup, and reroutes the 1,025 touched nets. Its repair left one endpoint at
+-0.98 ns: the coefficient-check path from ``u_sequencer/coef_set`` into the register file runs
+through 46 ``rebuffer`` cells in a row that the setup repair at placement had strung. Removing the
+chain inside the incremental routing session stopped the router (GRT-0703); it stays for the next
+pass.
