@@ -28,6 +28,13 @@ lane-signoff-2           1f2300d      sign-off   -0.435    -0.435      +0.041   
 lane-eco-1               844cd8c      ECO        +0.072    0           +0.041     0         0     326,893 um2 of cells
 lane-signoff-3           844cd8c      sign-off   +0.072    0           +0.041     0         0     all checks pass; 3 stale pending rows
 lane-signoff-4           066ceda      sign-off   +0.072    0           +0.041     0         0     SIGNOFF PASS
+lane-signoff-5           ee747f6      sign-off   +0.072    0           +0.041     0         0     SIGNOFF PASS, bench of 5f6c911
+top-route-1              7155128      routed     n/a       n/a         n/a        0         0     H-tree, band tree, early branch
+top-signoff-1            7155128      sign-off   -1.159    -128.7      -1.406     0         0     FAIL: name clash, AXI ready hold
+top-route-2              78870b2      routed     n/a       n/a         n/a        0         0     AXI readies on axi_clk; 20,669 logic cells
+top-signoff-2            279d38c      sign-off   -1.234    -162.1      met        0         n/a   stopped in DRC; 311 setup endpoints
+top-eco-1                2db57d9      ECO        -0.79     -13.0       n/a        0         0     474 cells changed, 1,025 nets rerouted
+top-signoff-3            2db57d9      sign-off   -1.308    -65.5       -0.254     0         0     see the record
 =======================  ===========  =========  ========  ==========  =========  ========  ====  ===============================
 
 Records: `lane first synthesis and TAPS <lane-first-synthesis.rst>`_,
@@ -35,4 +42,5 @@ Records: `lane first synthesis and TAPS <lane-first-synthesis.rst>`_,
 `capture packer and the mutant baseline <capture-packer.rst>`_,
 `top timing at placement <top-placement-timing.rst>`_,
 `lane clock tree, routing and sign-off <lane-signoff.rst>`_,
-`lane ECO <lane-eco.rst>`_.
+`lane ECO <lane-eco.rst>`_,
+`top clock tree, routing and sign-off <top-signoff.rst>`_.

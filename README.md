@@ -7,48 +7,62 @@ that holds the tune NCO and tracker, the fit gain, the grow-damp sequencer, the 
 capture SRAMs and the AXI4-Lite registers. Each lane runs a 6-tap turn-by-turn feedback filter
 with two coefficient sets, a complex demodulator, a log-magnitude stage and a per-bunch growth fit.
 
-![Placed lane](runs/lane_placed.png)
+![Routed top](runs/top_routed.png)
 
-The placed lane (1,440.00 x 899.64 um): history SRAMs along the north edge, the I/Q and fit SRAMs
-on the west edge, the ports on the south edge near the east corner.
+The routed top (2,919.84 x 2,271.78 um): the four lanes in the corners as hardened blocks, the
+vertical channel between them, and the band across the middle with the capture SRAMs at its ends.
+The lane is 1,440.00 x 899.64 um; its placement is in [runs/lane_placed.png](runs/lane_placed.png).
 
-The design is **not signed off**. The lane has been routed to GDS, repaired by an ECO stage and
-gives SIGNOFF PASS in its whole sign-off run (lane-signoff-4). The top has reached placement; its clock trees, routing, GDS and sign-off, and
-flat timing across both levels, are the next work.
+The design is **not signed off**. Both levels are routed to GDS. The lane gives SIGNOFF PASS in its
+whole sign-off run (lane-signoff-5). The top's whole run (top-signoff-3) passes DRC, LVS, IR drop,
+equivalence, gate-level simulation, clocks and 25 other checks, and fails setup and hold timing,
+electrical limits and the record; those misses stand in [signoff/pending](signoff/pending).
+
+## RTL freeze
+
+The RTL is frozen at commit b048bee, which made the AXI readies `axi_clk` registers after the top's
+timing showed that a ready gated by a `clk` register can't meet its port budget. From that commit on,
+an RTL change needs a reason from a report, a review or a failing test.
 
 ## Status
 
-Figures are from the runs listed in [runs/runs.rst](runs/runs.rst). Timing at placement uses ideal
-clocks and estimated parasitics at the slow corner with 5% OCV and 0.25 ns uncertainty.
+Figures are from the runs listed in [runs/runs.rst](runs/runs.rst). Timing is at the slow corner
+for setup and the fast corner for hold, with 5% OCV and 0.25 ns setup uncertainty, on sign-off's
+extraction unless the row says otherwise.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| bench runs pass at both levels | all 12 | 12 of 12 | signoff `--only lock,design,bench`, eec0c59 |
-| samples per cycle (workload) | at least 4.0 | 4.000 | bench workload, eec0c59 |
-| sample-to-kick latency | at most 12, constant | 12 in every run | bench, eec0c59 |
-| crossing-bus latency | exactly 2 | 2 in every run | bench, eec0c59 |
-| mutants caught (top) | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | signoff `--only mutants`, f6a04a4 |
-| mutants caught (lane) | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | lane-signoff-2, 1f2300d |
+| bench runs pass at both levels | all 12 | 12 of 12 | top-signoff-3, 2db57d9 |
+| samples per cycle (workload) | at least 4.0 | 4.000 | top-signoff-3, 2db57d9 |
+| sample-to-kick latency | at most 12, constant | 12 in every run | top-signoff-3, 2db57d9 |
+| crossing-bus latency | exactly 2 | 2 in every run | top-signoff-3, 2db57d9 |
+| coverage (in CI) | 90% lines and branches | top 97.2% / 96.9%, lane 97.5% / 96.4% | signoff `--only coverage`, b048bee; lane-signoff-5, ee747f6 |
+| mutants caught (top) | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | top-signoff-3, 2db57d9 |
+| mutants caught (lane) | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | lane-signoff-5, ee747f6 |
 | lane cells at synthesis (logic, no buffers or ties) | estimate 17,000, limit 34,000 | 17,393 at TAPS 6 | lane-synth-taps6, 610f249 |
-| top cells (logic, no buffers or ties) | estimate 13,000, limit 26,000 | 20,639 | top-place-2, f6a04a4 |
-| lane placed setup WNS, slow | no worse than -0.42 ns | +0.23 ns, TNS 0 | lane-place-taps6, 610f249 |
-| lane utilization | 52% | 53% | lane-place-taps6, 610f249 |
-| top placed setup WNS, slow | met | -1.08 ns (AXI ready outputs), TNS -3.70 ns | top-place-2, f6a04a4 |
-| lane and top constraints (`signoff --early`) | pass | lock, sdc, constrained, exceptions pass | lane-early, top-early, f6a04a4 |
-| lane sign-off (whole run, both modes) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | lane-signoff-4, 066ceda |
-| lane setup and hold at sign-off | 0 or better | +0.072 ns (slow), hold +0.041 ns (fast) | lane-signoff-3, 844cd8c |
-| lane DRC, LVS, routing, antenna | clean | 0 DRC markers, LVS pass, 0 router violations | lane-signoff-3, 844cd8c |
-| lane static IR drop | at most 1% | 0.15% | lane-signoff-2, 1f2300d (ir passes again in lane-signoff-3) |
-| lane coverage | 90% lines and branches | 97.5% lines, 96.4% branches | lane-signoff-2, 1f2300d |
-| lane utilization at sign-off | 52% | 57.1% | lane-signoff-2, 1f2300d |
-| scan shift flush (lane, top's own chains) | every chain | lane 2 x 891 flops, top chains 8 and 9 | check-scan-lane, check-scan-top, 1e1e1f2 |
-| four-state reset simulation | no control output unknown | 0 of 1,036 cycles | check-four-state, 1e1e1f2 |
-| clock insertion, tap spread, flat skew, hold-buffer share | 5.1 ns, 100 ps, 0.8 ns, 10% | top clock not built yet | |
-| top static IR drop | at most 2% | not measured yet | |
-| flat timing with extracted parasitics | met | not run yet | |
-| top DRC, LVS | clean | not run yet | |
+| top cells (logic, no buffers or ties) | estimate 13,000, limit 26,000 | 20,669 | top-route-2, 78870b2 |
+| lane sign-off (whole run, both modes) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | lane-signoff-5, ee747f6 |
+| lane setup and hold | 0 or better | +0.072 ns, hold +0.041 ns | lane-signoff-5, ee747f6 |
+| lane DRC, LVS, IR drop | clean, at most 1% | 0 markers, LVS pass, 0.15% | lane-signoff-5, ee747f6 |
+| lane utilization | 52% | 57.1% (open) | lane-signoff-5, ee747f6 |
+| top sign-off (whole run, both modes) | SIGNOFF PASS | FAIL: slack, electrical, record | top-signoff-3, 2db57d9 |
+| top setup (func, slow) | 0 or better | -1.308 ns, 166 endpoints, TNS -65.5 ns (open) | top-signoff-3, 2db57d9 |
+| top hold (both modes) | 0 or better | -0.254 ns slow, -0.101 ns fast, 9 to 10 endpoints (open) | top-signoff-3, 2db57d9 |
+| top DRC, LVS, antenna, routing | clean | pass | top-signoff-3, 2db57d9 |
+| top static IR drop | at most 2% | pass | top-signoff-3, 2db57d9 |
+| flat timing, both levels, both modes | met | setup -1.308 ns, hold -0.254 ns (open) | make measure-flat-timing, 2db57d9 |
+| clock insertion delay (flat) | at most 5.1 ns | 3.108 ns slow, 1.388 ns fast | make measure-clock, 2db57d9 |
+| tap-arrival spread | within 100 ps | 1.4 ps slow, 6.0 ps fast | make measure-clock, 2db57d9 |
+| flat clock skew | at most 0.8 ns | 1.904 ns slow, 0.844 ns fast (open) | make measure-clock, 2db57d9 |
+| hold-buffer share | under 10% of cell area | lane 1.48%, top 1.96%, die 1.60% | make measure-hold-share, 2db57d9 |
+| plain channel width | at most 40 um | 39.84 um, both channels | make measure-channels, 2db57d9 |
+| lane aspect ratio | 1.6:1 | 1.60 | make measure-lane-area, 2db57d9 |
+| scan shift flush, every chain | every chain | lane 2 x 891 flops; top 10 chains, 9,973 flops through the lanes | check-scan-lane, ee747f6; check-scan-top on the routed top, 2db57d9 |
+| four-state reset simulation | no control output unknown | 0 of 1,036 cycles | check-four-state, b048bee |
+| lane and top constraints (`signoff --early`) | pass | pass | CI, 066ceda |
 
-Open items stand in [signoff/pending](signoff/pending).
+The CSV files of the project's own measurements are in runs/measure/, copied from build/measure/ as
+`make measure` wrote them.
 
 ## Layout of the repository
 
@@ -60,7 +74,7 @@ Open items stand in [signoff/pending](signoff/pending).
 | tests/cases/ | the bench scenarios and the bad inputs of the project's own checks |
 | constraints/ | SDC of each level, functional and scan |
 | flow/ | synthesis settings and the Tcl stages of each level |
-| scripts/ | the floorplan check and the layout picture |
+| scripts/ | the floorplan check, the scan flush, the four-state run, the own measurements and the layout picture |
 | signoff/ | sign-off configurations, locked limits and the open items |
 | doc/ | specification, interface, design review and integration notes |
 | runs/ | the table of runs and their records |
@@ -77,12 +91,38 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It generates the bench cases from the model, runs `signoff run --only lock,design,bench` and the
-mutant check at both levels, takes the lane through placement and holds it to the floorplan and scan
-targets (`make lane-check`, and `make lane-check-cases`, which must see that check fail on a flipped
-macro), flushes the lane's scan chains (`make check-scan-lane`), runs the four-state reset simulation
-(`make check-four-state`), synthesises the top and runs `signoff run --early` at both levels. Each
-of the project's own checks first runs on its bad input from tests/cases and must fail there. Other targets:
-`make lane-place`, `make lane-gds`, `make lane-eco` and `make lane-views` (the lane through
-routing, GDS, the ECO stage and its timing views), `make top-place`, `make check-scan-top`, `make model-study` (fit-range and mode studies, outside CI) and
-`make runs/lane_placed.png`.
+It generates the bench cases from the model, runs `signoff run --only lock,design,bench,coverage`
+and the mutant check at both levels, takes the lane through placement and holds it to the floorplan
+and scan targets (`make lane-check`, and `make lane-check-cases`, which must see that check fail on a
+flipped macro), flushes the lane's scan chains (`make check-scan-lane`), runs the four-state reset
+simulation (`make check-four-state`), synthesises the top and runs `signoff run --early` at both
+levels. Each of the project's own checks first runs on its bad input from tests/cases and must fail
+there.
+
+    make signoff
+
+rebuilds every level from the committed files to GDS (lane to its ECO stage and timing views, then
+the top through its H-tree, repair, routing and ECO stages), runs each level's whole sign-off, the
+scan flush of every chain of both levels on the routed databases (`make check-scan-final`), the
+four-state run and the project's own measurements (`make measure`), and reports how many of these
+steps passed. It takes several hours. A stage is redone when the content of its committed inputs
+changes: each input has a checksum file under build/stamps.
+
+Other targets: `make lane-place`, `make lane-eco`, `make lane-views`, `make lane-latency`,
+`make top-place`, `make top-cts`, `make top-repair`, `make top-route`, `make top-eco`,
+`make check-scan-top`, `make measure-flat-timing` (and the other `measure-*` targets),
+`make model-study` (fit-range and mode studies), `make runs/lane_placed.png` and
+`make runs/top_routed.png`.
+
+## Known weaknesses
+
+- Before a lane's first marker its free-running slot count runs one sample ahead of the rule in the
+  specification. Kicks are not compared there, and the bench allows `kick_marker` one cycle early in
+  that window.
+- Two top mutants survive: capture SRAM 1's clock inverted (zero-delay simulation can't see it) and
+  lane 1's `sum_out_warmup` stuck at 0 (every warm sample it would flag falls in the same tracker
+  window as lanes 2 and 3's).
+- The top's setup repair strung 46 rebuffer cells in a row on the coefficient-check path; removing
+  them inside the incremental routing session stopped the router, so they stay.
+- The two early-branch clock roots drive 16 sinks against the fanout limit of 8.
+- The measured flat skew counts the early branch, which is early by design.
