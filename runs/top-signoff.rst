@@ -70,3 +70,27 @@ slew, capacitance and setup, and reroutes the 1,025 touched nets. Its repair lef
 through 46 ``rebuffer`` cells in a row that the setup repair at placement had strung. Removing the
 chain inside the incremental routing session stopped the router (GRT-0703); it stays for the next
 pass.
+
+Whole runs
+----------
+
+top-signoff-1 (7155128, the first routed top with the clk-gated readies) failed on stale pending
+rows, on the name clash above, on setup (-1.159 ns) and on output hold at the readies (-1.406 ns).
+DRC and LVS passed. top-signoff-2 (279d38c, the new RTL at ``6_final``) was stopped in DRC; it read
+setup -1.234 ns over 311 endpoints, met hold, and found two constant response bits and four unread
+address bits, which are now listed under ``[[allow]]``.
+
+top-signoff-3 (2db57d9, ``6_1_eco``) passed 27 checks, DRC (2,892 s) and LVS among them, with IR
+drop 0.21% and 248 mW, of which 217 mW in the macros. It failed:
+
+- slack: setup -1.308 ns over 166 endpoints (TNS -65.5 ns), worst from ``stretched_reset_n`` into
+  the capture ``slot_hit`` registers; hold -0.254 ns (slow) and -0.101 ns (fast) on 9 to 10 scan
+  hops from the early-branch crossing-bus registers into ``stage_west``. The ECO halved the failing
+  endpoints but repaired setup alone, and the hold misses came with it.
+- electrical: 47 slew and 26 capacitance pins, the worst on the capture SRAM output nets, and the
+  two early-branch clock roots, which drive 16 sinks each.
+- levels: the lane's run predated the top RTL change, which the lane's bench includes.
+- record: no top row in runs/signoff.csv.
+
+Flat timing of both levels (``make measure-flat-timing``) on the same extraction reads the same
+worst paths and figures.

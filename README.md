@@ -15,8 +15,10 @@ The lane is 1,440.00 x 899.64 um; its placement is in [runs/lane_placed.png](run
 
 The design is **not signed off**. Both levels are routed to GDS. The lane gives SIGNOFF PASS in its
 whole sign-off run (lane-signoff-5). The top's whole run (top-signoff-3) passes DRC, LVS, IR drop,
-equivalence, gate-level simulation, clocks and 25 other checks, and fails setup and hold timing,
-electrical limits and the record; those misses stand in [signoff/pending](signoff/pending).
+equivalence, gate-level simulation, clocks and 20 other checks (27 in all), and fails setup and hold
+timing, electrical limits, levels and the record; those misses stand in
+[signoff/pending](signoff/pending). Its levels check failed because the lane's run predated the
+AXI ready change in the top RTL, which the lane's bench includes.
 
 ## RTL freeze
 
@@ -36,7 +38,7 @@ extraction unless the row says otherwise.
 | samples per cycle (workload) | at least 4.0 | 4.000 | top-signoff-3, 2db57d9 |
 | sample-to-kick latency | at most 12, constant | 12 in every run | top-signoff-3, 2db57d9 |
 | crossing-bus latency | exactly 2 | 2 in every run | top-signoff-3, 2db57d9 |
-| coverage (in CI) | 90% lines and branches | top 97.2% / 96.9%, lane 97.5% / 96.4% | signoff `--only coverage`, b048bee; lane-signoff-5, ee747f6 |
+| coverage (in CI) | 90% lines and branches | top 97.2% / 96.9%, lane 97.5% / 96.4% | top-signoff-3, 2db57d9; lane-signoff-5, ee747f6 |
 | mutants caught (top) | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | top-signoff-3, 2db57d9 |
 | mutants caught (lane) | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | lane-signoff-5, ee747f6 |
 | lane cells at synthesis (logic, no buffers or ties) | estimate 17,000, limit 34,000 | 17,393 at TAPS 6 | lane-synth-taps6, 610f249 |
@@ -45,11 +47,11 @@ extraction unless the row says otherwise.
 | lane setup and hold | 0 or better | +0.072 ns, hold +0.041 ns | lane-signoff-5, ee747f6 |
 | lane DRC, LVS, IR drop | clean, at most 1% | 0 markers, LVS pass, 0.15% | lane-signoff-5, ee747f6 |
 | lane utilization | 52% | 57.1% (open) | lane-signoff-5, ee747f6 |
-| top sign-off (whole run, both modes) | SIGNOFF PASS | FAIL: slack, electrical, record | top-signoff-3, 2db57d9 |
+| top sign-off (whole run, both modes) | SIGNOFF PASS | FAIL: slack, electrical, levels, record; 27 checks passed | top-signoff-3, 2db57d9 |
 | top setup (func, slow) | 0 or better | -1.308 ns, 166 endpoints, TNS -65.5 ns (open) | top-signoff-3, 2db57d9 |
 | top hold (both modes) | 0 or better | -0.254 ns slow, -0.101 ns fast, 9 to 10 endpoints (open) | top-signoff-3, 2db57d9 |
 | top DRC, LVS, antenna, routing | clean | pass | top-signoff-3, 2db57d9 |
-| top static IR drop | at most 2% | pass | top-signoff-3, 2db57d9 |
+| top static IR drop | at most 2% | 0.21% | top-signoff-3, 2db57d9 |
 | flat timing, both levels, both modes | met | setup -1.308 ns, hold -0.254 ns (open) | make measure-flat-timing, 2db57d9 |
 | clock insertion delay (flat) | at most 5.1 ns | 3.108 ns slow, 1.388 ns fast | make measure-clock, 2db57d9 |
 | tap-arrival spread | within 100 ps | 1.4 ps slow, 6.0 ps fast | make measure-clock, 2db57d9 |
@@ -59,7 +61,7 @@ extraction unless the row says otherwise.
 | lane aspect ratio | 1.6:1 | 1.60 | make measure-lane-area, 2db57d9 |
 | scan shift flush, every chain | every chain | lane 2 x 891 flops; top 10 chains, 9,973 flops through the lanes | check-scan-lane, ee747f6; check-scan-top on the routed top, 2db57d9 |
 | four-state reset simulation | no control output unknown | 0 of 1,036 cycles | check-four-state, b048bee |
-| lane and top constraints (`signoff --early`) | pass | pass | CI, 066ceda |
+| lane and top constraints (`signoff --early`) | pass | pass | CI on a clean clone, cc2e304 |
 
 The CSV files of the project's own measurements are in runs/measure/, copied from build/measure/ as
 `make measure` wrote them.
