@@ -35,6 +35,8 @@ top-route-2              78870b2      routed     n/a       n/a         n/a      
 top-signoff-2            279d38c      sign-off   -1.234    -162.1      met        0         n/a   stopped in DRC; 311 setup endpoints
 top-eco-1                2db57d9      ECO        -0.79     -13.0       n/a        0         0     474 cells changed, 1,025 nets rerouted
 top-signoff-3            2db57d9      sign-off   -1.308    -65.5       -0.254     0         0     see the record
+lane-signoff-6           cc2e304      sign-off   +0.072    0           +0.041     0         0     FAIL: bench cases older than the model
+lane-signoff-7           ac40938      sign-off   +0.072    0           +0.041     0         0     SIGNOFF PASS; top levels passes
 =======================  ===========  =========  ========  ==========  =========  ========  ====  ===============================
 
 Records: `lane first synthesis and TAPS <lane-first-synthesis.rst>`_,

@@ -94,3 +94,13 @@ drop 0.21% and 248 mW, of which 217 mW in the macros. It failed:
 
 Flat timing of both levels (``make measure-flat-timing``) on the same extraction reads the same
 worst paths and figures.
+
+Lane rerun
+----------
+
+The top's levels check wants the lane's whole run on the present RTL. lane-signoff-6 (cc2e304) failed
+reset_core in bench, coverage, mutants and gatesim, because the build folder's bench cases predated
+the model's refusal rule: the run needs ``make cases`` first, as ``make lane-signoff`` does.
+After ``make cases``, lane-signoff-7 (ac40938) gave SIGNOFF PASS with 29 checks, and the top's
+levels check then passed (``signoff run signoff/bbfb_top.toml --only levels``); its pending row is
+removed.

@@ -14,11 +14,12 @@ vertical channel between them, and the band across the middle with the capture S
 The lane is 1,440.00 x 899.64 um; its placement is in [runs/lane_placed.png](runs/lane_placed.png).
 
 The design is **not signed off**. Both levels are routed to GDS. The lane gives SIGNOFF PASS in its
-whole sign-off run (lane-signoff-5). The top's whole run (top-signoff-3) passes DRC, LVS, IR drop,
+whole sign-off run (lane-signoff-7). The top's whole run (top-signoff-3) passes DRC, LVS, IR drop,
 equivalence, gate-level simulation, clocks and 20 other checks (27 in all), and fails setup and hold
 timing, electrical limits, levels and the record; those misses stand in
 [signoff/pending](signoff/pending). Its levels check failed because the lane's run predated the
-AXI ready change in the top RTL, which the lane's bench includes.
+AXI ready change in the top RTL, which the lane's bench includes; with the lane's rerun
+(lane-signoff-7) it passes.
 
 ## RTL freeze
 
@@ -38,16 +39,16 @@ extraction unless the row says otherwise.
 | samples per cycle (workload) | at least 4.0 | 4.000 | top-signoff-3, 2db57d9 |
 | sample-to-kick latency | at most 12, constant | 12 in every run | top-signoff-3, 2db57d9 |
 | crossing-bus latency | exactly 2 | 2 in every run | top-signoff-3, 2db57d9 |
-| coverage (in CI) | 90% lines and branches | top 97.2% / 96.9%, lane 97.5% / 96.4% | top-signoff-3, 2db57d9; lane-signoff-5, ee747f6 |
+| coverage (in CI) | 90% lines and branches | top 97.2% / 96.9%, lane 97.5% / 96.4% | top-signoff-3, 2db57d9; lane-signoff-7, ac40938 |
 | mutants caught (top) | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | top-signoff-3, 2db57d9 |
-| mutants caught (lane) | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | lane-signoff-5, ee747f6 |
+| mutants caught (lane) | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | lane-signoff-7, ac40938 |
 | lane cells at synthesis (logic, no buffers or ties) | estimate 17,000, limit 34,000 | 17,393 at TAPS 6 | lane-synth-taps6, 610f249 |
 | top cells (logic, no buffers or ties) | estimate 13,000, limit 26,000 | 20,669 | top-route-2, 78870b2 |
-| lane sign-off (whole run, both modes) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | lane-signoff-5, ee747f6 |
-| lane setup and hold | 0 or better | +0.072 ns, hold +0.041 ns | lane-signoff-5, ee747f6 |
-| lane DRC, LVS, IR drop | clean, at most 1% | 0 markers, LVS pass, 0.15% | lane-signoff-5, ee747f6 |
+| lane sign-off (whole run, both modes) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | lane-signoff-7, ac40938 |
+| lane setup and hold | 0 or better | +0.072 ns, hold +0.041 ns | lane-signoff-7, ac40938 |
+| lane DRC, LVS, IR drop | clean, at most 1% | 0 markers, LVS pass, 0.15% | lane-signoff-7, ac40938 |
 | lane utilization | 52% | 57.1% (open) | lane-signoff-5, ee747f6 |
-| top sign-off (whole run, both modes) | SIGNOFF PASS | FAIL: slack, electrical, levels, record; 27 checks passed | top-signoff-3, 2db57d9 |
+| top sign-off (whole run, both modes) | SIGNOFF PASS | FAIL: slack, electrical, levels, record; 27 checks passed (levels passes since lane-signoff-7) | top-signoff-3, 2db57d9 |
 | top setup (func, slow) | 0 or better | -1.308 ns, 166 endpoints, TNS -65.5 ns (open) | top-signoff-3, 2db57d9 |
 | top hold (both modes) | 0 or better | -0.254 ns slow, -0.101 ns fast, 9 to 10 endpoints (open) | top-signoff-3, 2db57d9 |
 | top DRC, LVS, antenna, routing | clean | pass | top-signoff-3, 2db57d9 |
