@@ -635,31 +635,35 @@ Floorplan
 Lane
 ----
 
-The lane holds four 2P 256x32 macros of 702.83 x 136.97 um, 385,069 um\ :sup:`2` in all. The
-width is set by the two history macros side by side, 2 x 702.83 + 14.00 um gap = 1,419.66 um. Core
-margins of 9.60 um (west, east) and 11.34 um (north, south) take the place of the platform's
-17.5 um, so the die is 1,440.00 x 899.64 um, 3,000 sites of 0.48 um by 238 rows of 3.78 um (1.60:1).
-The core of 1,420.80 x 876.96 um holds 232 rows of 2,960 sites. The cells were estimated at
-270,000 um\ :sup:`2` and took about 307,000 um\ :sup:`2` after scan insertion and repair at the
-first placement, where cells and macros filled about 55% of the core against the 52% planned. Width
-and height on the site and row grid keep the pins of mirrored copies on the routing tracks.
+The lane holds four 2P 256x32 macros of 702.83 x 136.97 um, 385,069 um\ :sup:`2` in all. Its outline
+is sized from the cells measured after repair and routing, 326,893 um\ :sup:`2` in the lane of the
+first full pass (lane-signoff-7), and the macros, at 52% of the core and 1.6:1. Core margins are
+9.60 um (west, east) and 11.34 um (north, south) in place of the platform's 17.5 um. This gives a die
+of 1,509.60 x 941.22 um, 3,145 sites of 0.48 um by 249 rows of 3.78 um (1.60:1), with a core of
+1,490.40 x 918.54 um and 52.0% utilization. `make measure-lane-area` repeats this derivation on the
+routed lane and holds its utilization within 1.5 points of 52%. Width and height on the site and row
+grid keep the pins of mirrored copies on the routing tracks. The first full pass used 1,440.00 x
+899.64 um, where the routed lane filled 57.1% of the core.
 
 In the lane's own R0 frame the outer edges are north and west. All macro pins lie on one long edge.
 
 ==========  ===========  ================  ==============================================
 macro       orientation  origin (um)       pin edge
 ==========  ===========  ================  ==============================================
-history 0   R0           (9.60, 751.33)    south, facing a 64.26 um channel
-history 1   R0           (726.43, 751.33)  south, facing the filter datapath
-I/Q         MX           (9.60, 550.10)    north, sharing the channel under history 0
-fit         R0           (9.60, 399.13)    south, facing the west datapath
+history 0   R0           (9.60, 792.91)    south, facing a 64.26 um channel
+history 1   R0           (726.43, 792.91)  south, facing the filter datapath
+I/Q         MX           (9.60, 591.68)    north, sharing the channel under history 0
+fit         R0           (9.60, 440.71)    south, facing the west datapath
 ==========  ===========  ================  ==============================================
+
+The history row leaves 70.74 um of core east of history 1, which is open to cells. A strip
+narrower than 40 um there would be blocked.
 
 The filter datapath fills the east half between the history row and the port region, and the
 demodulator, log and fit datapaths the west half. Every signal port lies on the south edge within
-600 um of the south-east corner (x from 840 to 1,430.40 um), 316 pins on Metal2 and Metal4. The clock
-pin is on the south edge at x = 810.24 um on Metal2, beside the port region. Signals use Metal1 to
-Metal5.
+600 um of the south-east corner (x from 909.60 to 1,500.00 um), 316 pins on Metal2 and Metal4. The
+clock pin is on the south edge 629.76 um from the east edge (x = 879.84 um) on Metal2, beside the port
+region. Signals use Metal1 to Metal5.
 
 The grid is Metal1 rails under TopMetal1 straps 2.2 um wide at a pitch of 75.6 um, which are the
 lane's supply pins. Metal5 straps 2.0 um wide at a pitch of 20 um run only across the SRAMs, where

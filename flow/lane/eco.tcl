@@ -72,13 +72,49 @@ foreach line [split $report "\n"] {
   puts "sized [get_full_name $cell] $master to [dict get $stronger $master]"
 }
 
-# The last gate of the sum_out_i[18] carry was legalized about 85 um away
-# from its three neighbours, which left two long wires on the worst path. It
-# goes back between them and is legalized again.
-set gate [$block findInst u_sum_hop/_541_]
-set neighbour [$block findInst u_sum_hop/_542_]
-$gate setLocation {*}[$neighbour getLocation]
-lappend changed u_sum_hop/_541_
+# A gate on a near-critical path that the legalizer left far from every cell
+# it connects to adds two long wires to the path. Such gates go back to the
+# centre of their neighbours and are legalized again.
+set stray_distance 40.0
+set dbu [$block getDbUnitsPerMicron]
+foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max $setup_margin] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[$inst isBlock] || [$inst getName] in $changed} continue
+    set neighbours {}
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst && ![[$other getInst] isBlock]} {
+          lappend neighbours [$other getInst]
+        }
+      }
+    }
+    if {[llength $neighbours] < 2} continue
+    set x 0
+    set y 0
+    foreach neighbour $neighbours {
+      lassign [$neighbour getLocation] nx ny
+      set x [expr {$x + $nx}]
+      set y [expr {$y + $ny}]
+    }
+    set x [expr {round($x / [llength $neighbours])}]
+    set y [expr {round($y / [llength $neighbours])}]
+    set nearest 1e9
+    lassign [$inst getLocation] ix iy
+    foreach neighbour $neighbours {
+      lassign [$neighbour getLocation] nx ny
+      set nearest [expr {min($nearest, hypot($nx - $ix, $ny - $iy) / $dbu)}]
+    }
+    if {$nearest < $stray_distance} continue
+    puts "moved [$inst getName] [format %.1f $nearest] um from its nearest neighbour"
+    $inst setLocation $x $y
+    lappend changed [$inst getName]
+  }
+}
 
 # only the changed cells may move
 set locked {}

@@ -4,10 +4,10 @@ read_corners RM_IHPSG13_2P_256x32_c2_bm_bist
 read_strict_sdc {constraints/bbfb_lane.sdc constraints/bbfb_lane_scan.sdc}
 check_constraints
 
-# die of 3,000 sites by 238 rows, with margins of its own in place of the
-# platform's 17.5 um, so that the two history SRAMs fit side by side
-set die_width 1440.00
-set die_height 899.64
+# die of 3,145 sites by 249 rows, 52% utilization at 1.6:1, with margins of
+# its own in place of the platform's 17.5 um
+set die_width 1509.60
+set die_height 941.22
 set margin_x 9.60
 set margin_y 11.34
 initialize_floorplan -site CoreSite \

@@ -35,7 +35,10 @@ report_worst_slack -min
 # one path), because a repair after the antenna repair stops with EST-0104.
 repair_design -slew_margin 40 -cap_margin 40
 repair_timing -setup -setup_margin 0.4 -repair_tns 100
-repair_timing -hold -hold_margin 0.15
+# Hold repair keeps 0.3 ns of setup. Without it, it put a 0.84 ns delay cell
+# on the stage_warm net shared by an SRAM input and a filter path, which took
+# setup from +0.35 to +0.01 ns.
+repair_timing -hold -hold_margin 0.15 -setup_margin 0.3
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/lane/reports/5_1_congestion_repair.rpt

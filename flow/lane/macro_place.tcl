@@ -62,7 +62,10 @@ proc add_blockage {x1 y1 x2 y2} {
 }
 set history_gap_x [expr {$core_left + $sram_width}]
 add_blockage $history_gap_x $history_y [expr {$history_gap_x + $macro_gap}] $core_top
-add_blockage [expr {$history_gap_x + $macro_gap + $sram_width}] $history_y $core_right $core_top
+set history_east_edge [expr {$history_gap_x + $macro_gap + $sram_width}]
+if {$core_right - $history_east_edge < 40.0} {
+  add_blockage $history_east_edge $history_y $core_right $core_top
+}
 add_blockage $core_left [expr {$fit_y + $sram_height}] [expr {$core_left + $sram_width}] $iq_y
 
 # rows end 7.5 um short of the SRAMs, which also clears the 14 um gap

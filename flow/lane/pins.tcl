@@ -9,12 +9,14 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# clock on the south edge 810 um from the west edge, on a Metal2 track,
-# so that mirrored copies keep it on the track grid
-place_pin -pin_name clk -layer Metal2 -location {810.24 0.0} -pin_size {0.20 1.00} -force_to_die_boundary
+set die_width [expr {[[$block getDieArea] xMax] / double([$block getDbUnitsPerMicron])}]
+
+# clock on the south edge 29.76 um west of the port region, on a Metal2
+# track, so that mirrored copies keep it on the track grid
+set clock_x [expr {$die_width - 629.76}]
+place_pin -pin_name clk -layer Metal2 -location [list $clock_x 0.0] -pin_size {0.20 1.00} -force_to_die_boundary
 
 # every signal port on the south edge within 600 um of the east corner
-set die_width [expr {[[$block getDieArea] xMax] / double([$block getDbUnitsPerMicron])}]
 set port_region_start [expr {$die_width - 600.0}]
 set_io_pin_constraint -pin_names $signal_pins -region bottom:$port_region_start-[expr {$die_width - 9.6}]
 place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4}

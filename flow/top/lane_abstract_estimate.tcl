@@ -5,10 +5,10 @@ lassign $argv lane_rtl output_dir
 file mkdir $output_dir
 
 # outline and pin plan of the lane, in its own R0 frame
-set width 1440.00
-set height 899.64
-set clock_x 810.24
-set port_region {850.08 1430.40}
+set width 1509.60
+set height 941.22
+set clock_x 879.84
+set port_region {919.68 1500.00}
 set pin_depth 1.00
 set supply_pitch 75.60
 set supply_width 2.20
