@@ -47,9 +47,11 @@ module bbfb_slot_counter (
     end
   end
 
+  // slot resets to 255 so that the sample entering L1 as the reset ends, the
+  // last one in reset, is slot 0 and the first sample after the reset is slot 1
   always_ff @(posedge clk) begin
     if (!lane_rst_n) begin
-      slot <= '0;
+      slot <= 8'd255;
       aligned <= 1'b0;
       good_count <= '0;
       marker_error <= 1'b0;
