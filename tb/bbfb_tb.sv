@@ -550,6 +550,8 @@ module bbfb_tb;
                seen_rdata);
       fail("SLVERR read data not 0");
     end
+    // read data for reports made from the log
+    $display("read op %0d 0x%04h %08h %0d", operation_index, operation_address, seen_rdata, seen_rresp);
     if (operation_flags[3:2] != 2'd0) begin
       take_probe(operation_flags[3:2], seen_rdata);
     end
