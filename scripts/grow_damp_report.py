@@ -1,0 +1,506 @@
+import argparse
+import importlib.util
+import json
+import math
+import pathlib
+import re
+import struct
+import subprocess
+import sys
+import zlib
+
+import numpy as np
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import bbfb_model as model  # noqa: E402
+import cases  # noqa: E402
+import fit  # noqa: E402
+import mode_study  # noqa: E402
+import timing  # noqa: E402
+from scenario import DAMP_TAPS, GROW_TAPS, TURN  # noqa: E402
+
+CASE = ROOT / "tests" / "cases" / "grow_damp.py"
+READ_LINE = re.compile(r"^read op (\d+) 0x([0-9a-f]{4}) ([0-9a-f]{8}) (\d+)$")
+WALLTIME = re.compile(r"walltime ([0-9.]+) s")
+
+# the demodulator follows a change of rate with a time constant of 16 turns
+SETTLE = 32
+LN2 = math.log(2.0)
+
+
+class Failure(Exception):
+    pass
+
+
+def load_case():
+    specification = importlib.util.spec_from_file_location("case_grow_damp", CASE)
+    module = importlib.util.module_from_spec(specification)
+    specification.loader.exec_module(module)
+    return module
+
+
+case_module = load_case()
+
+
+def signed16(value):
+    return value - 0x10000 if value & 0x8000 else value
+
+
+def read_log(path):
+    if not path.is_file():
+        raise Failure("no bench log %s" % path)
+    lines = path.read_text().splitlines()
+    verdicts = [line for line in lines if line.startswith("BENCH ")]
+    if not verdicts or verdicts[-1] != "BENCH PASS" or any(line.startswith("BENCH FAIL") for line in verdicts):
+        raise Failure("the bench run did not pass (%s)" % path)
+    reads = {}
+    for line in lines:
+        match = READ_LINE.match(line)
+        if match:
+            reads[int(match.group(1))] = (int(match.group(2), 16), int(match.group(3), 16), int(match.group(4)))
+    times = [float(match.group(1)) for match in map(WALLTIME.search, lines) if match]
+    return reads, times[-1] if times else None
+
+
+def check_case_files(case, folder):
+    for name, lines in (("stim.hex", cases.stim_lines(case.stimulus)),
+                        ("ops.hex", cases.operation_lines(case.operations))):
+        path = folder / name
+        if not path.is_file() or path.read_text().splitlines() != lines:
+            raise Failure("%s is not the case's present output (make cases writes it)" % path)
+
+
+def least_squares(turns, values):
+    matrix = np.stack([np.ones(len(turns)), np.asarray(turns, float)], axis=1)
+    (intercept, slope), *_ = np.linalg.lstsq(matrix, np.asarray(values, float), rcond=None)
+    return intercept, slope
+
+
+def expected_rate(taps, tune):
+    response = np.sum(np.asarray(taps) * np.exp(-2j * np.pi * tune * np.arange(len(taps)))) / 32768.0
+    factor = (1.0 + mode_study.NATURAL_GROWTH) * abs(1.0 - 0.5j * mode_study.KICK_GAIN * response)
+    return math.log(factor), abs(response)
+
+
+def dither_spread(magnitude, trials=1000):
+    """Standard deviation of the lane fit's a and b over random dither sequences."""
+    generator = np.random.default_rng(20)
+    shape = (trials, magnitude.shape[1])
+    a = np.zeros(shape, np.int64)
+    b = np.zeros(shape, np.int64)
+    for n in range(magnitude.shape[0]):
+        a, b = fit.step(magnitude[n][None, :], a, b, n, fit.gain(n), generator.integers(0, 1 << 16, shape),
+                        generator.integers(0, 1 << 16, shape))
+    return a.std(axis=0), b.std(axis=0)
+
+
+def measure(case, result, reads):
+    operations = sorted(case.operations, key=lambda operation: operation.cycle)
+    count = sum(operation.kind == "read" for operation in operations)
+    if len(reads) != count:
+        raise Failure("the log gives %d reads, the case has %d" % (len(reads), count))
+    words = {}
+    for index, operation in enumerate(operations):
+        if operation.kind != "read":
+            continue
+        address, data, response = reads.get(index, (None, None, None))
+        if address != operation.address or response != 0:
+            raise Failure("read op %d: address or response differs from the case" % index)
+        words[address] = (data, operation.expected)
+
+    bunches = case_module.BUNCHES
+    every = case_module.EVERY
+    records = np.zeros((model.RECORDS, len(bunches)), np.int64)
+    for record in range(model.RECORDS):
+        for entry in range(len(bunches)):
+            word, _ = words[model.CAPTURE_WINDOW + 4 * (16 * record + entry // 4)]
+            records[record, entry] = (word >> (8 * (entry % 4))) & 0xFF
+    model_records = result.capture_memory[:, :len(bunches)]
+
+    # I, Q and log magnitude of every selected bunch in every turn, from the model
+    turns = (case.cycles - case.first_marker) // TURN
+    i = np.zeros((turns, len(bunches)), np.int64)
+    q = np.zeros((turns, len(bunches)), np.int64)
+    for entry, bunch in enumerate(bunches):
+        cycles = case.first_marker + TURN * np.arange(turns) + bunch // 4
+        i[:, entry] = result.sample_i[cycles, bunch % 4]
+        q[:, entry] = result.sample_q[cycles, bunch % 4]
+    magnitude = fit.log_magnitude(i, q)
+    true_log = np.log2(np.maximum(np.hypot(i, q), 1.0))
+
+    # record r holds the turn whose log byte in the model it equals
+    record_turns = case.grow + every * np.arange(model.RECORDS)
+    if not (fit.log_byte(magnitude[record_turns]) == model_records).all():
+        raise Failure("the model's records are not the log bytes of turns %d + %d r" % (case.grow, every))
+
+    grow_turns = np.arange(case.grow, case.damp)
+    settled = {"grow": grow_turns[SETTLE:], "damp": np.arange(case.damp + SETTLE, case.damp + case_module.DAMP2)}
+    captured = {phase: record_turns[np.isin(record_turns, turns)] for phase, turns in settled.items()}
+    spread_a, spread_b = dither_spread(magnitude[grow_turns])
+
+    rows = []
+    for entry, bunch in enumerate(bunches):
+        word, model_word = words[model.READOUT_WINDOW + 8 * bunch]
+        exact_a, exact_b = least_squares(np.arange(len(grow_turns)), magnitude[grow_turns, entry] / 256.0)
+        row = {
+            "bunch": bunch, "a": signed16(word & 0xFFFF), "b": signed16(word >> 16),
+            "model_a": signed16(model_word & 0xFFFF), "model_b": signed16(model_word >> 16),
+            "exact_a": exact_a * 1024, "exact_b": exact_b * 2 ** 20,
+            "spread_a": spread_a[entry], "spread_b": spread_b[entry],
+            "fit": signed16(word >> 16) * 2.0 ** -20 * LN2, "exact": exact_b * LN2,
+        }
+        for phase in ("grow", "damp"):
+            turns = captured[phase]
+            row["capture_" + phase] = least_squares(turns, records[(turns - case.grow) // every, entry] / 16.0)[1] * LN2
+            turns = settled[phase]
+            row["settled_" + phase] = least_squares(turns, magnitude[turns, entry] / 256.0)[1] * LN2
+            row["true_" + phase] = least_squares(turns, true_log[turns, entry])[1] * LN2
+        rows.append(row)
+
+    # the log magnitude is linear within each octave, so a slope reads (1 + x) ln 2 times the true
+    # one, x being the fraction below the leading one
+    fraction = {phase: (magnitude[turns] % 256) / 256.0 for phase, turns in settled.items()}
+    span = {phase: int(magnitude[turns].max() - magnitude[turns].min()) for phase, turns in settled.items()}
+    octaves = {phase: len(np.unique(magnitude[turns] >> 8)) for phase, turns in settled.items()}
+    return {
+        "rows": rows, "records": records, "model_records": model_records, "record_turns": record_turns,
+        "captured": captured, "fraction": fraction, "span": span, "octaves": octaves,
+    }
+
+
+def beam_check(case, result):
+    compared = 0
+    for turn in range(case.kicks.shape[0]):
+        for bunch in range(1024):
+            at = case.first_marker + TURN * turn + bunch // 4 + timing.KICK_LATENCY
+            if at < case.cycles and result.compare[at]:
+                compared += 1
+                if result.kick[at, bunch % 4] != case.kicks[turn, bunch]:
+                    raise Failure("the beam of turn %d, bunch %d was kicked by %d, the model's kick is %d"
+                                  % (turn, bunch, case.kicks[turn, bunch], result.kick[at, bunch % 4]))
+    return compared
+
+
+# plot on a small palette raster
+WIDTH = 720
+HEIGHT = 420
+LEFT = 64
+RIGHT = 16
+TOP = 28
+BOTTOM = 44
+PALETTE = [(255, 255, 255), (0, 0, 0), (200, 200, 200), (235, 235, 235),
+           (31, 119, 180), (255, 127, 14), (44, 160, 44), (214, 39, 40),
+           (148, 103, 189), (140, 86, 75), (227, 119, 194), (23, 190, 207), (90, 90, 90)]
+FONT = {
+    "0": "01110100011001110101110011000101110", "1": "00100011000010000100001000010001110",
+    "2": "01110100010000100010001000100011111", "3": "11111000100010000010000011000101110",
+    "4": "00010001100101010010111110001000010", "5": "11111100001111000001000011000101110",
+    "6": "00110010001000011110100011000101110", "7": "11111000010001000100010000100001000",
+    "8": "01110100011000101110100011000101110", "9": "01110100011000101111000010001001100",
+    "-": "00000000000000011111000000000000000", ".": "00000000000000000000000000110001100",
+    "A": "01110100011000111111100011000110001", "D": "11110100011000110001100011000111110",
+    "G": "01110100011000010111100011000101111", "L": "10000100001000010000100001000011111",
+    "M": "10001110111010110001100011000110001", "N": "10001110011010110011100011000110001",
+    "O": "01110100011000110001100011000101110", "P": "11110100011000111110100001000010000",
+    "R": "11110100011000111110101001001010001", "T": "11111001000010000100001000010000100",
+    "U": "10001100011000110001100011000101110", "W": "10001100011000110101101011010101010",
+    " ": "0" * 35,
+}
+
+
+class Canvas:
+    def __init__(self):
+        self.pixels = np.zeros((HEIGHT, WIDTH), np.uint8)
+
+    def box(self, x0, y0, x1, y1, colour):
+        x0, x1 = sorted((int(round(x0)), int(round(x1))))
+        y0, y1 = sorted((int(round(y0)), int(round(y1))))
+        self.pixels[max(y0, 0):min(y1 + 1, HEIGHT), max(x0, 0):min(x1 + 1, WIDTH)] = colour
+
+    def line(self, x0, y0, x1, y1, colour, width=1):
+        steps = int(max(abs(x1 - x0), abs(y1 - y0))) + 1
+        for position in np.linspace(0.0, 1.0, steps):
+            x = x0 + (x1 - x0) * position
+            y = y0 + (y1 - y0) * position
+            self.box(x - width // 2, y - width // 2, x + (width - 1) // 2, y + (width - 1) // 2, colour)
+
+    def text(self, x, y, string, colour=1, scale=2):
+        for character in string:
+            bits = FONT[character]
+            for row in range(7):
+                for column in range(5):
+                    if bits[5 * row + column] == "1":
+                        self.box(x + scale * column, y + scale * row, x + scale * column + scale - 1,
+                                 y + scale * row + scale - 1, colour)
+            x += 6 * scale
+
+    def png(self, path):
+        raw = b"".join(b"\x00" + row.tobytes() for row in self.pixels)
+
+        def chunk(kind, data):
+            return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data))
+
+        header = struct.pack(">IIBBBBB", WIDTH, HEIGHT, 8, 3, 0, 0, 0)
+        palette = b"".join(bytes(colour) for colour in PALETTE)
+        path.write_bytes(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"PLTE", palette)
+                         + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
+
+
+def plot(case, data, path):
+    canvas = Canvas()
+    records = data["records"]
+    record_turns = data["record_turns"] - case.grow
+    first = 0
+    last = case_module.GROW + case_module.DAMP2
+    low = math.floor(records.min() / 16.0 * 4) / 4 - 0.25
+    high = math.ceil(records.max() / 16.0 * 4) / 4 + 0.25
+
+    def x_of(turn):
+        return LEFT + (turn - first) / (last - first) * (WIDTH - LEFT - RIGHT)
+
+    def y_of(value):
+        return HEIGHT - BOTTOM - (value - low) / (high - low) * (HEIGHT - TOP - BOTTOM)
+
+    canvas.box(x_of(0), TOP, x_of(case_module.GROW), HEIGHT - BOTTOM, 3)
+    for turn in range(0, last + 1, 64):
+        canvas.line(x_of(turn), HEIGHT - BOTTOM, x_of(turn), HEIGHT - BOTTOM + 4, 1)
+        label = str(turn)
+        canvas.text(x_of(turn) - 6 * len(label) + 1, HEIGHT - BOTTOM + 8, label)
+    value = math.ceil(low * 2) / 2
+    while value <= high:
+        canvas.line(LEFT - 4, y_of(value), LEFT, y_of(value), 1)
+        canvas.line(LEFT + 1, y_of(value), WIDTH - RIGHT, y_of(value), 2)
+        label = "%.1f" % value
+        canvas.text(LEFT - 8 - 12 * len(label), y_of(value) - 7, label)
+        value += 0.5
+    canvas.line(LEFT, TOP, LEFT, HEIGHT - BOTTOM, 1)
+    canvas.line(LEFT, HEIGHT - BOTTOM, WIDTH - RIGHT, HEIGHT - BOTTOM, 1)
+    canvas.text(x_of(case_module.GROW / 2) - 24, 6, "GROW")
+    canvas.text(x_of(case_module.GROW + case_module.DAMP2 / 2) - 30, 6, "DAMP2")
+    canvas.text(WIDTH - RIGHT - 48, HEIGHT - 18, "TURN")
+    canvas.text(4, TOP - 20, "LOG2")
+
+    for entry, row in enumerate(data["rows"]):
+        colour = 4 + entry % 8
+        for turn, byte in zip(record_turns, records[:, entry]):
+            x = x_of(turn)
+            y = y_of(byte / 16.0)
+            canvas.box(x - 1, y - 1, x + 1, y + 1, colour)
+
+    # mean lines: the lane fit over GROW, the capture fits over the settled parts
+    rows = data["rows"]
+    a = np.mean([row["a"] for row in rows]) / 1024.0
+    b = np.mean([row["b"] for row in rows]) / 2.0 ** 20
+    canvas.line(x_of(0), y_of(a), x_of(case_module.GROW), y_of(a + b * case_module.GROW), 1, 3)
+    for turns in data["captured"].values():
+        values = records[(turns - case.grow) // case_module.EVERY].mean(axis=1) / 16.0
+        intercept, slope = least_squares(turns - case.grow, values)
+        start = turns[0] - case.grow
+        end = turns[-1] - case.grow
+        canvas.line(x_of(start), y_of(intercept + slope * start), x_of(end), y_of(intercept + slope * end), 12, 3)
+    canvas.png(path)
+
+
+def commit():
+    try:
+        head = subprocess.run(["git", "-C", str(ROOT), "rev-parse", "--short", "HEAD"], capture_output=True,
+                              text=True, check=True).stdout.strip()
+        dirty = subprocess.run(["git", "-C", str(ROOT), "status", "--porcelain", "--untracked-files=no"],
+                               capture_output=True, text=True, check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError):
+        return "unknown"
+    return head + (" with uncommitted changes" if dirty else "")
+
+
+def number(value):
+    return "%.3f" % (value * 1e3)
+
+
+def write_outputs(case, data, out, log, verdict, walltime, kicks_compared, study):
+    rows = data["rows"]
+    out.mkdir(parents=True, exist_ok=True)
+    columns = ["bunch", "lane", "slot", "a", "b", "exact a", "exact b", "b - exact b", "dither std of b",
+               "fit growth", "capture growth", "capture damping"]
+    lines = [",".join(columns)]
+    for row in rows:
+        lines.append(",".join([
+            str(row["bunch"]), str(row["bunch"] % 4), str(row["bunch"] // 4), str(row["a"]), str(row["b"]),
+            "%.1f" % row["exact_a"], "%.1f" % row["exact_b"], "%.1f" % (row["b"] - row["exact_b"]),
+            "%.1f" % row["spread_b"], number(row["fit"]), number(row["capture_grow"]), number(row["capture_damp"])]))
+    (out / "grow-damp.csv").write_text("\n".join(lines) + "\n")
+    plot(case, data, out / "grow-damp.png")
+
+    def mean(key):
+        return float(np.mean([row[key] for row in rows]))
+
+    grow_expected, grow_response = expected_rate(GROW_TAPS, case_module.TUNE)
+    damp_expected, damp_response = expected_rate(DAMP_TAPS, case_module.TUNE)
+    bytes_equal = int((data["records"] == data["model_records"]).sum())
+    fit_equal = sum(row["a"] == row["model_a"] and row["b"] == row["model_b"] for row in rows)
+    every = case_module.EVERY
+    after = "from %d turns after each switch" % SETTLE
+    table = [
+        ("lane fit, RTL (b read over AXI)", "every turn of GROW (n = 0 to %d)" % (case_module.GROW - 1),
+         mean("fit"), None),
+        ("exact least squares", "the same log magnitudes m", mean("exact"), None),
+        ("capture records, RTL (read over AXI)", "every %dth turn %s" % (every, after),
+         mean("capture_grow"), mean("capture_damp")),
+        ("exact least squares", "m of every turn %s" % after, mean("settled_grow"), mean("settled_damp")),
+        ("exact least squares", "log2 of the magnitude of I and Q in floating point, the same turns",
+         mean("true_grow"), mean("true_damp")),
+        ("filter response at the mode", "grow set %.4f, damping set %.4f" % (grow_response, damp_response),
+         grow_expected, damp_expected),
+        ("mode study", "its own run of two modes over 600 turns", study[1], study[0]),
+    ]
+    table_lines = ["   * - measurement", "     - samples", "     - growth in GROW", "     - damping in DAMP2"]
+    for name, samples, growth, damping in table:
+        table_lines += ["   * - " + name, "     - " + samples, "     - " + number(growth),
+                        "     - " + (number(damping) if damping is not None else "none")]
+
+    errors_b = [row["b"] - row["exact_b"] for row in rows]
+    sigmas = max(abs(row["b"] - row["exact_b"]) / row["spread_b"] for row in rows)
+    fraction = {phase: float(values.mean()) for phase, values in data["fraction"].items()}
+    factor = {phase: (1.0 + value) * LN2 for phase, value in fraction.items()}
+    span = {phase: values / 256.0 for phase, values in data["span"].items()}
+    octaves = {phase: "one octave" if value == 1 else "%d octaves" % value for phase, value in data["octaves"].items()}
+    deviation = max(abs(mean("true_grow") / grow_expected - 1), abs(mean("true_damp") / damp_expected - 1))
+    ratio = mean("settled_grow") / mean("true_grow")
+    lane_slots = ", ".join("%d" % bunch for bunch in case_module.BUNCHES)
+    duration = "%.1f s" % walltime if walltime is not None else "a time the log does not give"
+    text = """==========================
+Grow-damp capture and fit
+==========================
+
+The bench run ``grow_damp`` uses the block as an operator would. It loads the damping and grow sets
+of the mode study, starts one sequence of DAMP1, GROW and DAMP2 with the fit in GROW
+(CONTROL.fit_phase = 0) and the capture of the log-magnitude byte of the selected bunches from the
+first turn of GROW. After the switch back to damping it reads the fit word of each selected bunch
+over AXI, and once STATUS.capture_done is set, all {records} capture records.
+
+Scenario
+========
+
+The ADC samples come from the ring of the mode study, driven by the kicks of the lanes.
+Coupled-bunch mode {mode} (tune {tune}) of the 1,024 bunches grows by itself at {growth:.1e} per turn
+and starts at {amplitude:.0f} ADC LSBs. The kick gain is {gain}. In each turn the case generator samples
+every bunch, adds the bench's noise of -1 to 1 LSB, filters each bunch's sample series with the set
+that the model's sequencer gives the lanes in that turn, and kicks the beam before the next turn. The
+grow set has no response at the mode's tune, so the mode grows in GROW and is damped in the other
+phases. All {compared:,} lane kicks that the bench compares equal the kicks that drove the beam.
+
+.. list-table:: Sequence
+   :header-rows: 1
+
+   * - item
+     - setting
+   * - DAMP1, GROW, DAMP2
+     - {damp1}, {grow}, {damp2} turns
+   * - ROLE_MAP
+     - damping set 1, grow set 0
+   * - NCO_FREQ
+     - tune of mode {mode}
+   * - CAPTURE_CONFIG
+     - every {every}th turn, {count} bunches, log-magnitude byte
+   * - SELECT[0] to SELECT[{last}]
+     - bunches {bunches}
+
+Results
+=======
+
+Rates are those of the mode amplitude in natural log per turn, times 1e-3, as the mean over the
+{count} bunches. The lane fit's b (LSB 2^-20 log2 units per turn) and the capture byte (Q4.4 log2
+units) are converted with ln 2. The exact fits are NumPy least squares over the model's samples of
+the same bunches, which the RTL reproduces bit for bit: its a and b equal the model's for {fit_equal}
+of {count} bunches and its capture bytes for {bytes_equal} of {byte_count}.
+
+.. list-table:: Growth and damping rates, 1e-3 per turn
+   :header-rows: 1
+
+{table}
+
+The lane fit follows the exact least-squares line through its samples. Its b differs from the exact
+slope by {b_low:.1f} to {b_high:.1f} LSBs, at most {sigmas:.1f} times the standard deviation that
+1,000 random dither sequences give each bunch, and its a by {a_low:.1f} to {a_high:.1f} LSBs of
+2^-10. The figures of each bunch are in `grow-damp.csv <grow-damp.csv>`_.
+
+The magnitude of I and Q grows and decays at the rates of the filter response, within
+{deviation:.1f}%. The log magnitude m is linear within each octave, so the slope of m is (1 + x) ln 2
+times that of the true log2, x being the fraction below the leading one. From {settle} turns after
+the switch to GROW on, m of the {count} bunches spans {span_grow:.2f} log2 units in {octaves_grow}, at
+x = {x_grow:.2f} on average (factor {factor_grow:.2f}), and the rates read from m and from the capture
+bytes there are {ratio:.2f} times the true one. In DAMP2 m spans {span_damp:.2f} log2 units in
+{octaves_damp}, at x = {x_damp:.2f} on average (factor {factor_damp:.2f}). The fit of the whole of GROW
+also holds its first turns, in which I and Q still follow the switch from damping with their time
+constant of 16 turns.
+
+.. figure:: grow-damp.png
+
+   Capture bytes of the {count} bunches in log2 units against the turn from the start of GROW (shaded),
+   with the mean lane fit over GROW (black) and the mean capture fits of GROW and DAMP2 from
+   {settle} turns after each switch (grey).
+
+Run
+===
+
+The table, the CSV file and the plot were written by ``make grow-damp`` at commit {commit} from the
+RTL run of the bench in {log}, made by ``signoff run`` with the bench reduced to this case (bench
+check {verdict}). The simulation of {cycles:,} cycles took {duration} in Verilator.
+
+Not checked
+===========
+
+The case is not among the twelve runs of design.json, the most that the bench check allows, so
+the coverage, mutant and gate-level checks of the sign-off runs leave it out. It was run on the RTL
+only.
+""".format(
+        records=model.RECORDS, mode=case_module.MODE, tune=case_module.TUNE, growth=mode_study.NATURAL_GROWTH,
+        amplitude=case_module.AMPLITUDE, gain=mode_study.KICK_GAIN, compared=kicks_compared,
+        damp1=case_module.DAMP1, grow=case_module.GROW, damp2=case_module.DAMP2, every=every,
+        count=len(case_module.BUNCHES), last=len(case_module.BUNCHES) - 1, bunches=lane_slots,
+        fit_equal=fit_equal, bytes_equal=bytes_equal, byte_count=data["records"].size, table="\n".join(table_lines),
+        b_low=min(errors_b), b_high=max(errors_b), sigmas=sigmas,
+        a_low=min(row["a"] - row["exact_a"] for row in rows), a_high=max(row["a"] - row["exact_a"] for row in rows),
+        deviation=100 * deviation, ratio=ratio, span_grow=span["grow"], span_damp=span["damp"],
+        octaves_grow=octaves["grow"], octaves_damp=octaves["damp"],
+        x_grow=fraction["grow"], factor_grow=factor["grow"], x_damp=fraction["damp"], factor_damp=factor["damp"],
+        settle=SETTLE, commit=commit(), log=log, verdict=verdict, cycles=case.cycles, duration=duration)
+    (out / "grow-damp.rst").write_text(text)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--log", required=True, type=pathlib.Path)
+    parser.add_argument("--run", type=pathlib.Path, help="report.json of the signoff run")
+    parser.add_argument("--cases", default=ROOT / "build" / "cases", type=pathlib.Path)
+    parser.add_argument("--out", required=True, type=pathlib.Path)
+    arguments = parser.parse_args()
+
+    try:
+        reads, walltime = read_log(arguments.log)
+        verdict = "not given"
+        if arguments.run is not None:
+            if not arguments.run.is_file():
+                raise Failure("no signoff report %s" % arguments.run)
+            verdict = json.loads(arguments.run.read_text())["checks"]["bench"]["status"].upper()
+            if verdict != "PASS":
+                raise Failure("the bench check of %s is %s" % (arguments.run, verdict))
+        case = case_module.build()
+        result = model.simulate(case.stimulus, case.operations)
+        check_case_files(case, arguments.cases / case.name)
+        kicks_compared = beam_check(case, result)
+        data = measure(case, result, reads)
+        study = [mode_study.growth_rates(mode_study.run(np.array(taps)))[1] for taps in (DAMP_TAPS, GROW_TAPS)]
+        log = arguments.log.resolve().relative_to(ROOT.resolve()) if arguments.log.is_absolute() else arguments.log
+        write_outputs(case, data, arguments.out, log, verdict, walltime, kicks_compared, study)
+    except Failure as failure:
+        print("GROW DAMP FAIL: %s" % failure)
+        return 1
+    print("GROW DAMP: wrote %s" % ", ".join(str(arguments.out / name)
+                                            for name in ("grow-damp.rst", "grow-damp.csv", "grow-damp.png")))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,1 @@
+s/^BENCH PASS$/BENCH FAIL kick mismatch (1 failed checks)/
