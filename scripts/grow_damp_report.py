@@ -7,6 +7,7 @@ import re
 import struct
 import subprocess
 import sys
+import textwrap
 import zlib
 
 import numpy as np
@@ -61,7 +62,8 @@ def read_log(path):
         if match:
             reads[int(match.group(1))] = (int(match.group(2), 16), int(match.group(3), 16), int(match.group(4)))
     times = [float(match.group(1)) for match in map(WALLTIME.search, lines) if match]
-    return reads, times[-1] if times else None
+    summary = [line for line in lines if line.startswith("run ") or line == "BENCH PASS"]
+    return reads, times[-1] if times else None, summary
 
 
 def check_case_files(case, folder):
@@ -318,7 +320,19 @@ def number(value):
     return "%.3f" % (value * 1e3)
 
 
-def write_outputs(case, data, out, log, verdict, walltime, kicks_compared, study):
+def fill(text):
+    """Wraps the prose paragraphs of a document, leaving headings, tables and blocks as they are."""
+    blocks = []
+    for block in text.split("\n\n"):
+        lines = block.split("\n")
+        if any(line.startswith((" ", "=", ".")) for line in lines):
+            blocks.append(block)
+        else:
+            blocks.append(textwrap.fill(" ".join(lines), 100, break_on_hyphens=False))
+    return "\n\n".join(blocks)
+
+
+def write_outputs(case, data, out, log, verdict, walltime, summary, kicks_compared, study):
     rows = data["rows"]
     out.mkdir(parents=True, exist_ok=True)
     columns = ["bunch", "lane", "slot", "a", "b", "exact a", "exact b", "b - exact b", "dither std of b",
@@ -354,17 +368,17 @@ def write_outputs(case, data, out, log, verdict, walltime, kicks_compared, study
          grow_expected, damp_expected),
         ("mode study", "its own run of two modes over 600 turns", study[1], study[0]),
     ]
-    table_lines = ["   * - measurement", "     - samples", "     - growth in GROW", "     - damping in DAMP2"]
+    table_lines = ["   * - measurement", "     - samples", "     - rate in GROW", "     - rate in DAMP2"]
     for name, samples, growth, damping in table:
         table_lines += ["   * - " + name, "     - " + samples, "     - " + number(growth),
-                        "     - " + (number(damping) if damping is not None else "none")]
+                        "     - " + (number(damping) if damping is not None else "no fit")]
 
     errors_b = [row["b"] - row["exact_b"] for row in rows]
     sigmas = max(abs(row["b"] - row["exact_b"]) / row["spread_b"] for row in rows)
     fraction = {phase: float(values.mean()) for phase, values in data["fraction"].items()}
     factor = {phase: (1.0 + value) * LN2 for phase, value in fraction.items()}
     span = {phase: values / 256.0 for phase, values in data["span"].items()}
-    octaves = {phase: "one octave" if value == 1 else "%d octaves" % value for phase, value in data["octaves"].items()}
+    octaves = {phase: ["one octave", "two octaves", "three octaves"][value - 1] if value <= 3 else "%d octaves" % value for phase, value in data["octaves"].items()}
     deviation = max(abs(mean("true_grow") / grow_expected - 1), abs(mean("true_damp") / damp_expected - 1))
     ratio = mean("settled_grow") / mean("true_grow")
     lane_slots = ", ".join("%d" % bunch for bunch in case_module.BUNCHES)
@@ -413,7 +427,7 @@ Rates are those of the mode amplitude in natural log per turn, times 1e-3, as th
 {count} bunches. The lane fit's b (LSB 2^-20 log2 units per turn) and the capture byte (Q4.4 log2
 units) are converted with ln 2. The exact fits are NumPy least squares over the model's samples of
 the same bunches, which the RTL reproduces bit for bit: its a and b equal the model's for {fit_equal}
-of {count} bunches and its capture bytes for {bytes_equal} of {byte_count}.
+of {count} bunches and its capture bytes for {bytes_equal:,} of {byte_count:,}.
 
 .. list-table:: Growth and damping rates, 1e-3 per turn
    :header-rows: 1
@@ -429,9 +443,9 @@ The magnitude of I and Q grows and decays at the rates of the filter response, w
 {deviation:.1f}%. The log magnitude m is linear within each octave, so the slope of m is (1 + x) ln 2
 times that of the true log2, x being the fraction below the leading one. From {settle} turns after
 the switch to GROW on, m of the {count} bunches spans {span_grow:.2f} log2 units in {octaves_grow}, at
-x = {x_grow:.2f} on average (factor {factor_grow:.2f}), and the rates read from m and from the capture
-bytes there are {ratio:.2f} times the true one. In DAMP2 m spans {span_damp:.2f} log2 units in
-{octaves_damp}, at x = {x_damp:.2f} on average (factor {factor_damp:.2f}). The fit of the whole of GROW
+x = {x_grow:.2f} on average, where (1 + x) ln 2 is {factor_grow:.2f}, and the rates read from m and from
+the capture bytes there are {ratio:.2f} times the true one. In DAMP2 m spans {span_damp:.2f} log2 units in
+{octaves_damp} at x = {x_damp:.2f} on average, where the factor is {factor_damp:.2f}. The fit of the whole of GROW
 also holds its first turns, in which I and Q still follow the switch from damping with their time
 constant of 16 turns.
 
@@ -446,14 +460,20 @@ Run
 
 The table, the CSV file and the plot were written by ``make grow-damp`` at commit {commit} from the
 RTL run of the bench in {log}, made by ``signoff run`` with the bench reduced to this case (bench
-check {verdict}). The simulation of {cycles:,} cycles took {duration} in Verilator.
+check {verdict}). The simulation of {cycles:,} cycles took {duration} in Verilator. The run ends with
+these lines.
+
+.. code-block:: text
+
+{summary}
 
 Not checked
 ===========
 
-The case is not among the twelve runs of design.json, the most that the bench check allows, so
-the coverage, mutant and gate-level checks of the sign-off runs leave it out. It was run on the RTL
-only.
+The case is not among the twelve runs of design.json, the most that the bench check allows, so the
+coverage, mutant and gate-level checks of the sign-off runs leave it out, and ``make grow-damp``
+runs it on the RTL only. The mode study's second mode is not excited, and the grow set's damping
+of other modes is not measured.
 """.format(
         records=model.RECORDS, mode=case_module.MODE, tune=case_module.TUNE, growth=mode_study.NATURAL_GROWTH,
         amplitude=case_module.AMPLITUDE, gain=mode_study.KICK_GAIN, compared=kicks_compared,
@@ -465,8 +485,9 @@ only.
         deviation=100 * deviation, ratio=ratio, span_grow=span["grow"], span_damp=span["damp"],
         octaves_grow=octaves["grow"], octaves_damp=octaves["damp"],
         x_grow=fraction["grow"], factor_grow=factor["grow"], x_damp=fraction["damp"], factor_damp=factor["damp"],
-        settle=SETTLE, commit=commit(), log=log, verdict=verdict, cycles=case.cycles, duration=duration)
-    (out / "grow-damp.rst").write_text(text)
+        settle=SETTLE, commit=commit(), log=log, verdict=verdict, cycles=case.cycles, duration=duration,
+        summary="\n".join("   " + line for line in summary))
+    (out / "grow-damp.rst").write_text(fill(text))
 
 
 def main():
@@ -478,7 +499,7 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        reads, walltime = read_log(arguments.log)
+        reads, walltime, summary = read_log(arguments.log)
         verdict = "not given"
         if arguments.run is not None:
             if not arguments.run.is_file():
@@ -493,7 +514,7 @@ def main():
         data = measure(case, result, reads)
         study = [mode_study.growth_rates(mode_study.run(np.array(taps)))[1] for taps in (DAMP_TAPS, GROW_TAPS)]
         log = arguments.log.resolve().relative_to(ROOT.resolve()) if arguments.log.is_absolute() else arguments.log
-        write_outputs(case, data, arguments.out, log, verdict, walltime, kicks_compared, study)
+        write_outputs(case, data, arguments.out, log, verdict, walltime, summary, kicks_compared, study)
     except Failure as failure:
         print("GROW DAMP FAIL: %s" % failure)
         return 1
