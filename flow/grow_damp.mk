@@ -3,10 +3,11 @@ GROW_DAMP_RUN = $(GROW_DAMP_BUILD)/signoff
 GROW_DAMP_LOG = $(GROW_DAMP_RUN)/bench/run.test=grow_damp.log
 GROW_DAMP_REPORT = $(PYTHON) scripts/grow_damp_report.py
 
-.PHONY: grow-damp grow-damp-gates
+.PHONY: grow-damp
 
-# design.json holds the twelve runs that the bench allows, so this run has a configuration of its
-# own: the top's, with the bench reduced to the grow-damp case
+# design.json holds the twelve runs that the bench check allows, so this run takes a copy of the
+# top's configuration whose bench holds the grow-damp case alone; the report must refuse the log of
+# a failed run before it reads the real one
 grow-damp:
 	$(PYTHON) model/cases.py --out build/cases --only grow_damp
 	mkdir -p $(GROW_DAMP_BUILD)
