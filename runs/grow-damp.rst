@@ -103,7 +103,7 @@ damping with their time constant of 16 turns.
 Run
 ===
 
-The table, the CSV file and the plot were written by ``make grow-damp`` at commit 5e21521 from the
+The table, the CSV file and the plot were written by ``make grow-damp`` at commit 06ddfc9 from the
 RTL run of the bench in build/grow_damp/signoff/bench/run.test=grow_damp.log, made by ``signoff
 run`` with the bench reduced to this case (bench check PASS). The simulation of 152,000 cycles took
 2.8 s in Verilator. The run ends with these lines.
