@@ -629,37 +629,80 @@ the top's own flops. The lane does not register ``clk``, ``scan_en``, ``test_mod
 since a registered scan enable would itself shift. The SRAM wrappers tie off the BIST pins, set
 A_DLY and B_DLY to 1 and the bit masks to all ones.
 
+Size
+====
+
+Both levels are synthesized with their hierarchy kept, so the cells can be counted by unit. The
+tables give the synthesis of commit c7e2805 (``make lane-synth`` and ``make top-synth``, whose RTL
+has not changed since the RTL freeze), counted from the Yosys statistics by scripts/size_table.py.
+Logic cells exclude buffers, delay cells and ties, which placement removes and repair adds again.
+Cell area is the standard-cell area at synthesis, buffers included and SRAMs apart.
+
+.. include:: size_lane.inc
+
+The lane has 17,393 logic cells against the 17,000 estimated at TAPS = 6. The growth fit and the
+filter hold three quarters of them. The fit computes b n (16 by 16 bits), the two gain products
+mant e_sat (12 by 18 bits) and two dithered roundings with a shift of 0 to 30, pipelined from L5 to
+L11. The filter has six registered products of 8 by 16 bits and their adder tree over L4 to L6. The
+demodulator holds the two products x cos and x sin and the two low-pass updates. The readout and
+coefficient units are mostly registers, for the 64-bit reply and the two sets of six 16-bit
+coefficients.
+
+.. include:: size_top.inc
+
+The top has 20,669 logic cells against the 13,000 estimated, 59% more, and 313,449 um\ :sup:`2` of
+cells at synthesis against the 206,000 um\ :sup:`2` planned. The estimate counted the function of
+each unit but not the width that one sample per cycle and lane demands.
+
+- The capture compares the slot with all 64 list entries in every cycle and packs up to four
+  selected bytes per cycle into 64-bit words, because the four lanes deliver one byte each in the
+  same cycle.
+- The NCO and the tracker each run a 16-iteration CORDIC at one iteration per cycle, whose 18-bit
+  shifts by the iteration count are barrel shifters. The NCO also shifts the loop error by ki_shift
+  and kp_shift over 32 bits.
+- The register file holds 755 registers, 640 of them for the selection list, and the read
+  multiplexer over them.
+- The kick merge forms A cos in two registered halves, adds and saturates four 16-bit kicks per
+  cycle, and carries them through four 64-bit register stages (T8 to T11).
+- The fit gain's shift-and-add multiplier and restoring division produce the mantissa and shift of
+  both gains within half a turn.
+
+The top's floorplan is sized from these cells (`Top`_).
+
 Floorplan
 =========
 
 Lane
 ----
 
-The lane holds four 2P 256x32 macros of 702.83 x 136.97 um, 385,069 um\ :sup:`2` in all. The
-width is set by the two history macros side by side, 2 x 702.83 + 14.00 um gap = 1,419.66 um. Core
+The lane holds four 2P 256x32 macros of 702.83 x 136.97 um, 385,067 um\ :sup:`2` in all. The
+width is at least the two history macros side by side, 2 x 702.83 + 14.00 um gap = 1,419.66 um. Core
 margins of 9.60 um (west, east) and 11.34 um (north, south) take the place of the platform's
-17.5 um, so the die is 1,440.00 x 899.64 um, 3,000 sites of 0.48 um by 238 rows of 3.78 um (1.60:1).
-The core of 1,420.80 x 876.96 um holds 232 rows of 2,960 sites. The cells were estimated at
-270,000 um\ :sup:`2` and took about 307,000 um\ :sup:`2` after scan insertion and repair at the
-first placement, where cells and macros filled about 55% of the core against the 52% planned. Width
-and height on the site and row grid keep the pins of mirrored copies on the routing tracks.
+17.5 um. The outline is sized from the cells of the first routed lane, which took
+326,893 um\ :sup:`2` after repair and routing (lane-signoff-7) and, with the macros, filled 57.1% of
+the core of its 1,440.00 x 899.64 um outline. At 52% they need 1,369,154 um\ :sup:`2` of core. On
+the site and row grid near 1.6:1 the die is therefore 1,509.60 x 941.22 um, 3,145 sites of 0.48 um
+by 249 rows of 3.78 um (1.60:1). The core of 1,490.40 x 918.54 um holds 243 rows of 3,105 sites,
+which the cells of lane-signoff-7 and the SRAMs fill to 52.01%. Width and height on the site and row
+grid keep the pins of mirrored copies on the routing tracks.
 
 In the lane's own R0 frame the outer edges are north and west. All macro pins lie on one long edge.
+The macros are placed from the core's north-west corner down.
 
 ==========  ===========  ================  ==============================================
 macro       orientation  origin (um)       pin edge
 ==========  ===========  ================  ==============================================
-history 0   R0           (9.60, 751.33)    south, facing a 64.26 um channel
-history 1   R0           (726.43, 751.33)  south, facing the filter datapath
-I/Q         MX           (9.60, 550.10)    north, sharing the channel under history 0
-fit         R0           (9.60, 399.13)    south, facing the west datapath
+history 0   R0           (9.60, 792.91)    south, facing a 64.26 um channel
+history 1   R0           (726.43, 792.91)  south, facing the filter datapath
+I/Q         MX           (9.60, 591.68)    north, sharing the channel under history 0
+fit         R0           (9.60, 440.71)    south, facing the west datapath
 ==========  ===========  ================  ==============================================
 
 The filter datapath fills the east half between the history row and the port region, and the
 demodulator, log and fit datapaths the west half. Every signal port lies on the south edge within
-600 um of the south-east corner (x from 840 to 1,430.40 um), 316 pins on Metal2 and Metal4. The clock
-pin is on the south edge at x = 810.24 um on Metal2, beside the port region. Signals use Metal1 to
-Metal5.
+600 um of the south-east corner (x from 909.60 to 1,500.00 um), 316 pins on Metal2 and Metal4. The
+clock pin is on the south edge at x = 879.84 um on Metal2, 29.76 um west of the port region. Signals
+use Metal1 to Metal5.
 
 The grid is Metal1 rails under TopMetal1 straps 2.2 um wide at a pitch of 75.6 um, which are the
 lane's supply pins. Metal5 straps 2.0 um wide at a pitch of 20 um run only across the SRAMs, where
@@ -669,33 +712,40 @@ the grid generator's channel repair, so the core has none.
 Top
 ---
 
-The lanes sit 2 x 2 around a central cross. The vertical arm is a plain channel 40 um wide. The
-horizontal arm is a band for the top logic and the capture SRAMs. The top's 13,000 cells take about
-206,000 um\ :sup:`2`, and the two 1P 512x64 macros of 784.48 x 191.34 um take 300,205 um\ :sup:`2`.
-At 52% over the die width this needs 334 um, so the band is 90 rows, 340.20 um. The die is 2 x
-1,440.00 + 40.00 = 2,920.00 um wide and 2 x 899.64 + 340.20 = 2,139.48 um high.
+The lanes sit 2 x 2 around a central cross. The vertical arm is a plain channel of 83 sites,
+39.84 um wide. The horizontal arm is a band for the top logic and the capture SRAMs. The top's
+standard cells took 320,554 um\ :sup:`2` at the floorplan stage of the routed top (20,669 logic
+cells, see `Size`_), and the two 1P 512x64 macros of 784.48 x 191.34 um take 300,205 um\ :sup:`2`.
+The band holds them at 52% after the cells grow by 30% in scan insertion, repair and the clock tree:
+
+  (1.30 x 320,554 + 300,205) / 0.52 = 1,378,702 um\ :sup:`2`.
+
+Over the die width of 2 x 1,509.60 + 39.84 = 3,059.04 um this needs 450.70 um, so the band is 120
+rows, 453.60 um. It is never made less than 90 rows, which keep room in front of the SRAMs and for
+the tree. The die is 2 x 941.22 + 453.60 = 2,336.04 um high.
 
 =========  ===========  ====================  ================================================
 instance   orientation  origin (um)           note
 =========  ===========  ====================  ================================================
 lane 3     MX           (0, 0)                south-west
-lane 2     R180         (1,480.00, 0)         south-east
-lane 0     R0           (0, 1,239.84)         north-west
-lane 1     MY           (1,480.00, 1,239.84)  north-east
-capture 0  R0           (10.08, 1,048.50)     west end of the band, pins facing south
-capture 1  MY           (2,125.44, 1,048.50)  east end of the band, pins facing south
+lane 2     R180         (1,549.44, 0)         south-east
+lane 0     R0           (0, 1,394.82)         north-west
+lane 1     MY           (1,549.44, 1,394.82)  north-east
+capture 0  R0           (4.80, 1,194.48)      west end of the band, pins facing south
+capture 1  MY           (2,269.76, 1,194.48)  east end of the band, pins facing south
 =========  ===========  ====================  ================================================
 
-The band spans y = 899.64 to 1,239.84 um. The capture macros lie flat against its north edge with
-148.86 um of open core in front of their pins, and end 15.7 um short of the H-tree branches at x =
-810.24 and 2,109.76 um. Their outputs go straight into registers (6.4 ns clock-to-output at the
-slow corner). The lanes' port regions open into the band near its centre, where the ADC input
-registers, kick merge, tracker, NCO, fit gain, sequencer and capture packer sit.
+The band spans y = 941.22 to 1,394.82 um. The capture macros lie flat against its north edge, 10
+sites from the die edges and 9.00 um below the lanes, with 253.26 um of open band in front of their
+pins, and end 90.56 um short of the H-tree branches at x = 879.84 and 2,179.20 um. Their outputs go
+straight into registers (6.4 ns clock-to-output at the slow corner). The lanes' port regions open
+into the band near its centre, where the ADC input registers, kick merge, tracker, NCO, fit gain,
+sequencer and capture packer sit.
 
 ==========  ===================================  ==============================================
 edge        pins                                 place
 ==========  ===================================  ==============================================
-north       ``clk`` (x = 1,460), ``rst_n``,      inside the channel, Metal2 and Metal4
+north       ``clk`` (x = 1,529.28), ``rst_n``,   inside the channel, Metal2 and Metal4
             ``axi_aclken``, ``adc_*`` (36)       alternately, about 0.96 um apart on each
 south       ``kick_data``, ``kick_marker`` (65)  inside the channel, as north
 west        ``xbus_in`` (72)                     band, below capture 0
