@@ -797,36 +797,153 @@ Lane port budgets
 The lane is closed once for all four placements against the budgets below. Each is set against the
 mean clock arrival at the lane's registers (``at_mean_arrival`` in the lane constraints), so the
 lane's own insertion delay is not charged to its ports, and each is a share of the period, so the
-shift mode keeps the same shares. The times in parentheses are for the 8.40 ns period.
+shift mode keeps the same shares.
 
-.. list-table:: Lane port budgets
+A path from a register in one block to a register in another has three parts: the launching side
+from its register to its port, the route between the ports, and the capturing side from its port to
+its register. For an output budget O, an input budget I, the period T and the setup uncertainty U,
+the launching lane has T - O - U and the capturing lane T - I - U. The flat path is charged U only
+once, so the route and the difference between the two clock arrivals share O + I - T + U. Where the
+top is one side it has no budget of its own, and its register and the route keep what the lane
+leaves.
+
+.. list-table:: Lane port budgets, times for the 8.40 ns period
    :header-rows: 1
-   :widths: 30 18 52
+   :widths: 30 16 27 27
 
    * - ports
      - budget
-     - derivation
+     - inside the lane
+     - outside the lane
+   * - ``sum_in_*``
+     - input delay 50% (4.20 ns)
+     - 3.95 ns from the port through the adders to the ``sum_out`` register
+     - previous lane's register and the route
+   * - ``sum_out_*``
+     - output delay 75% (6.30 ns)
+     - 1.85 ns from the register to the port
+     - route and the next lane's adders
    * - registered inputs (``sample_*``, ``rst_n``, ``chain_head``, per-turn controls, ``cfg_*``,
        ``readout_req``, ``readout_slot``)
      - input delay 60% (5.04 ns)
-     - The top's launching register and the route from the band take 60%, and a port-to-register
-       path of buffers needs the rest.
+     - 3.11 ns from the port to the port register
+     - top register and the route from the band
    * - registered outputs (``kick_*``, ``capture_data``, ``warmup``, ``marker_error``,
        ``readout_*``)
      - output delay 60% (5.04 ns)
-     - The route to the band and the top's capturing register take 60%, and the lane's register
-       reaches its port in the rest.
-   * - ``sum_in_*``
-     - input delay 50% (4.20 ns)
-     - The previous lane's register and the route between lanes take half, which leaves
-       8.40 - 4.20 - 0.25 = 3.95 ns for the adder to the ``sum_out`` register.
-   * - ``sum_out_*``
-     - output delay 75% (6.30 ns)
-     - The route and the next lane's adder take 75%, so the register must reach its port within a
-       quarter of the period.
+     - 3.11 ns from the register to the port
+     - route to the band and the top's register
    * - ``scan_en``, ``test_mode``
      - input delay 20% (1.68 ns)
-     - Each fans out to every scan flop and clock gate of the lane, so its buffer tree gets 80%.
+     - 6.47 ns for the buffer tree to every scan flop and clock gate
+     - chip pin and the top's buffers
+   * - ``scan_in``, ``scan_out``
+     - 60% of 40 ns (24.0 ns), shift mode only
+     - 15.75 ns from the port to the first flop, or from the last flop to the port
+     - the route from and to the top's east pins
 
-``scan_in`` and ``scan_out`` take the 60% shares of the registered ports, which matter only in the
-shift mode.
+Sum hop
+~~~~~~~
+
+Each hop adds the lane's I' and Q' to the incoming sums in two 20-bit adders side by side and
+passes the result from one lane to the next in the same cycle. The adders take ``sum_in_*`` straight
+from the port, so the capturing lane needs the larger part. At 50% it has 3.95 ns for the input
+buffers, the carry chain and the setup. This is the lane's worst path (``sum_in_q[1]`` to
+``u_sum_hop/sum_out_q[19]`` at +0.072 ns in lane-signoff-7), so the input share cannot grow. The
+output register drives its port through buffers only and needs no more than 1.85 ns. Between the
+lanes the route and the clock difference share 6.30 + 4.20 - 8.40 + 0.25 = 2.35 ns. The clock
+difference is the tap spread and the 5% OCV on the branches that the two lanes do not share, about
+0.1 ns for each ns of such branch.
+
+The hop length follows from the lane outline and the top's floorplan rule. Lanes 0 and 1 face each
+other across the channel on the band's north edge, lanes 3 and 2 on its south edge, and lanes 1 and
+2 face each other across the band. A pin at x in the lane's own frame lies at x in lanes 0 and 3
+and at 3,059.04 - x in lanes 1 and 2, since both of those are mirrored in x. A hop along one edge
+is therefore 3,059.04 - x_out - x_in long (Manhattan, pin to pin), and the hop across the band
+453.60 + abs(x_out - x_in), where the port region bounds x to 909.60 to 1,500.00 um. The pin placer
+put the sum pins within 110 um of the region's west end in the first outline. The last column gives
+the lengths for that pin order.
+
+.. list-table:: Sum hop at each placement
+   :header-rows: 1
+   :widths: 7 8 15 20 15 12 11 12
+
+   * - lane
+     - orientation
+     - origin (um)
+     - port region in the top (um)
+     - hop
+     - shared clock path
+     - length by the rule (um)
+     - length at the first pin order (um)
+   * - 0
+     - R0
+     - (0, 1,394.82)
+     - x = 909.60 to 1,500.00, y = 1,394.82
+     - to lane 1, across the channel
+     - to the band centre
+     - 59.04 to 1,239.84
+     - 1,037 to 1,238
+   * - 1
+     - MY
+     - (1,549.44, 1,394.82)
+     - x = 1,559.04 to 2,149.44, y = 1,394.82
+     - to lane 2, across the band
+     - to the east branch
+     - 453.60 to 1,044.00
+     - 455 to 553
+   * - 2
+     - R180
+     - (1,549.44, 0)
+     - x = 1,559.04 to 2,149.44, y = 941.22
+     - to lane 3, across the channel
+     - to the band centre
+     - 59.04 to 1,239.84
+     - 1,037 to 1,238
+   * - 3
+     - MX
+     - (0, 0)
+     - x = 909.60 to 1,500.00, y = 941.22
+     - to the tracker in the band
+     - to the band centre
+     - set by the placement of the tracker's input register
+     -
+
+The two hops across the channel are the longest and share the least clock path. Lane 0's
+``sum_in_*`` and every lane's ``chain_head`` are constants in the top and are not timed.
+
+Top and lane groups
+~~~~~~~~~~~~~~~~~~~
+
+The reset, the sample, the per-turn controls, the configuration writes and the readout request are
+registered at the lane's port, so the lane needs only its input buffers within 3.11 ns. Apart from
+each lane's own sample byte, ``cfg_valid`` and ``readout_req``, each of these nets is driven by one
+register in the band and reaches all four port regions, which span 1,239.84 um along the band and
+453.60 um across it. The top therefore keeps 60% for its register and that route.
+
+The kick and capture outputs leave L7, the status outputs their own registers and the readout reply
+the register behind L11. Each is captured by one register in the band (T8, the capture's byte
+register, the sequencer's flag registers and the readout control). The lane's 3.11 ns covers a
+clock-to-output and buffers, and the top's 5.04 ns the route from the port region to its register.
+
+In the shift mode the scan ports take 60% of 40 ns. Each lane's chains run from the top's east pins
+straight to its port region, more than 2 mm for lanes 0 and 3, and the top's 24.0 ns covers that
+route. ``scan_en`` and ``test_mode`` fan out inside the lane to every scan flop and clock gate, so
+the lane's buffer tree gets 80%. Of the 1.68 ns outside, the top's constraints give 0.84 ns to the
+chip and keep the rest for the top's buffers. In sign-off both are constants of the mode.
+
+Every budget has a minimum delay of 0 at the mean arrival, so each side meets hold against the mean
+by itself, and the flat path adds the route to that margin. What remains must cover the clock
+difference, which is largest on the two hops across the channel.
+
+Closure at the four placements
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flat timing of both levels checks every lane-to-lane and lane-to-top group at each placement.
+The table gives the worst setup and hold slack of each group at the slow and fast corners as
+runs/measure/port_groups.csv records them. Its source column names the run and the report that each
+row comes from.
+
+.. csv-table:: Worst slack of the lane's port groups at each placement
+   :file: ../runs/measure/port_groups.csv
+   :header-rows: 1
