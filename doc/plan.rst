@@ -651,8 +651,8 @@ coefficients.
 .. include:: size_top.inc
 
 The top has 20,669 logic cells against the 13,000 estimated, 59% more, and 313,449 um\ :sup:`2` of
-cells at synthesis against the 206,000 um\ :sup:`2` planned. The estimate counted the function of
-each unit but not the width that one sample per cycle and lane demands.
+cells at synthesis against the 206,000 um\ :sup:`2` planned. Most of the difference lies in the
+units below, whose width follows from one sample per cycle and lane.
 
 - The capture compares the slot with all 64 list entries in every cycle and packs up to four
   selected bytes per cycle into 64-bit words, because the four lanes deliver one byte each in the
