@@ -631,23 +631,66 @@ the top's own flops. The lane does not register ``clk``, ``scan_en``, ``test_mod
 since a registered scan enable would itself shift. The SRAM wrappers tie off the BIST pins, set
 A_DLY and B_DLY to 1 and the bit masks to all ones.
 
+Size
+====
+
+Both levels are synthesized with their hierarchy kept, so the cells can be counted by unit. The
+tables give the synthesis of commit c7e2805 (``make lane-synth`` and ``make top-synth``, whose RTL
+has not changed since the RTL freeze), counted from the Yosys statistics by scripts/size_table.py.
+Logic cells exclude buffers, delay cells and ties, which placement removes and repair adds again.
+Cell area is the standard-cell area at synthesis, buffers included and SRAMs apart.
+
+.. include:: size_lane.inc
+
+The lane has 17,393 logic cells against the 17,000 estimated at TAPS = 6. The growth fit and the
+filter hold three quarters of them. The fit computes b n (16 by 16 bits), the two gain products
+mant e_sat (12 by 18 bits) and two dithered roundings with a shift of 0 to 30, pipelined from L5 to
+L11. The filter has six registered products of 8 by 16 bits and their adder tree over L4 to L6. The
+demodulator holds the two products x cos and x sin and the two low-pass updates. The readout and
+coefficient units are mostly registers, for the 64-bit reply and the two sets of six 16-bit
+coefficients.
+
+.. include:: size_top.inc
+
+The top has 20,669 logic cells against the 13,000 estimated, 59% more, and 313,449 um\ :sup:`2` of
+cells at synthesis against the 206,000 um\ :sup:`2` planned. Most of the difference lies in the
+units below, whose width follows from one sample per cycle and lane.
+
+- The capture compares the slot with all 64 list entries in every cycle and packs up to four
+  selected bytes per cycle into 64-bit words, because the four lanes deliver one byte each in the
+  same cycle.
+- The NCO and the tracker each run a 16-iteration CORDIC at one iteration per cycle, whose 18-bit
+  shifts by the iteration count are barrel shifters. The NCO also shifts the loop error by ki_shift
+  and kp_shift over 32 bits.
+- The register file holds 755 registers, 640 of them for the selection list, and the read
+  multiplexer over them.
+- The kick merge forms A cos in two registered halves, adds and saturates four 16-bit kicks per
+  cycle, and carries them through four 64-bit register stages (T8 to T11).
+- The fit gain's shift-and-add multiplier and restoring division produce the mantissa and shift of
+  both gains within half a turn.
+
+The top's floorplan is sized from these cells (`Top`_).
+
 Floorplan
 =========
 
 Lane
 ----
 
-The lane holds four 2P 256x32 macros of 702.83 x 136.97 um, 385,069 um\ :sup:`2` in all. Its outline
-is sized from the cells measured after repair and routing, 326,893 um\ :sup:`2` in the lane of the
-first full pass (lane-signoff-7), and the macros, at 52% of the core and 1.6:1. Core margins are
-9.60 um (west, east) and 11.34 um (north, south) in place of the platform's 17.5 um. This gives a die
-of 1,509.60 x 941.22 um, 3,145 sites of 0.48 um by 249 rows of 3.78 um (1.60:1), with a core of
-1,490.40 x 918.54 um and 52.0% utilization. `make measure-lane-area` repeats this derivation on the
-routed lane and holds its utilization within 1.5 points of 52%. Width and height on the site and row
-grid keep the pins of mirrored copies on the routing tracks. The first full pass used 1,440.00 x
-899.64 um, where the routed lane filled 57.1% of the core.
+The lane holds four 2P 256x32 macros of 702.83 x 136.97 um, 385,067 um\ :sup:`2` in all. The
+width is at least the two history macros side by side, 2 x 702.83 + 14.00 um gap = 1,419.66 um. Core
+margins of 9.60 um (west, east) and 11.34 um (north, south) take the place of the platform's
+17.5 um. The outline is sized from the cells of the first routed lane, which took
+326,893 um\ :sup:`2` after repair and routing (lane-signoff-7) and, with the macros, filled 57.1% of
+the core of its 1,440.00 x 899.64 um outline. At 52% they need 1,369,154 um\ :sup:`2` of core. On
+the site and row grid near 1.6:1 the die is therefore 1,509.60 x 941.22 um, 3,145 sites of 0.48 um
+by 249 rows of 3.78 um (1.60:1). The core of 1,490.40 x 918.54 um holds 243 rows of 3,105 sites,
+which the cells of lane-signoff-7 and the SRAMs fill to 52.01%. Width and height on the site and row
+grid keep the pins of mirrored copies on the routing tracks. `make measure-lane-area` repeats the
+derivation on the routed lane and holds its utilization within 1.5 points of 52%.
 
 In the lane's own R0 frame the outer edges are north and west. All macro pins lie on one long edge.
+The macros are placed from the core's north-west corner down.
 
 ==========  ===========  ================  ==============================================
 macro       orientation  origin (um)       pin edge
@@ -664,8 +707,8 @@ narrower than 40 um there would be blocked.
 The filter datapath fills the east half between the history row and the port region, and the
 demodulator, log and fit datapaths the west half. Every signal port lies on the south edge within
 600 um of the south-east corner (x from 909.60 to 1,500.00 um), 316 pins on Metal2 and Metal4. The
-clock pin is on the south edge 629.76 um from the east edge (x = 879.84 um) on Metal2, beside the port
-region. Signals use Metal1 to Metal5.
+clock pin is on the south edge at x = 879.84 um on Metal2, 29.76 um west of the port region. Signals
+use Metal1 to Metal5.
 
 The grid is Metal1 rails under TopMetal1 straps 2.2 um wide at a pitch of 75.6 um, which are the
 lane's supply pins. Metal5 straps 2.0 um wide at a pitch of 20 um run only across the SRAMs, where
@@ -675,33 +718,40 @@ the grid generator's channel repair, so the core has none.
 Top
 ---
 
-The lanes sit 2 x 2 around a central cross. The vertical arm is a plain channel 40 um wide. The
-horizontal arm is a band for the top logic and the capture SRAMs. The top's 13,000 cells take about
-206,000 um\ :sup:`2`, and the two 1P 512x64 macros of 784.48 x 191.34 um take 300,205 um\ :sup:`2`.
-At 52% over the die width this needs 334 um, so the band is 90 rows, 340.20 um. The die is 2 x
-1,440.00 + 40.00 = 2,920.00 um wide and 2 x 899.64 + 340.20 = 2,139.48 um high.
+The lanes sit 2 x 2 around a central cross. The vertical arm is a plain channel of 83 sites,
+39.84 um wide. The horizontal arm is a band for the top logic and the capture SRAMs. The top's
+standard cells took 320,554 um\ :sup:`2` at the floorplan stage of the routed top (20,669 logic
+cells, see `Size`_), and the two 1P 512x64 macros of 784.48 x 191.34 um take 300,205 um\ :sup:`2`.
+The band holds them at 52% after the cells grow by 30% in scan insertion, repair and the clock tree:
+
+  (1.30 x 320,554 + 300,205) / 0.52 = 1,378,702 um\ :sup:`2`.
+
+Over the die width of 2 x 1,509.60 + 39.84 = 3,059.04 um this needs 450.70 um, so the band is 120
+rows, 453.60 um. It is never made less than 90 rows, which keep room in front of the SRAMs and for
+the tree. The die is 2 x 941.22 + 453.60 = 2,336.04 um high.
 
 =========  ===========  ====================  ================================================
 instance   orientation  origin (um)           note
 =========  ===========  ====================  ================================================
 lane 3     MX           (0, 0)                south-west
-lane 2     R180         (1,480.00, 0)         south-east
-lane 0     R0           (0, 1,239.84)         north-west
-lane 1     MY           (1,480.00, 1,239.84)  north-east
-capture 0  R0           (10.08, 1,048.50)     west end of the band, pins facing south
-capture 1  MY           (2,125.44, 1,048.50)  east end of the band, pins facing south
+lane 2     R180         (1,549.44, 0)         south-east
+lane 0     R0           (0, 1,394.82)         north-west
+lane 1     MY           (1,549.44, 1,394.82)  north-east
+capture 0  R0           (4.80, 1,194.48)      west end of the band, pins facing south
+capture 1  MY           (2,269.76, 1,194.48)  east end of the band, pins facing south
 =========  ===========  ====================  ================================================
 
-The band spans y = 899.64 to 1,239.84 um. The capture macros lie flat against its north edge with
-148.86 um of open core in front of their pins, and end 15.7 um short of the H-tree branches at x =
-810.24 and 2,109.76 um. Their outputs go straight into registers (6.4 ns clock-to-output at the
-slow corner). The lanes' port regions open into the band near its centre, where the ADC input
-registers, kick merge, tracker, NCO, fit gain, sequencer and capture packer sit.
+The band spans y = 941.22 to 1,394.82 um. The capture macros lie flat against its north edge, 10
+sites from the die edges and 9.00 um below the lanes, with 253.26 um of open band in front of their
+pins, and end 90.56 um short of the H-tree branches at x = 879.84 and 2,179.20 um. Their outputs go
+straight into registers (6.4 ns clock-to-output at the slow corner). The lanes' port regions open
+into the band near its centre, where the ADC input registers, kick merge, tracker, NCO, fit gain,
+sequencer and capture packer sit.
 
 ==========  ===================================  ==============================================
 edge        pins                                 place
 ==========  ===================================  ==============================================
-north       ``clk`` (x = 1,460), ``rst_n``,      inside the channel, Metal2 and Metal4
+north       ``clk`` (x = 1,529.28), ``rst_n``,   inside the channel, Metal2 and Metal4
             ``axi_aclken``, ``adc_*`` (36)       alternately, about 0.96 um apart on each
 south       ``kick_data``, ``kick_marker`` (65)  inside the channel, as north
 west        ``xbus_in`` (72)                     band, below capture 0
@@ -753,36 +803,153 @@ Lane port budgets
 The lane is closed once for all four placements against the budgets below. Each is set against the
 mean clock arrival at the lane's registers (``at_mean_arrival`` in the lane constraints), so the
 lane's own insertion delay is not charged to its ports, and each is a share of the period, so the
-shift mode keeps the same shares. The times in parentheses are for the 8.40 ns period.
+shift mode keeps the same shares.
 
-.. list-table:: Lane port budgets
+A path from a register in one block to a register in another has three parts: the launching side
+from its register to its port, the route between the ports, and the capturing side from its port to
+its register. For an output budget O, an input budget I, the period T and the setup uncertainty U,
+the launching lane has T - O - U and the capturing lane T - I - U. The flat path is charged U only
+once, so the route and the difference between the two clock arrivals share O + I - T + U. Where the
+top is one side it has no budget of its own, and its register and the route keep what the lane
+leaves.
+
+.. list-table:: Lane port budgets, times for the 8.40 ns period
    :header-rows: 1
-   :widths: 30 18 52
+   :widths: 30 16 27 27
 
    * - ports
      - budget
-     - derivation
+     - inside the lane
+     - outside the lane
+   * - ``sum_in_*``
+     - input delay 50% (4.20 ns)
+     - 3.95 ns from the port through the adders to the ``sum_out`` register
+     - previous lane's register and the route
+   * - ``sum_out_*``
+     - output delay 75% (6.30 ns)
+     - 1.85 ns from the register to the port
+     - route and the next lane's adders
    * - registered inputs (``sample_*``, ``rst_n``, ``chain_head``, per-turn controls, ``cfg_*``,
        ``readout_req``, ``readout_slot``)
      - input delay 60% (5.04 ns)
-     - The top's launching register and the route from the band take 60%, and a port-to-register
-       path of buffers needs the rest.
+     - 3.11 ns from the port to the port register
+     - top register and the route from the band
    * - registered outputs (``kick_*``, ``capture_data``, ``warmup``, ``marker_error``,
        ``readout_*``)
      - output delay 60% (5.04 ns)
-     - The route to the band and the top's capturing register take 60%, and the lane's register
-       reaches its port in the rest.
-   * - ``sum_in_*``
-     - input delay 50% (4.20 ns)
-     - The previous lane's register and the route between lanes take half, which leaves
-       8.40 - 4.20 - 0.25 = 3.95 ns for the adder to the ``sum_out`` register.
-   * - ``sum_out_*``
-     - output delay 75% (6.30 ns)
-     - The route and the next lane's adder take 75%, so the register must reach its port within a
-       quarter of the period.
+     - 3.11 ns from the register to the port
+     - route to the band and the top's register
    * - ``scan_en``, ``test_mode``
      - input delay 20% (1.68 ns)
-     - Each fans out to every scan flop and clock gate of the lane, so its buffer tree gets 80%.
+     - 6.47 ns for the buffer tree to every scan flop and clock gate
+     - chip pin and the top's buffers
+   * - ``scan_in``, ``scan_out``
+     - 60% of 40 ns (24.0 ns), shift mode only
+     - 15.75 ns from the port to the first flop, or from the last flop to the port
+     - the route from and to the top's east pins
 
-``scan_in`` and ``scan_out`` take the 60% shares of the registered ports, which matter only in the
-shift mode.
+Sum hop
+~~~~~~~
+
+Each hop adds the lane's I' and Q' to the incoming sums in two 20-bit adders side by side and
+passes the result from one lane to the next in the same cycle. The adders take ``sum_in_*`` straight
+from the port, so the capturing lane needs the larger part. At 50% it has 3.95 ns for the input
+buffers, the carry chain and the setup. This is the lane's worst path (``sum_in_q[1]`` to
+``u_sum_hop/sum_out_q[19]`` at +0.072 ns in lane-signoff-7), so the input share cannot grow. The
+output register drives its port through buffers only and needs no more than 1.85 ns. Between the
+lanes the route and the clock difference share 6.30 + 4.20 - 8.40 + 0.25 = 2.35 ns. The clock
+difference is the tap spread and the 5% OCV on the branches that the two lanes do not share, about
+0.1 ns for each ns of such branch.
+
+The hop length follows from the lane outline and the top's floorplan rule. Lanes 0 and 1 face each
+other across the channel on the band's north edge, lanes 3 and 2 on its south edge, and lanes 1 and
+2 face each other across the band. A pin at x in the lane's own frame lies at x in lanes 0 and 3
+and at 3,059.04 - x in lanes 1 and 2, since both of those are mirrored in x. A hop along one edge
+is therefore 3,059.04 - x_out - x_in long (Manhattan, pin to pin), and the hop across the band
+453.60 + abs(x_out - x_in), where the port region bounds x to 909.60 to 1,500.00 um. The pin placer
+put the sum pins within 110 um of the region's west end in the first outline. The last column gives
+the lengths for that pin order.
+
+.. list-table:: Sum hop at each placement
+   :header-rows: 1
+   :widths: 7 8 15 20 15 12 11 12
+
+   * - lane
+     - orientation
+     - origin (um)
+     - port region in the top (um)
+     - hop
+     - shared clock path
+     - length by the rule (um)
+     - length at the first pin order (um)
+   * - 0
+     - R0
+     - (0, 1,394.82)
+     - x = 909.60 to 1,500.00, y = 1,394.82
+     - to lane 1, across the channel
+     - to the band centre
+     - 59.04 to 1,239.84
+     - 1,037 to 1,238
+   * - 1
+     - MY
+     - (1,549.44, 1,394.82)
+     - x = 1,559.04 to 2,149.44, y = 1,394.82
+     - to lane 2, across the band
+     - to the east branch
+     - 453.60 to 1,044.00
+     - 455 to 553
+   * - 2
+     - R180
+     - (1,549.44, 0)
+     - x = 1,559.04 to 2,149.44, y = 941.22
+     - to lane 3, across the channel
+     - to the band centre
+     - 59.04 to 1,239.84
+     - 1,037 to 1,238
+   * - 3
+     - MX
+     - (0, 0)
+     - x = 909.60 to 1,500.00, y = 941.22
+     - to the tracker in the band
+     - to the band centre
+     - set by the placement of the tracker's input register
+     -
+
+The two hops across the channel are the longest and share the least clock path. Lane 0's
+``sum_in_*`` and every lane's ``chain_head`` are constants in the top and are not timed.
+
+Top and lane groups
+~~~~~~~~~~~~~~~~~~~
+
+The reset, the sample, the per-turn controls, the configuration writes and the readout request are
+registered at the lane's port, so the lane needs only its input buffers within 3.11 ns. Apart from
+each lane's own sample byte, ``cfg_valid`` and ``readout_req``, each of these nets is driven by one
+register in the band and reaches all four port regions, which span 1,239.84 um along the band and
+453.60 um across it. The top therefore keeps 60% for its register and that route.
+
+The kick and capture outputs leave L7, the status outputs their own registers and the readout reply
+the register behind L11. Each is captured by one register in the band (T8, the capture's byte
+register, the sequencer's flag registers and the readout control). The lane's 3.11 ns covers a
+clock-to-output and buffers, and the top's 5.04 ns the route from the port region to its register.
+
+In the shift mode the scan ports take 60% of 40 ns. Each lane's chains run from the top's east pins
+straight to its port region, more than 2 mm for lanes 0 and 3, and the top's 24.0 ns covers that
+route. ``scan_en`` and ``test_mode`` fan out inside the lane to every scan flop and clock gate, so
+the lane's buffer tree gets 80%. Of the 1.68 ns outside, the top's constraints give 0.84 ns to the
+chip and keep the rest for the top's buffers. In sign-off both are constants of the mode.
+
+Every budget has a minimum delay of 0 at the mean arrival, so each side meets hold against the mean
+by itself, and the flat path adds the route to that margin. What remains must cover the clock
+difference, which is largest on the two hops across the channel.
+
+Closure at the four placements
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flat timing of both levels checks every lane-to-lane and lane-to-top group at each placement.
+The table gives the worst setup and hold slack of each group at the slow and fast corners as
+runs/measure/port_groups.csv records them. Its source column names the run and the report that each
+row comes from.
+
+.. csv-table:: Worst slack of the lane's port groups at each placement
+   :file: ../runs/measure/port_groups.csv
+   :header-rows: 1
