@@ -5,7 +5,10 @@ Design review
 The plan was reviewed against the requirements before any design work. Each fault below was shown
 with a concrete failing case, and the specification carries its fix. Cases A1 to A6 come from a
 second review, row L1 records an inconsistency in the plan's latency rule, and row I1 a fault found
-when the top was integrated. A fault stays open until the test or run named for it passes, and a
+when the top was integrated. Rows C1 to C6 come from the review of three later architecture
+changes: the lane outline at 52%, the removal of the early clock branch and the distributed core
+reset. Their timing cases were estimated from the routed top of top-signoff-3, shifted by the clock
+moves that each change makes. A fault stays open until the test or run named for it passes, and a
 check marked planned is not written yet. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
@@ -142,3 +145,48 @@ check marked planned is not written yet. Bench runs are named by their ``+test``
      - serious
      - The error is err = target - angle, so the loop settles with the angle at the target.
      - ``drive``, ``workload``
+   * - C1
+     - Balancing the AXI clock tree to the lane registers moves its capture edge about 0.3 ns
+       earlier. The clk to axi_clk paths from ``stretched_reset_n`` into the register file (+0.09 to
+       +0.16 ns in top-signoff-3) then fail by about 0.2 ns.
+     - moderate
+     - The distributed reset gives the register file its own reset register among its loads, and
+       the clock change lands together with it. The balancing step reports the worst clk to
+       axi_clk slack.
+     - Top sign-off slack check
+   * - C2
+     - Without the early branch, ``xbus_out`` and ``kick_*`` counted from the ``clk`` pin miss their
+       budgets by about 1.8 and 1.0 ns. The advance needed is about 2.6 ns at the slow corner and
+       1.2 ns at the fast corner, so no fixed delay supplies it.
+     - moderate
+     - Every port budget counts from the mean register arrival. The integration notes give the
+       latency at each corner, and the chip's tree must follow it as the timing views give it.
+     - Integration notes (clock and port budgets); top sign-off slack check
+   * - C3
+     - After the new lane outline the top die, band, lane origins, tap positions and ``clk`` pin in
+       the specification still gave the old floorplan (2,920.00 x 2,139.48 um).
+     - moderate
+     - The Top floorplan section is rewritten from the floorplan rule and the new outline.
+     - Top floorplan log against this specification
+   * - C4
+     - The band rule allows 30% growth from the floorplan, but the routed top grew 40%
+       (449,797 um\ :sup:`2` of cells against 320,554). The band of 120 rows would then be 54% full.
+     - minor
+     - The rule allows the measured 40%, which gives 125 rows and a die of 3,059.04 x 2,354.94 um,
+       inside the die-area goal.
+     - Top floorplan log; top sign-off size check
+   * - C5
+     - The lane latency that the top balances to was computed with ``clk`` driven by sg13g2_buf_4,
+       which read 1.457 ns against 1.328 ns in flat timing, so the top's trees land about 0.13 ns
+       late.
+     - minor
+     - The latency is computed with ``clk`` driven by sg13g2_buf_16, as the H-tree drives it.
+     - ``make measure-clock`` (lane and band means, flat skew)
+   * - C6
+     - The reset leaf registers are kept apart in synthesis, but nothing places them among their
+       loads. The kick-merge copy's loads span 1,035 x 979 um.
+     - minor
+     - None beyond placement by the global placer, which pulls each register toward its loads. The
+       kick merge itself spans that area, so one register serves it.
+     - Top sign-off slack check on the reset paths
+

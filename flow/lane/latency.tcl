@@ -12,6 +12,10 @@ read_db build/lane/6_1_eco.odb
 set ::clock_tree_built 1
 read_strict_sdc {constraints/bbfb_lane.sdc constraints/bbfb_lane_scan.sdc}
 set_propagated_clock [all_clocks]
+
+# The constraints drive every input with buf_4, which made the mean 0.13 ns
+# later than flat timing shows. At the top the H-tree's buf_16 drives clk.
+set_driving_cell -lib_cell sg13g2_buf_16 -pin X [get_ports clk]
 read_spef build/lane/views/bbfb_lane_$corner.spef
 
 set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
