@@ -20,6 +20,7 @@ include flow/lane/lane.mk
 include flow/top/top.mk
 include flow/checks.mk
 include flow/measure.mk
+include flow/views.mk
 
 # bench vectors from the reference model
 cases:
