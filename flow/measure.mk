@@ -108,3 +108,20 @@ measure-channels: $(MEASURE_TOP_DB) $(call stamp,$(MEASURE_SCRIPTS) tests/cases/
 	grep -E "^channel_\S+ .* FAIL$$" $(MEASURE_CASES)/channel_widened.result
 	$(PYTHON) scripts/measure/channels.py --top $(MEASURE_TOP_DB) \
 	  --work $(MEASURE_BUILD)/channels --csv $(MEASURE_BUILD)/channel_width.csv --note "$(MEASURE_NOTE)"
+
+.PHONY: measure-taps
+MEASURE_STEPS += measure-taps
+
+# H-tree tap report; the last lane's clock pin behind a delay cell first, which must break the tap spread
+measure-taps: $(MEASURE_TOP_NETLIST) $(call stamp,$(MEASURE_SCRIPTS) tests/cases/measure_lane_clock_delayed.py)
+	mkdir -p $(MEASURE_CASES)
+	$(PYTHON) tests/cases/measure_lane_clock_delayed.py $< $(MEASURE_CASES)/tap_clock_delayed.v
+	! $(PYTHON) scripts/measure/tap_report.py --top bbfb_top \
+	  --netlist $(MEASURE_LANE_NETLIST) $(MEASURE_CASES)/tap_clock_delayed.v --no-top-parasitics \
+	  --block bbfb_lane $(MEASURE_LANE_PARASITICS) --corners slow --sdc $(MEASURE_TOP_SDC) \
+	  --work $(MEASURE_CASES)/tap_clock_delayed --report $(MEASURE_CASES)/tap_clock_delayed.rpt \
+	  --csv $(MEASURE_CASES)/tap_clock_delayed.csv > $(MEASURE_CASES)/tap_clock_delayed.result
+	grep -E "^tap_arrival_spread_slow_ps .* FAIL$$" $(MEASURE_CASES)/tap_clock_delayed.result
+	$(PYTHON) scripts/measure/tap_report.py $(MEASURE_FLAT) $(MEASURE_TOP_PARASITICS) \
+	  --work $(MEASURE_BUILD)/tap_arrival --report $(MEASURE_BUILD)/tap_arrival.rpt \
+	  --csv $(MEASURE_BUILD)/tap_arrival.csv --note "$(MEASURE_NOTE)"
