@@ -93,7 +93,8 @@ runs/lane_placed.png: build/lane/3_4_detail_place.odb $(call stamp,scripts/layou
 	$(PYTHON_EXE) scripts/layout_image.py build/lane/3_4_detail_place.def $@ \
 	  $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
-# layout picture of the routed top
-runs/top_routed.png: build/top/6_1_eco.def $(call stamp,scripts/layout_image.py)
+# layout picture of the routed top, with the lanes' SRAMs from the lane's GDS and the H-tree in bold
+runs/top_routed.png: build/top/6_1_eco.def build/lane/6_1_eco.gds $(call stamp,scripts/layout_image.py)
 	$(PYTHON_EXE) scripts/layout_image.py $< $@ $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
-	  $(SRAM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(abspath build/lane/views/bbfb_lane.lef)
+	  $(SRAM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(abspath build/lane/views/bbfb_lane.lef) \
+	  --block-gds build/lane/6_1_eco.gds --clock-nets '^clk_htree_'
