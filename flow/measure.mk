@@ -125,3 +125,20 @@ measure-taps: $(MEASURE_TOP_NETLIST) $(call stamp,$(MEASURE_SCRIPTS) tests/cases
 	$(PYTHON) scripts/measure/tap_report.py $(MEASURE_FLAT) $(MEASURE_TOP_PARASITICS) \
 	  --work $(MEASURE_BUILD)/tap_arrival --report $(MEASURE_BUILD)/tap_arrival.rpt \
 	  --csv $(MEASURE_BUILD)/tap_arrival.csv --note "$(MEASURE_NOTE)"
+
+.PHONY: measure-port-groups
+MEASURE_STEPS += measure-port-groups
+
+# worst slack of every lane port group; one bit of the first sum hop behind 24 delay cells first,
+# which must miss setup on that hop
+measure-port-groups: $(MEASURE_TOP_NETLIST) $(call stamp,$(MEASURE_SCRIPTS) tests/cases/measure_hop_delayed.py)
+	mkdir -p $(MEASURE_CASES)
+	$(PYTHON) tests/cases/measure_hop_delayed.py $< $(MEASURE_CASES)/hop_delayed.v
+	! $(PYTHON) scripts/measure/port_groups.py --top bbfb_top \
+	  --netlist $(MEASURE_LANE_NETLIST) $(MEASURE_CASES)/hop_delayed.v --no-top-parasitics \
+	  --block bbfb_lane $(MEASURE_LANE_PARASITICS) --corners slow --sdc $(MEASURE_TOP_SDC) \
+	  --work $(MEASURE_CASES)/hop_delayed --csv $(MEASURE_CASES)/hop_delayed.csv > $(MEASURE_CASES)/hop_delayed.result
+	grep -E "^sum_hop_g_lane\[0\]\.u_lane->g_lane\[1\]\.u_lane_slow_setup_ns .* FAIL$$" $(MEASURE_CASES)/hop_delayed.result
+	$(PYTHON) scripts/measure/port_groups.py $(MEASURE_FLAT) $(MEASURE_TOP_PARASITICS) \
+	  --def $(MEASURE_TOP_RUN)/layout/final.def --work $(MEASURE_BUILD)/port_groups \
+	  --csv $(MEASURE_BUILD)/port_groups.csv --note "$(MEASURE_NOTE)"
