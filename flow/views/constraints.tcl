@@ -19,4 +19,4 @@ read_strict_sdc $::env(VIEWS_SDC)
 check_constraints
 report_worst_slack -max
 report_worst_slack -min
-write_sdc -digits 4 $::env(VIEWS_OUT)/${design}_$mode.sdc
+write_sdc -digits 6 $::env(VIEWS_OUT)/${design}_$mode.sdc

@@ -17,7 +17,8 @@ foreach block $::env(VIEWS_BLOCKS) {
 read_db $::env(VIEWS_DB)
 
 # No port keeps a driving cell, because write_timing_model counts it into
-# every arc, and the clock's into every clock to output.
+# every arc, and the clock's into every clock to output. SIGNOFF_MODE stays
+# unset, so the test controls are free and the views keep the scan arcs.
 rename ::set_driving_cell ::views_set_driving_cell
 proc ::set_driving_cell {args} {}
 set ::clock_tree_built 1
