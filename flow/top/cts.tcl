@@ -37,34 +37,18 @@ foreach inst [$block getInsts] {
 }
 set centre_y [expr {($band_bottom + $band_top) / 2}]
 
-# registers that drive the kick and crossing-bus pins go on the early branch (specification, Clock tree)
-set early_instances {}
-foreach port [get_ports {kick_data[*] kick_marker xbus_out[*]}] {
-  foreach pin [get_fanin -to $port -flat -startpoints_only] {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] eq $clock_net && [$iterm isInputSignal]} {
-        dict set early_instances [$inst getName] 1
-      }
-    }
-  }
-}
-puts "early branch registers: [dict size $early_instances]"
-if {[dict size $early_instances] != 137} {
-  error "the early branch should hold the 65 kick and 72 crossing-bus output registers"
-}
-
 # the clock net's loads before the tree: lane pins, registers, clock gates and SRAMs only
+set gate_master [$db findMaster sg13g2_slgcp_1]
 set lane_pins {}
-set early_pins {}
+set gate_pins {}
 set band_pins {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   set master [$inst getMaster]
   if {$master eq $lane_master} {
     lappend lane_pins $iterm
-  } elseif {[dict exists $early_instances [$inst getName]]} {
-    lappend early_pins $iterm
+  } elseif {$master eq $gate_master} {
+    lappend gate_pins $iterm
   } elseif {[regexp {^sg13g2_(buf|inv|clkbuf)} [$master getName]]} {
     error "the clock net is buffered before the tree: [$inst getName]"
   } else {
@@ -135,9 +119,11 @@ set branch_east_x [expr {$die_width - $branch_west_x - $buffer_width}]
 set branch_west [place_buffer clk_htree_branch_west $buffer $branch_west_x $centre_y]
 set branch_east [place_buffer clk_htree_branch_east $buffer $branch_east_x $centre_y]
 
-# the top's own trees: the balanced one and the early branch, both rooted at the band centre
+# the top's own trees from the band centre: one for the registers and SRAMs, one for the clock
+# gates, which start earlier since their registers sit behind the gate and a tree of its own
 set row_height [ord::dbu_to_microns [[[row_at $centre_y] getBBox] dy]]
 set band_root [place_buffer clk_band_root $buffer $trunk_x [expr {$centre_y + $row_height}]]
+set gate_root [place_buffer clk_gate_root $buffer $trunk_x [expr {$centre_y - $row_height}]]
 
 # the floorplan kept the branch points clear with placement blockages, which now give way to
 # the buffers they were kept for
@@ -164,7 +150,7 @@ foreach {driver load name} [list $root $trunk_1 clk_htree_trunk_1 $trunk_1 $trun
 [$root findITerm A] connect $clock_net
 set centre_net [make_net clk_htree_centre]
 [$centre findITerm X] connect $centre_net
-foreach load [list $west $east $band_root] {
+foreach load [list $west $east $band_root $gate_root] {
   [$load findITerm A] connect $centre_net
 }
 
@@ -184,48 +170,23 @@ foreach iterm $band_pins {
   $iterm disconnect
   $iterm connect $band_net
 }
-# the early branch: one root for each unit's early registers, placed among them and fed straight
-# from the band centre, since the kick registers sit by the south pins and the crossing bus by the
-# west ones
-set early_groups [dict create]
-foreach iterm $early_pins {
-  set unit [lindex [split [[$iterm getInst] getName] /] 0]
-  dict lappend early_groups [dict get {u_kick_merge kick u_crossing_bus xbus} $unit] $iterm
-}
-set early_nets {}
-dict for {group iterms} $early_groups {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    set sum_x [expr {$sum_x + [ord::dbu_to_microns $x]}]
-    set sum_y [expr {$sum_y + [ord::dbu_to_microns $y]}]
-  }
-  set x [on_grid [expr {$sum_x / [llength $iterms] - $buffer_width / 2}]]
-  set y [expr {$sum_y / [llength $iterms]}]
-  set root [place_buffer clk_early_${group}_root $buffer $x $y PLACED]
-  [$root findITerm A] connect $centre_net
-  set net [make_net clk_early_$group]
-  [$root findITerm X] connect $net
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  lappend early_nets clk_early_$group
-  puts [format "early branch %s: %d registers around %.1f %.1f" $group [llength $iterms] $x $y]
+
+set gate_net [make_net clk_gates]
+[$gate_root findITerm X] connect $gate_net
+foreach iterm $gate_pins {
+  $iterm disconnect
+  $iterm connect $gate_net
 }
 puts "H-tree: trunk x $trunk_x, band centre y $centre_y, branches at x $branch_west_x and $branch_east_x"
-puts "band tree sinks [llength $band_pins], early branch sinks [llength $early_pins]"
+puts "band tree sinks [llength $band_pins], clock gates [llength $gate_pins]"
 global_connect
 elapsed h_tree
 
 # nets behind the clock gates get trees of their own
 set gated_nets {}
-set gated_sta_nets {}
 foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
   set net [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]
   lappend gated_nets [[sta::sta_to_db_net $net] getName]
-  lappend gated_sta_nets [get_full_name $net]
 }
 puts "gated clock nets: $gated_nets"
 
@@ -236,7 +197,7 @@ estimate_parasitics -placement
 
 # the cells' fanout limit of 8 holds on the clock too (leaf clusters of 8); the band's trunks run on
 # Metal5 and TopMetal1, where a buffer every 300 um keeps the slew
-clock_tree_synthesis -clk_nets [join [concat clk_band $early_nets $gated_nets] " "] \
+clock_tree_synthesis -clk_nets [join [concat clk_band clk_gates $gated_nets] " "] \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -distance_between_buffers 300 \
@@ -245,22 +206,39 @@ clock_tree_synthesis -clk_nets [join [concat clk_band $early_nets $gated_nets] "
   -apply_ndr none
 elapsed clock_tree_synthesis
 
-# clock gate nets that the builder left over the fanout limit are split by position
+# the clock network from the root buffer, through the tree's buffers and the clock gates
+proc clock_nets {} {
+  set found {}
+  set nets [list [get_nets -of_objects [get_pins clk_htree_root/A]]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    lappend found $net
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[regexp {^sg13g2_(buf|dlygate|slgcp)} [get_property $cell ref_name]]} {
+        lappend nets {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      }
+    }
+  }
+  return $found
+}
+
+# clock nets that the builder left over the fanout limit are split by position into equal groups
 set max_fanout 8
 set split 0
-foreach net_name $gated_sta_nets {
-  set net [get_nets $net_name]
+foreach net [clock_nets] {
   set loads [get_pins -of_objects $net -filter "direction == input"]
   if {[llength $loads] <= $max_fanout} continue
+  set groups [expr {([llength $loads] + $max_fanout - 1) / $max_fanout}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
   set by_x [lsort -real -index 1 [lmap pin $loads {
-    list [get_full_name $pin] [lindex [[sta::sta_to_db_pin $pin] getAvgXY] 1]
+    list $pin [lindex [[sta::sta_to_db_pin $pin] getAvgXY] 1]
   }]]
-  set group 0
-  for {set first 0} {$first < [llength $by_x]} {incr first $max_fanout} {
-    set pins [lmap entry [lrange $by_x $first [expr {$first + $max_fanout - 1}]] {lindex $entry 0}]
-    insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name -load_pins $pins \
-      -buffer_name gated_clock_leaf_${split}_$group -net_name gated_clock_leaf_${split}_$group
-    incr group
+  puts "[get_full_name $net]: [llength $loads] loads split into $groups groups"
+  for {set group 0} {$group < $groups} {incr group} {
+    set pins [lmap entry [lrange $by_x [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {lindex $entry 0}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] -load_pins $pins \
+      -buffer_name clock_split_${split}_$group -net_name clock_split_${split}_$group
   }
   incr split
 }
@@ -292,15 +270,47 @@ proc lane_pin_names {} {
   }
 }
 
-# mean arrival of the balanced tree's registers, the early branch left out
-proc band_mean {corner} {
-  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
-  set times {}
-  dict for {pin corners} $latencies {
-    if {[dict exists $::early_instances [[sta::sta_to_db_inst [$pin instance]] getName]]} continue
-    lappend times [dict get $corners $corner]
+proc lane_mean {corner} {
+  set taps [lmap name [lane_pin_names] {pin_arrival $name $corner}]
+  expr {[tcl::mathop::+ {*}$taps] / [llength $taps] + [lane_latency $corner]}
+}
+
+# register clock pins behind a net and its buffers, SRAMs left out
+proc tree_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[regexp {^sg13g2_(buf|dlygate)} [get_property $cell ref_name]]} {
+        lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } elseif {![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+        lappend sinks $pin
+      }
+    }
   }
-  expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e9}
+  return $sinks
+}
+
+# mean over registers of each one's latest clock arrival, in ns
+proc mean_arrival {pins corner} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  foreach pin $pins {
+    set latest {}
+    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+      lappend latest [dict get $corners $corner]
+    }
+    set sum [expr {$sum + [tcl::mathfunc::max {*}$latest]}]
+  }
+  expr {$sum / [llength $pins] * 1e9}
+}
+
+set band_sinks [tree_sinks [get_nets clk_band]]
+set gated_sinks [dict create]
+foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+  dict set gated_sinks [get_full_name $gate] [tree_sinks [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]]
 }
 
 proc balance_report {label} {
@@ -308,7 +318,7 @@ proc balance_report {label} {
   foreach corner {slow fast} {
     set taps [lmap name [lane_pin_names] {pin_arrival $name $corner}]
     set lanes [expr {[tcl::mathop::+ {*}$taps] / [llength $taps] + [lane_latency $corner]}]
-    set band [band_mean $corner]
+    set band [mean_arrival $::band_sinks $corner]
     dict set ::deficit $corner [expr {$lanes - $band}]
     append line [format "  %s: taps %.3f to %.3f, lane registers %.3f, band registers %.3f" $corner \
       [tcl::mathfunc::min {*}$taps] [tcl::mathfunc::max {*}$taps] $lanes $band]
@@ -345,8 +355,101 @@ while {1} {
   estimate_parasitics -placement
   puts $balance_report [balance_report "after $chain delay buffers"]
 }
-close $balance_report
 elapsed balance
+
+# each gated tree to the lanes' registers as well: a chain ahead of the gates' tree brings the
+# latest gated tree there, and each earlier one gets a delay cell or buffers at its gate's clock pin.
+# With both corners loaded a generated clock takes its latency from the other corner, so the
+# generated clocks are removed while the trees are balanced and clk is timed through the gates;
+# the constraints are read again below.
+foreach clock [all_clocks] {
+  if {[$clock is_generated]} {
+    delete_generated_clock $clock
+  }
+}
+set_propagated_clock [all_clocks]
+
+proc gate_report {label} {
+  set line $label
+  foreach corner {slow fast} {
+    set band [mean_arrival $::band_sinks $corner]
+    set means [lmap {gate sinks} $::gated_sinks {mean_arrival $sinks $corner}]
+    append line [format "  %s: band registers %.3f, gated trees %.3f to %.3f" $corner $band \
+      [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+  }
+  puts $line
+  return $line
+}
+
+puts $balance_report [gate_report "gated trees before delay"]
+
+# delay cells for the trims with their delay at the slow corner in ns, largest first; a trim takes
+# the largest that overshoots by 50 ps at most
+set trim_cells {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd2_1 0.35 sg13g2_dlygate4sd1_1 0.26 sg13g2_buf_2 0.11}
+set gate_chain 0
+set trim 0
+for {set round 0} {$round < 8} {incr round} {
+  set target [lane_mean slow]
+  set means [dict map {gate sinks} $::gated_sinks {mean_arrival $sinks slow}]
+  set common [expr {$target - [tcl::mathfunc::max {*}[dict values $means]]}]
+  set added 0
+  # a chain buffer adds 0.1 to 0.15 ns at the slow corner, so the chain falls short and grows
+  if {$common > 0.06} {
+    set added [expr {max(1, int($common / 0.15))}]
+    for {set i 0} {$i < $added} {incr i} {
+      insert_buffer -buffer_cell $delay_cell -load_pins [list clk_gate_root/A] \
+        -location [list $centre_x [expr {$centre_y - 2 * $row_height}]] \
+        -buffer_name clk_gate_delay_$gate_chain -net_name clk_gate_delay_$gate_chain
+      incr gate_chain
+    }
+  } else {
+    dict for {gate mean} $means {
+      set residual [expr {$target - $mean}]
+      set cell {}
+      foreach {trim_cell delay} $trim_cells {
+        if {$delay < $residual + 0.05} {
+          set cell $trim_cell
+          break
+        }
+      }
+      if {$cell eq {}} continue
+      lassign [[sta::sta_to_db_inst [get_cells $gate]] getLocation] x y
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $gate/CLK] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clk_gate_trim_$trim -net_name clk_gate_trim_$trim
+      incr trim
+      incr added
+    }
+  }
+  if {$added == 0} break
+  detailed_placement
+  estimate_parasitics -placement
+  puts $balance_report [gate_report "after $gate_chain chain buffers and $trim trims"]
+}
+
+# each gated tree against the band tree, mean arrivals in ns
+set band_means [lmap corner {slow fast} {mean_arrival $::band_sinks $corner}]
+puts $balance_report [format "%-48s %9s %7s %7s %7s %7s" gate registers slow "" fast ""]
+puts $balance_report [format "%-48s %9s %7.3f %7s %7.3f" "band tree" [llength $band_sinks] \
+  [lindex $band_means 0] "" [lindex $band_means 1]]
+dict for {gate sinks} $::gated_sinks {
+  set line [format "%-48s %9d" $gate [llength $sinks]]
+  foreach corner {slow fast} band $band_means {
+    set mean [mean_arrival $sinks $corner]
+    append line [format " %7.3f %+7.3f" $mean [expr {$mean - $band}]]
+  }
+  puts $balance_report $line
+}
+close $balance_report
+elapsed gated_balance
+
+# the fanout limit on every clock net, trims and chains included
+foreach net [clock_nets] {
+  set loads [llength [get_pins -of_objects $net -filter "direction == input"]]
+  if {$loads > $max_fanout} {
+    error "clock net [get_full_name $net] drives $loads pins, over the limit of $max_fanout"
+  }
+}
 
 # port budgets follow the tree, so the constraints are read again with it built
 set ::clock_tree_built 1
