@@ -94,12 +94,6 @@ modes = ["shift"]
 input_ns = [0.0, 8.4]
 output_ns = [0.0, 8.4]
 
-# the kick and crossing-bus output registers hang on the early clock branch, so that their ports
-# meet budgets counted from the clk pin (specification, Clock tree)
-[[timing.offset]]
-name = ["u_kick_merge/kick_data*", "u_kick_merge/kick_marker*", "u_crossing_bus/bus_out*"]
-reason = "early clock branch for pin timing of kick_* and xbus_out"
-
 # the slave answers OKAY (00) or SLVERR (10) only, so bit 0 of each response is always 0
 [[allow]]
 what = "constant_output"
