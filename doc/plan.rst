@@ -387,7 +387,7 @@ L7     lane       ``kick_data``, ``kick_marker`` and ``capture_data`` output reg
 T8     top        lane kicks registered, drive of the turn selected
 T9     top        kick merge (drive added, saturated)
 T10    top        delay
-T11    top        kick output register (early clock branch)
+T11    top        kick output register
 =====  =========  =====================================================================
 
 T10 brings the path to the 12 registers that the ring's timing system fixes and give the long
@@ -401,7 +401,7 @@ L7 outputs, the dither stage L9 and the write-back stage L11 are binding.
 
 The crossing bus ``xbus_in`` to ``xbus_out`` has exactly 2 registers (a value in cycle t appears in
 cycle t+2). It has no reset and no other connection. The first stage sits within 200 um of the west
-pins and the second, on the early clock branch, within 200 um of the east pins.
+pins and the second within 200 um of the east pins.
 
 Resets
 ======
@@ -717,21 +717,27 @@ Clock tree
 centre (y = 1,069.74 um), east and west along the band on Metal5 to x = 810.24 and 2,109.76 um, and
 up and down on TopMetal1 to the four lane clock pins, with the same buffers at mirrored places. The
 taps must arrive within 100 ps of each other. The top's own registers and SRAMs hang on a separate
-tree from the band centre, balanced to the lanes' registers.
+tree from the band centre, balanced to the lanes' registers. The clock gates hang on a third tree from
+the band centre, which starts ahead of the register tree's delay, so that the registers behind each
+gate and its own tree arrive with the others. A delay ahead of each gate makes up the difference
+between the gated trees. Every clock net drives at most 8 pins, the cells' fanout limit.
 
 The budget is about 1.8 ns to the taps and 1.5 ns inside a lane, 3.3 ns against the 5.1 ns limit on
 insertion delay. Flat skew is at most 0.8 ns and hold buffers stay under 10% of the cell area. Lane
 hops and lane-to-top paths launch and capture on different branches, so each ns of branch delay costs
 about 0.1 ns of hold margin under 5% OCV, and the tree is kept short for that reason.
 
-The constraints count port budgets from the mean clock arrival at the top's registers, as sign-off
-does. Counted from the ``clk`` pin they include the insertion delay. A balanced output
-register clocked at 3.3 ns (3.47 ns with OCV) cannot meet them, because ``xbus_out`` must be valid
-8.40 - 4.20 - 0.25 = 3.95 ns after the pin edge and ``kick_*`` 8.40 - 3.40 - 0.25 = 4.75 ns after it.
-The kick output registers (T11) and the second crossing-bus stage are therefore clocked from an early
-branch of about 2.6 ns, which leaves about 1.2 ns (``xbus_out``) and 2.0 ns (``kick_*``) from the
-register to the pin. The early capture costs the paths into these registers the difference in setup
-margin and gains it in hold. Only these two groups of output registers are on the early branch.
+Every port budget counts from one reference, the mean clock arrival at the top's registers, in the
+constraints (``at_mean_arrival``) and at sign-off alike. The output registers of ``kick_*`` (T11) and
+``xbus_out`` are on the balanced tree like every other register. Their outputs must reach
+``xbus_out`` within 8.40 - 4.20 - 0.25 = 3.95 ns and ``kick_*`` within 8.40 - 3.40 - 0.25 = 4.75 ns
+of the mean arrival.
+
+The block's insertion delay is therefore not part of its port budgets. The integrator provides the
+chip's clock at the ``clk`` pin early by that insertion delay, so that the mean arrival at the
+registers falls on the chip's clock edge, and times the ports against the block's clock latency as
+given in its timing views. The specification's target for that latency is about 3.3 ns at the slow
+corner, within the limit of 5.1 ns.
 
 The three AXI ready outputs are driven by ``axi_clk`` registers alone and are ordinary ``axi_clk``
 outputs. A ready gated by a ``clk`` register would start at a ``clk`` edge one period before the
