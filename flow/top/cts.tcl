@@ -357,11 +357,11 @@ while {1} {
 }
 elapsed balance
 
-# each gated tree to the lanes' registers as well: a chain ahead of the gates' tree brings the
+# each gated tree to the lanes' registers as well. A chain ahead of the gates' tree brings the
 # latest gated tree there, and each earlier one gets a delay cell or buffers at its gate's clock pin.
 # With both corners loaded a generated clock takes its latency from the other corner, so the
-# generated clocks are removed while the trees are balanced and clk is timed through the gates;
-# the constraints are read again below.
+# generated clocks are removed while the trees are balanced and clk is timed through the gates.
+# The constraints are read again below.
 foreach clock [all_clocks] {
   if {[$clock is_generated]} {
     delete_generated_clock $clock
@@ -383,8 +383,8 @@ proc gate_report {label} {
 
 puts $balance_report [gate_report "gated trees before delay"]
 
-# delay cells for the trims with their delay at the slow corner in ns, largest first; a trim takes
-# the largest that overshoots by 50 ps at most
+# delay cells for the trims with their delay at the slow corner in ns, largest first. A trim takes
+# the largest that overshoots by 50 ps at most.
 set trim_cells {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd2_1 0.35 sg13g2_dlygate4sd1_1 0.26 sg13g2_buf_2 0.11}
 set gate_chain 0
 set trim 0
