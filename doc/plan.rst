@@ -53,12 +53,14 @@ Lane units
 Slot counter and alignment
 --------------------------
 
-Each lane keeps a free-running slot counter for the sample in its input register L1. The counter
-advances by one per cycle modulo 256 and checks ``sample_marker``. The first marker after a reset
-aligns the counter (that sample becomes slot 0) without an error. Once aligned, a marker at any slot
-other than 0 sets the sticky ``marker_error``, realigns the counter to the marker and restarts the
-warm-up. A slot-0 sample without a marker sets ``marker_error`` and restarts the warm-up, and the
-counter runs on. The cases are listed under `Marker handling`_.
+Each lane keeps a free-running slot counter for the sample in its input register L1. The last sample
+in reset (presented in the cycle after ``rst_n`` was last low, its marker ignored) is slot 0, so the
+first sample after a reset is slot 1. From there the counter advances by one per cycle modulo 256
+and checks ``sample_marker``. The first marker after a reset aligns the counter (that sample becomes
+slot 0) without an error. Once aligned, a marker at any slot other than 0 sets the sticky
+``marker_error``, realigns the counter to the marker and restarts the warm-up. A slot-0 sample
+without a marker sets ``marker_error`` and restarts the warm-up, and the counter runs on. The cases
+are listed under `Marker handling`_.
 
 Per-turn controls
 -----------------

@@ -163,8 +163,8 @@ class Model:
         slot_list = [0] * cycles
         warm_list = [True] * cycles
         error_list = [False] * cycles
-        loose_list = [False] * cycles
         for t in range(cycles):
+            # the last sample in reset is slot 0
             if reset[t]:
                 position = 0
                 aligned = False
@@ -182,7 +182,6 @@ class Model:
                 if fault:
                     good = 0
             slot_list[t] = position
-            loose_list[t] = not aligned
             warm_list[t] = (not aligned) or good < 256
             if aligned and good < 256:
                 good += 1
@@ -194,7 +193,6 @@ class Model:
         self.slot = slot
         self.warm = warm
         self.error = error
-        self.loose = np.array(loose_list, bool)
         self.error_times = np.flatnonzero(error)
         self.tick_sample = self.find_position(timing.TICK_SLOT)
         self.update_sample = self.find_position(timing.UPDATE_SLOT)
@@ -761,17 +759,6 @@ class Model:
         quiet = np.convolve((~stimulus.reset_n).astype(np.int64), np.ones(span + 1, np.int64))[:cycles] == 0
         quiet[:span] = False
         self.marker_compare = quiet & ~compare
-
-        # the unaligned count may restart one sample early, with the sample that enters L1 as the
-        # lane's reset register rises, so one of the two cycles ending at such a marker has it
-        loose = np.zeros(cycles, bool)
-        pulses = np.flatnonzero(self.loose & (self.slot == 0) & ~self.in_reset) + timing.KICK_LATENCY
-        for pulse in pulses[pulses < cycles].tolist():
-            if self.marker_compare[pulse - 1:pulse + 1].all():
-                loose[pulse - 1:pulse + 1] = True
-            else:
-                self.marker_compare[pulse - 1:pulse + 1] = False
-        self.marker_window = loose
 
 
 def simulate(stimulus, operations):

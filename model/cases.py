@@ -70,7 +70,6 @@ def kick_lines(result):
     for lane in range(4):
         data |= (result.kick[:, lane] & 0xFFFF).astype(np.uint64) << np.uint64(16 * lane)
     flags = (result.compare.astype(np.int64) << 3) | (result.marker_compare.astype(np.int64) << 2)
-    flags |= result.marker_window.astype(np.int64) << 1
     flags |= result.kick_marker.astype(np.int64)
     data = np.where(result.compare, data, np.uint64(0))
     flags = np.where(result.compare | result.marker_compare, flags, 0)

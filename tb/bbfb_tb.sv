@@ -25,7 +25,6 @@ module bbfb_tb;
 
   localparam int KICK_COMPARE = 67;
   localparam int MARKER_COMPARE = 66;
-  localparam int MARKER_WINDOW = 65;
 
   localparam logic [1:0] PROBE_START = 2'd1;
   localparam logic [1:0] PROBE_EARLY = 2'd2;
@@ -138,8 +137,6 @@ module bbfb_tb;
   // kick figures
   int    compared_cycles;
   int    marker_cycles;
-  int    window_markers;
-  bit    window_open;
   int    run_start;
   int    run_length;
   int    run_lanes;
@@ -314,8 +311,6 @@ module bbfb_tb;
     xbus_candidate = '1;
     compared_cycles = 0;
     marker_cycles = 0;
-    window_markers = 0;
-    window_open = 0;
     probe_frequency = 32'd0;
     probe_valid = 0;
     early_error = 0;
@@ -685,22 +680,8 @@ module bbfb_tb;
     expected = expected_kick[cycle];
 
     // where kick data are not compared after a reset, kick_marker still follows the lanes'
-    // slot counters, aligned or free-running; a two-cycle window carries exactly one marker
-    if (window_open && !(expected[MARKER_WINDOW] && expected[MARKER_COMPARE] && !expected[KICK_COMPARE])) begin
-      window_open = 0;
-      if (window_markers != 1) begin
-        marker_mismatches++;
-        $display("ERROR cycle %0d: %0d kick markers in the two cycles before, expected 1 from the free-running count",
-                 cycle, window_markers);
-        fail("kick_marker count wrong after a reset");
-      end
-      window_markers = 0;
-    end
-    if (!expected[KICK_COMPARE] && expected[MARKER_COMPARE] && expected[MARKER_WINDOW]) begin
-      marker_cycles++;
-      window_open = 1;
-      window_markers += kick_marker ? 1 : 0;
-    end else if (!expected[KICK_COMPARE] && expected[MARKER_COMPARE]) begin
+    // slot counters, aligned or free-running
+    if (!expected[KICK_COMPARE] && expected[MARKER_COMPARE]) begin
       marker_cycles++;
       if (kick_marker != expected[64]) begin
         marker_mismatches++;
