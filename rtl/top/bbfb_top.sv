@@ -35,8 +35,19 @@ module bbfb_top (
   output logic  [9:0] scan_out
 );
 
-  logic             core_reset_n;
-  logic             stretched_reset_n;
+  logic             adc_input_reset_n;
+  logic             turn_counter_reset_n;
+  logic [3:0]       lane_reset_n;
+  logic             sequencer_reset_n;
+  logic             fit_gain_reset_n;
+  logic             tracker_reset_n;
+  logic             nco_reset_n;
+  logic             coefficient_port_reset_n;
+  logic             kick_merge_reset_n;
+  logic             capture_reset_n;
+  logic             readout_reset_n;
+  logic             axi_slave_reset_n;
+  logic             registers_reset_n;
   logic             axi_reset_n;
   logic             test_enable;
   logic             axi_clk;
@@ -129,13 +140,15 @@ module bbfb_top (
   logic             clear_request;
   logic             top_clear_request;
 
-  // clocks and resets
+  // clocks and resets; each unit and lane has a reset register of its own
   bbfb_reset_control u_reset_control (
     .clk               (clk),
     .rst_n             (rst_n),
     .s_axi_aresetn     (s_axi_aresetn),
-    .core_reset_n      (core_reset_n),
-    .stretched_reset_n (stretched_reset_n),
+    .core_reset_n      ({lane_reset_n, coefficient_port_reset_n, nco_reset_n, tracker_reset_n,
+                         fit_gain_reset_n, sequencer_reset_n, turn_counter_reset_n, adc_input_reset_n}),
+    .stretched_reset_n ({registers_reset_n, axi_slave_reset_n, readout_reset_n, capture_reset_n,
+                         kick_merge_reset_n}),
     .axi_reset_n       (axi_reset_n)
   );
 
@@ -151,7 +164,7 @@ module bbfb_top (
   // sample input and turn position
   bbfb_adc_input u_adc_input (
     .clk           (clk),
-    .reset_n       (core_reset_n),
+    .reset_n       (adc_input_reset_n),
     .adc_data      (adc_data),
     .adc_marker    (adc_marker),
     .sample_data   (sample_data),
@@ -160,7 +173,7 @@ module bbfb_top (
 
   bbfb_turn_counter u_turn_counter (
     .clk           (clk),
-    .reset_n       (core_reset_n),
+    .reset_n       (turn_counter_reset_n),
     .marker        (adc_marker),
     .axi_aclken    (axi_aclken),
     .clear_request (top_clear_request),
@@ -181,7 +194,7 @@ module bbfb_top (
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     bbfb_lane u_lane (
       .clk                (clk),
-      .rst_n              (core_reset_n),
+      .rst_n              (lane_reset_n[lane]),
       .scan_en            (scan_en),
       .test_mode          (test_mode),
       .scan_in            (scan_in[2*lane +: 2]),
@@ -223,7 +236,7 @@ module bbfb_top (
   // per-turn controls
   bbfb_sequencer u_sequencer (
     .clk             (clk),
-    .reset_n         (core_reset_n),
+    .reset_n         (sequencer_reset_n),
     .tick            (tick),
     .start_write     (seq_start_write),
     .abort_write     (seq_abort_write),
@@ -247,7 +260,7 @@ module bbfb_top (
 
   bbfb_fit_gain u_fit_gain (
     .clk          (clk),
-    .reset_n      (core_reset_n),
+    .reset_n      (fit_gain_reset_n),
     .port_reset_n (rst_n),
     .tick         (tick),
     .counting     (fit_counting),
@@ -258,7 +271,7 @@ module bbfb_top (
 
   bbfb_tracker u_tracker (
     .clk         (clk),
-    .reset_n     (core_reset_n),
+    .reset_n     (tracker_reset_n),
     .sum_i       (chain_i[4]),
     .sum_q       (chain_q[4]),
     .sum_first   (chain_first[4]),
@@ -269,7 +282,7 @@ module bbfb_top (
 
   bbfb_nco u_nco (
     .clk                  (clk),
-    .reset_n              (core_reset_n),
+    .reset_n              (nco_reset_n),
     .tick                 (tick),
     .update               (update),
     .frequency_write      (frequency_write),
@@ -287,7 +300,7 @@ module bbfb_top (
 
   bbfb_coefficient_port u_coefficient_port (
     .clk            (clk),
-    .reset_n        (core_reset_n),
+    .reset_n        (coefficient_port_reset_n),
     .axi_aclken     (axi_aclken),
     .turn_start     (turn_start),
     .coef_set       (coef_set),
@@ -307,7 +320,7 @@ module bbfb_top (
   // kick output
   bbfb_kick_merge u_kick_merge (
     .clk              (clk),
-    .reset_n          (stretched_reset_n),
+    .reset_n          (kick_merge_reset_n),
     .tick             (tick),
     .amplitude        (drive_amplitude),
     .turn_cos         (turn_cos),
@@ -320,7 +333,7 @@ module bbfb_top (
   // capture memory and per-bunch readout
   bbfb_capture u_capture (
     .clk               (clk),
-    .reset_n           (stretched_reset_n),
+    .reset_n           (capture_reset_n),
     .axi_aclken        (axi_aclken),
     .trigger           (capture_trigger),
     .every             (capture_every),
@@ -337,7 +350,7 @@ module bbfb_top (
 
   bbfb_readout_control u_readout_control (
     .clk          (clk),
-    .reset_n      (stretched_reset_n),
+    .reset_n      (readout_reset_n),
     .axi_aclken   (axi_aclken),
     .request      (readout_request),
     .bunch        (read_address[12:3]),
@@ -356,7 +369,7 @@ module bbfb_top (
   bbfb_axi_slave u_axi_slave (
     .axi_clk       (axi_clk),
     .axi_reset_n   (axi_reset_n),
-    .core_reset_n  (stretched_reset_n),
+    .core_reset_n  (axi_slave_reset_n),
     .s_axi_awaddr  (s_axi_awaddr),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
@@ -390,7 +403,7 @@ module bbfb_top (
     .clk               (clk),
     .axi_clk           (axi_clk),
     .axi_aclken        (axi_aclken),
-    .core_reset_n      (stretched_reset_n),
+    .core_reset_n      (registers_reset_n),
     .test_enable       (test_enable),
     .write_execute     (write_execute),
     .write_address     (write_address),
