@@ -412,6 +412,30 @@ reset one cycle after the top. The AXI side sees a stretched copy, low while the
 or its value one cycle earlier is low, so a one-cycle reset reaches an ``axi_clk`` edge in either
 ``axi_aclken`` phase.
 
+The top's reset register is copied once for each unit and each lane, so that no single reset net
+spans the band. Every copy takes ``rst_n`` at the same edge, and every unit enters and leaves reset
+in the same cycle as with one register. The stretched copies take the pin and one more register,
+which holds the pin's value one cycle earlier.
+
+=========================  =========  ===============================================
+register                   reset      drives
+=========================  =========  ===============================================
+``core_reset_n[0]``        core       ADC input register
+``core_reset_n[1]``        core       turn counter
+``core_reset_n[2]``        core       sequencer
+``core_reset_n[3]``        core       fit gain
+``core_reset_n[4]``        core       tracker
+``core_reset_n[5]``        core       NCO
+``core_reset_n[6]``        core       coefficient port
+``core_reset_n[7+k]``      core       ``rst_n`` of lane k (0 to 3)
+``reset_delayed_n``        core       the stretched copies
+``stretched_reset_n[0]``   stretched  kick merge
+``stretched_reset_n[1]``   stretched  capture
+``stretched_reset_n[2]``   stretched  per-bunch readout
+``stretched_reset_n[3]``   stretched  AXI slave (its core reset input)
+``stretched_reset_n[4]``   stretched  register file
+=========================  =========  ===============================================
+
 ``s_axi_aresetn`` (AXI reset) is active low and synchronous to ``axi_clk``. Its minimum length is one
 ``axi_clk`` cycle (low at one ``axi_clk`` edge).
 
