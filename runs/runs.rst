@@ -37,6 +37,10 @@ top-eco-1                2db57d9      ECO        -0.79     -13.0       n/a      
 top-signoff-3            2db57d9      sign-off   -1.308    -65.5       -0.254     0         0     see the record
 lane-signoff-6           cc2e304      sign-off   +0.072    0           +0.041     0         0     FAIL: bench cases older than the model
 lane-signoff-7           ac40938      sign-off   +0.072    0           +0.041     0         0     SIGNOFF PASS; top levels passes
+top-synth-reset          6cd31b7      synthesis  n/a       n/a         n/a        n/a       n/a   22,090 cells, 2,860 flip-flops
+top-place-reset          6cd31b7      placement  -0.70     -0.75       -0.26      n/a       n/a   band 49.0%, one reset per unit
+top-cts-reset            6cd31b7      CTS        -0.86     -34.2       n/a        n/a       n/a   reset paths met, not repaired
+mutants-reset            6cd31b7      mutants    n/a       n/a         n/a        n/a       n/a   29 of 30, 18 of 20 control
 =======================  ===========  =========  ========  ==========  =========  ========  ====  ===============================
 
 Records: `lane first synthesis and TAPS <lane-first-synthesis.rst>`_,
@@ -45,4 +49,5 @@ Records: `lane first synthesis and TAPS <lane-first-synthesis.rst>`_,
 `top timing at placement <top-placement-timing.rst>`_,
 `lane clock tree, routing and sign-off <lane-signoff.rst>`_,
 `lane ECO <lane-eco.rst>`_,
-`top clock tree, routing and sign-off <top-signoff.rst>`_.
+`top clock tree, routing and sign-off <top-signoff.rst>`_,
+`top core reset tree <top-reset-tree.rst>`_.
