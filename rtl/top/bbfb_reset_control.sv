@@ -23,7 +23,7 @@ module bbfb_reset_control (
     reset_delayed_n <= rst_n;
   end
 
-  // low while the core leaves are low or were low one cycle earlier, so a one-cycle
+  // low while the core copies are low or were low one cycle earlier, so a one-cycle
   // rst_n pulse still reaches an axi_clk edge
   for (genvar unit = 0; unit < 5; unit++) begin : g_stretched
     (* keep *)
