@@ -6,6 +6,8 @@ in issue order. It returns the model with the expected kicks, their compare mask
 expected response of every operation. Cycle-level assumptions live in timing.py.
 """
 
+import bisect
+
 import numpy as np
 
 import cordic
@@ -142,6 +144,9 @@ class Model:
         self.lanes = Lanes()
         self.readouts = []
         self.tracker_errors = []
+        self.coefficient_writes = []
+        self.bounds = []
+        self.now = 0
         self.align()
         self.make_dither()
         self.reset_state(0)
@@ -274,23 +279,29 @@ class Model:
         for operation in self.operations:
             if operation.cycle < cycles:
                 starts[operation.cycle] = True
-        bounds = np.flatnonzero(starts).tolist()
+        self.bounds = np.flatnonzero(starts).tolist()
         queue = list(self.operations)
-        for a, b in zip(bounds[:-1], bounds[1:]):
+        index = 0
+        while index + 1 < len(self.bounds):
+            a = self.bounds[index]
+            self.now = a
             if self.in_reset[a]:
                 self.reset_state(a)
+                index += 1
                 continue
             while queue and queue[0].cycle <= a:
                 operation = queue.pop(0)
                 operation.duration += a - operation.cycle
                 self.operate(operation)
+            self.judge_coefficients(a)
             if self.update_sample[a]:
                 self.update(a)
             if self.tick_sample[a]:
                 self.tick(a)
             if self.slot[a] == 0:
                 self.latch(a)
-            self.process(a, b)
+            self.process(a, self.bounds[index + 1])
+            index += 1
         self.resolve_readouts()
         self.make_compare()
         return self
@@ -584,13 +595,11 @@ class Model:
             index = (address - COEFFICIENT) >> 2
             coefficient_set = index >> 3
             tap = index & 7
-            busy = (self.lanes.turn.coef_set, self.presented.coef_set)
-            if coefficient_set in busy:
-                if not uncertain:
-                    operation.expect(0, RESPONSE_SLVERR)
-                return
-            if tap < TAPS:
-                self.lanes.coefficients[coefficient_set, tap] = signed(value, 16)
+            judged = max(effect - timing.SET_CHANGE_EDGE, c)
+            self.coefficient_writes.append((judged, operation, coefficient_set, tap, value, uncertain))
+            place = bisect.bisect_left(self.bounds, judged)
+            if self.now < judged < self.cycles and self.bounds[place] != judged:
+                self.bounds.insert(place, judged)
             return
         if address == MARKER_CLEAR:
             for lane in range(4):
@@ -601,6 +610,23 @@ class Model:
             return
         if not uncertain:
             operation.expect(0, RESPONSE_SLVERR)
+
+    def judge_coefficients(self, a):
+        # the sets as the write's edge sees them, after every slot 0 and tick that acts before it
+        waiting = []
+        for entry in self.coefficient_writes:
+            judged, operation, coefficient_set, tap, value, uncertain = entry
+            if judged > a:
+                waiting.append(entry)
+                continue
+            busy = (self.lanes.turn.coef_set, self.presented.coef_set)
+            if coefficient_set in busy:
+                if not uncertain:
+                    operation.expect(0, RESPONSE_SLVERR)
+                continue
+            if tap < TAPS:
+                self.lanes.coefficients[coefficient_set, tap] = signed(value, 16)
+        self.coefficient_writes = waiting
 
     def status(self, c):
         value = self.state | (self.fit_valid << 2) | (self.fit_aborted << 3) | (self.capture_done << 4)

@@ -29,6 +29,11 @@ AXI_CORE_RESET_LINES = (2, 3)
 # first tick edge after the edge at which it takes effect
 TICK_EDGE = 2
 
+# the slot-0 sample t and the tick sample t change the lanes' set and the presented set at edge
+# t + 2, so a coefficient write that takes effect at edge e is judged after the changes of
+# samples up to e - 3
+SET_CHANGE_EDGE = 2
+
 # the top's tick and nco update, at these slots of the sample in T0
 TICK_SLOT = 128
 UPDATE_SLOT = 64
