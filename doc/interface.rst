@@ -721,10 +721,13 @@ Requests that meet
    * - requests
      - outcome
    * - coefficient write to the set in use
-     - Accepted only if set s differs from both the set that the lanes use in the current turn and
-       the set presented on ``coef_set`` for the next turn. Otherwise SLVERR and nothing is written.
-       An accepted write reaches the lanes before the next slot 0, so every turn uses one complete
-       set.
+     - Set s is writable when it differs from both the set that the lanes use in the current turn
+       and the set presented on ``coef_set`` for the next turn, as both stand in the ``clk`` cycle
+       before the ``axi_clk`` edge at which the write takes effect. A write to a set that is not
+       writable is answered SLVERR and writes nothing. A turn begins at the edge at which its slot-0
+       sample enters L1, so a write that takes effect at that edge is judged against the turn
+       before. An accepted write reaches the lanes before the next slot 0, so every turn uses one
+       complete set.
    * - capture write and AXI read on one capture SRAM
      - The write goes first. The read waits at most one cycle and returns the word as written.
    * - SELECT write during a capture
