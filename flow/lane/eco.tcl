@@ -56,20 +56,20 @@ for {set round 0} {$round < 4} {incr round} {
   if {$sized == 0} break
 }
 
-# drivers over their capacitance limit, one size up
+# drivers over their capacitance limit, one size up where a stronger cell
+# exists; design repair below buffers the rest
 sta::redirect_string_begin
 report_check_types -max_capacitance -violators
 set report [sta::redirect_string_end]
 foreach line [split $report "\n"] {
   if {![string match "*VIOLATED*" $line]} continue
   set cell [get_cells -of_objects [get_pins [lindex $line 0]]]
+  set name [get_full_name $cell]
   set master [get_property $cell ref_name]
-  if {![dict exists $stronger $master]} {
-    error "no stronger cell for [get_full_name $cell] ($master)"
-  }
+  if {$name in $changed || ![dict exists $stronger $master]} continue
   replace_cell $cell [dict get $stronger $master]
-  lappend changed [get_full_name $cell]
-  puts "sized [get_full_name $cell] $master to [dict get $stronger $master]"
+  lappend changed $name
+  puts "sized $name $master to [dict get $stronger $master]"
 }
 
 # A gate on a near-critical path that the legalizer left far from every cell
@@ -115,6 +115,23 @@ foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_p
     lappend changed [$inst getName]
   }
 }
+
+# remaining capacitance and slew, then hold at the fast corner. Cells that
+# these add or resize join the changed ones.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.05
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $name
+  }
+}
+report_worst_slack -max
+report_worst_slack -min
 
 # only the changed cells may move
 set locked {}

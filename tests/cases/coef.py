@@ -7,7 +7,7 @@ def tap(coefficient_set, index):
 
 
 def build():
-    case = Case("coef", 9200)
+    case = Case("coef", 11000)
     case.oscillate(0.2371, 40, mode=3)
     case.oscillate(0.3127, 20, mode=100, phase=0.3)
     case.finish()
@@ -47,4 +47,20 @@ def build():
     case.at(turn + 5)
     case.read(model.STATUS)
     case.read(tap(1, 0))
+
+    # writes that meet a slot 0 or a tick are judged at the edge at which they take effect
+    role = 0b01
+    turn = case.next_turn()
+    for lead in (1, 2):
+        old = role & 1
+        value = (DAMP_TAPS[4] + 16 * lead) & 0xFFFF
+        role ^= 0b11
+        case.write_at(case.cycle(turn, 16), model.ROLE_MAP, role)
+        case.write_at(case.cycle(turn + 1) - lead, tap(old, 4), value)
+        role ^= 0b11
+        case.write_at(case.cycle(turn + 1, 16), model.ROLE_MAP, role)
+        case.write_at(case.cycle(turn + 1, 128) - lead, tap(old, 4), value)
+        turn += 2
+    case.at(turn + 1)
+    case.read(model.STATUS)
     return case

@@ -119,13 +119,23 @@ Other targets: `make lane-place`, `make lane-eco`, `make lane-views`, `make lane
 
 ## Known weaknesses
 
-- Before a lane's first marker its free-running slot count runs one sample ahead of the rule in the
-  specification. Kicks are not compared there, and the bench allows `kick_marker` one cycle early in
-  that window.
-- Two top mutants survive: capture SRAM 1's clock inverted (zero-delay simulation can't see it) and
-  lane 1's `sum_out_warmup` stuck at 0 (every warm sample it would flag falls in the same tracker
-  window as lanes 2 and 3's).
-- The top's setup repair strung 46 rebuffer cells in a row on the coefficient-check path; removing
-  them inside the incremental routing session stopped the router, so they stay.
-- The two early-branch clock roots drive 16 sinks against the fanout limit of 8.
-- The measured flat skew counts the early branch, which is early by design.
+- Lane 1's `sum_out_warmup` stuck at 0 survives, and no run at the top can catch it. The four lanes
+  take one marker and one reset, so their warm flags are equal in every cycle, and a warm-up always
+  ends with a slot-255 sample. The warm samples that only lanes 0 and 1 add to the chain are the
+  last two of that turn, in a tracker window that lane 3 has already flagged with its first sum, and
+  the sequencer sees the same samples through the lanes' `warmup` status.
+- Capture SRAM 1's clock inverted survives, and no zero-delay simulation can show it. Every input of
+  the macro comes from registers on the rising clock edge, so with the clock inverted the macro makes
+  the same accesses in the same order half a cycle early. Its read data differ from the correct
+  macro's only until the next rising edge, and the capture takes them two cycles after the read. No
+  access in between can change them, because writes leave the macro's output as it is and no read
+  is issued while one is in progress. Only timing analysis of a netlist with the inversion would see
+  it.
+- `rst_n` stuck at 1 in the per-bunch readout's reset register survives. That unit then enters reset
+  one cycle late while every unit around it is already in reset, so no run sees it, and it is
+  probably equivalent.
+- In two of seven random stress runs of 100,000 cycles, four COEF writes that took effect within a
+  cycle of a marker were answered SLVERR by the model and OKAY by the RTL. The bench cases place
+  their operations inside the timing window that avoids this, and the difference is not explained.
+- The grow-damp run reads the growth rate 12% high from the log magnitude, because the magnitude is
+  linear within each octave (runs/grow-damp.rst). The specification does not state this.
