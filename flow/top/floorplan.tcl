@@ -54,9 +54,10 @@ set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
 set channel [expr {floor(40.0 / $site_width) * $site_width}]
 set die_width [expr {2 * $lane_width + $channel}]
 
-# band at 52% with the capture SRAMs, after 30% growth from scan, repair and the tree; the
-# plan's 90 rows (340 um) are the least that keep 60 um in front of the SRAMs and room for the tree
-set band_need [expr {(1.30 * $cell_area + [llength $srams] * $sram_width * $sram_height) / 0.52}]
+# band at 52% with the capture SRAMs, after 40% growth from scan, repair and the tree (the
+# first routed top grew from 320,554 to 449,797 um2); the plan's 90 rows (340 um) are the
+# least that keep 60 um in front of the SRAMs and room for the tree
+set band_need [expr {(1.40 * $cell_area + [llength $srams] * $sram_width * $sram_height) / 0.52}]
 set band_rows [expr {max(90, int(ceil($band_need / $die_width / $row_height)))}]
 set band [expr {$band_rows * $row_height}]
 set die_height [expr {2 * $lane_height + $band}]
