@@ -1,5 +1,6 @@
 source flow/common/common.tcl
 source flow/top/libraries.tcl
+source flow/top/rebuffer_chains.tcl
 set build $::env(TOP_BUILD)
 set start [clock seconds]
 proc elapsed {step} {
@@ -78,6 +79,7 @@ report_tns -max
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin 0.2 -repair_tns 100
+remove_rebuffer_chains 4 count
 unset_case_analysis [get_ports {scan_en test_mode}]
 global_route -start_incremental
 detailed_placement

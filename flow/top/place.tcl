@@ -1,4 +1,5 @@
 source flow/top/libraries.tcl
+source flow/top/rebuffer_chains.tcl
 set build $::env(TOP_BUILD)
 set start [clock seconds]
 proc elapsed {step} {
@@ -26,6 +27,10 @@ buffer_ports -inputs -outputs
 repair_design
 elapsed repair_design
 repair_timing -setup -setup_margin 0.05
+if {[remove_rebuffer_chains 4] > 0} {
+  repair_timing -setup -setup_margin 0.05
+  remove_rebuffer_chains 4 count
+}
 elapsed repair_timing
 
 detailed_placement

@@ -1,5 +1,6 @@
 source flow/common/common.tcl
 source flow/top/libraries.tcl
+source flow/top/rebuffer_chains.tcl
 set build $::env(TOP_BUILD)
 set step $::env(TOP_REPAIR)
 lassign [dict get {setup {4_1_cts 4_2_setup} hold {4_2_setup 4_3_hold}} $step] source target
@@ -18,6 +19,10 @@ if {$step eq "setup"} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_design
   repair_timing -setup -setup_margin 0.3 -repair_tns 100
+  if {[remove_rebuffer_chains 4] > 0} {
+    repair_timing -setup -setup_margin 0.3 -repair_tns 100
+    remove_rebuffer_chains 4 count
+  }
   unset_case_analysis [get_ports {scan_en test_mode}]
 } else {
   repair_timing -hold -hold_margin 0.1
