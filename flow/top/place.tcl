@@ -15,8 +15,57 @@ set_routing_layers -signal Metal2-TopMetal1
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2}]
 file mkdir $build/reports
 
+# Each capture SRAM output may carry 64 fF, and the placer pulled some read registers 220 um
+# toward the read mux. Every register that reads an output is fixed under its pin, in the two rows
+# below the SRAM's halo, with neighbours in alternate rows.
+set block [ord::get_db_block]
+set sram_master [[ord::get_db] findMaster $capture_sram]
+set read_registers {}
+foreach sram [$block getInsts] {
+  if {[$sram getMaster] ne $sram_master} continue
+  set halo_edge [expr {[[$sram getBBox] yMin] - [ord::microns_to_dbu 10.0]}]
+  set outputs {}
+  foreach iterm [$sram getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+    set loads [lmap load [[$iterm getNet] getITerms] {expr {[[$load getMTerm] getName] eq "D" ? [$load getInst] : [continue]}}]
+    if {[llength [[$iterm getNet] getITerms]] != 2 || [llength $loads] != 1} {
+      error "[$sram getName]/[[$iterm getMTerm] getName] should drive one register's D alone"
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend outputs [list $x [lindex $loads 0]]
+  }
+  set index 0
+  foreach output [lsort -integer -index 0 $outputs] {
+    lassign $output pin_x register
+    set row_top [expr {$halo_edge - ($index % 2) * [ord::microns_to_dbu 3.78]}]
+    set row NULL
+    foreach candidate [$block getRows] {
+      set box [$candidate getBBox]
+      if {[$box yMax] <= $row_top && [$box yMax] > $row_top - [ord::microns_to_dbu 3.78]
+          && [$box xMin] <= $pin_x && $pin_x < [$box xMax]} {
+        set row $candidate
+      }
+    }
+    if {$row eq "NULL"} {
+      error "no row under [$sram getName] at x = [ord::dbu_to_microns $pin_x]"
+    }
+    set site [[$row getSite] getWidth]
+    set origin [[$row getBBox] xMin]
+    set x [expr {$origin + round(($pin_x - [[$register getMaster] getWidth] / 2 - $origin) / double($site)) * $site}]
+    $register setOrient [$row getOrient]
+    $register setLocation $x [[$row getBBox] yMin]
+    $register setPlacementStatus FIRM
+    lappend read_registers $register
+    incr index
+  }
+}
+puts "capture read registers placed under their SRAM outputs: [llength $read_registers]"
+
 # global placement, not timing driven: the scan chains are open until stitched
 global_placement -density 0.60 -pad_left 1 -pad_right 1
+foreach register $read_registers {
+  $register setPlacementStatus PLACED
+}
 elapsed global_placement
 
 source flow/top/scan_stitch.tcl
