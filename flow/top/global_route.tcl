@@ -77,9 +77,12 @@ report_tns -max
 
 # scan_en and test_mode low for the functional repair, as in the setup stage
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_design -slew_margin 30 -cap_margin 30
+repair_design -max_wire_length 400 -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin 0.2 -repair_tns 100
 remove_rebuffer_chains 4 count
+
+# setup repair adds loads to nets that the design repair had split, up to 13 against 8
+repair_design -max_wire_length 400 -slew_margin 30 -cap_margin 30
 unset_case_analysis [get_ports {scan_en test_mode}]
 global_route -start_incremental
 detailed_placement

@@ -73,7 +73,11 @@ source flow/top/scan_stitch.tcl
 # ports, slew, capacitance and setup
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+
+# Sign-off's extraction read long nets about 1.5 times the placement estimate, and a sg13g2_buf_1
+# in the middle of a 2,000 um capture write-data net then drove 532 fF. Wires of at most 400 um
+# keep such nets under the slew and capacitance limits once routed.
+repair_design -max_wire_length 400
 elapsed repair_design
 repair_timing -setup -setup_margin 0.05
 if {[remove_rebuffer_chains 4] > 0} {

@@ -17,7 +17,8 @@ estimate_parasitics -placement
 if {$step eq "setup"} {
   # functional mode only: shift runs at 40 ns, and scan_en and test_mode stay free for hold
   set_case_analysis 0 [get_ports {scan_en test_mode}]
-  repair_design
+  # short wires and margins against the router's lengthening, as at placement
+  repair_design -max_wire_length 400 -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin 0.3 -repair_tns 100
   if {[remove_rebuffer_chains 4] > 0} {
     repair_timing -setup -setup_margin 0.3 -repair_tns 100
