@@ -76,17 +76,28 @@ report_worst_slack -max
 report_tns -max
 
 # scan_en and test_mode low for the functional repair, as in the setup stage
+# Long wires are split before the tree. Here a limit of 400 um found 1,064 routes over it, took
+# 19 minutes and cost the capture packer 0.25 ns, so only the slew, capacitance and fanout limits
+# are repaired.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_design -max_wire_length 400 -slew_margin 30 -cap_margin 30
+repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin 0.2 -repair_tns 100
 remove_rebuffer_chains 4 count
 
 # setup repair adds loads to nets that the design repair had split, up to 13 against 8
-repair_design -max_wire_length 400 -slew_margin 30 -cap_margin 30
+repair_design -slew_margin 30 -cap_margin 30
 unset_case_analysis [get_ports {scan_en test_mode}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
+
+# legalisation and rerouting left a capture address net at 3.7 ns of slew, so the limits are
+# repaired once more on the new routes
+estimate_parasitics -global_routing
+repair_design -slew_margin 30 -cap_margin 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
 elapsed repair
 
 estimate_parasitics -global_routing
@@ -101,6 +112,10 @@ report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew ca
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/5_1_electrical.rpt
 report_worst_slack -max
 report_tns -max
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts [format "functional mode: worst slack %.3f ns, tns %.2f ns, %d failing endpoints" [expr {1e9 * [sta::worst_slack_cmd max]}] \
+  [expr {1e9 * [sta::total_negative_slack_cmd max]}] [sta::endpoint_violation_count max]]
+unset_case_analysis [get_ports {scan_en test_mode}]
 report_design_area
 save_stage $build/5_1_global_route.odb
 elapsed done
