@@ -1,5 +1,6 @@
 source flow/common/common.tcl
 source flow/top/libraries.tcl
+source flow/top/rebuffer_chains.tcl
 set build $::env(TOP_BUILD)
 set step $::env(TOP_REPAIR)
 lassign [dict get {setup {4_1_cts 4_2_setup} hold {4_2_setup 4_3_hold}} $step] source target
@@ -16,8 +17,13 @@ estimate_parasitics -placement
 if {$step eq "setup"} {
   # functional mode only: shift runs at 40 ns, and scan_en and test_mode stay free for hold
   set_case_analysis 0 [get_ports {scan_en test_mode}]
-  repair_design
+  # short wires and margins against the router's lengthening, as at placement
+  repair_design -max_wire_length 400 -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin 0.3 -repair_tns 100
+  if {[remove_rebuffer_chains 4] > 0} {
+    repair_timing -setup -setup_margin 0.3 -repair_tns 100
+    remove_rebuffer_chains 4 count
+  }
   unset_case_analysis [get_ports {scan_en test_mode}]
 } else {
   repair_timing -hold -hold_margin 0.1
