@@ -61,9 +61,11 @@ foreach sram [$block getInsts] {
 }
 puts "capture read registers placed under their SRAM outputs: [llength $read_registers]"
 
+source flow/top/crossing_bus.tcl
+
 # global placement, not timing driven: the scan chains are open until stitched
 global_placement -density 0.60 -pad_left 1 -pad_right 1
-foreach register $read_registers {
+foreach register [concat $read_registers $bus_registers] {
   $register setPlacementStatus PLACED
 }
 elapsed global_placement
