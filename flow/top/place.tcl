@@ -61,8 +61,10 @@ foreach sram [$block getInsts] {
 }
 puts "capture read registers placed under their SRAM outputs: [llength $read_registers]"
 
-# global placement, not timing driven: the scan chains are open until stitched
-global_placement -density 0.60 -pad_left 1 -pad_right 1
+# Timing driven, as in the lane, where the open scan chains did no harm. Without it the capture
+# packer's path zigzagged over 2,600 um between the hit logic, held east by the select list, and the
+# fill registers by the port mux at the die centre.
+global_placement -density 0.60 -pad_left 1 -pad_right 1 -timing_driven
 foreach register $read_registers {
   $register setPlacementStatus PLACED
 }
