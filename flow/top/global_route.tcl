@@ -75,10 +75,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns -max
 
-# scan_en and test_mode low for the functional repair, as in the setup stage
 # Long wires are split before the tree. Here a limit of 400 um found 1,064 routes over it, took
 # 19 minutes and cost the capture packer 0.25 ns, so only the slew, capacitance and fanout limits
-# are repaired.
+# are repaired, with scan_en and test_mode low as in the setup stage.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin 0.2 -repair_tns 100

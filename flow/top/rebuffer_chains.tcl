@@ -1,7 +1,7 @@
 # Setup repair can string rebuffer cells one after another on a side path, each driving only the
 # next, and later fail on that path: the chain is pure delay. This removes every run of at least
-# min_length such cells, or only counts them. remove_buffers with an empty or unmatched argument strips every buffer,
-# the clock tree too, so the list is checked against the design before it is passed.
+# min_length such cells, or only counts them. remove_buffers with an empty or unmatched argument
+# strips every buffer, the clock tree too, so the list is checked against the design first.
 proc remove_rebuffer_chains {min_length {action remove}} {
   set block [ord::get_db_block]
   set next [dict create]
