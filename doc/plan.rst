@@ -659,14 +659,15 @@ Size
 ====
 
 Both levels are synthesized with their hierarchy kept, so the cells can be counted by unit. The
-tables give the synthesis of commit c7e2805 (``make lane-synth`` and ``make top-synth``, whose RTL
-has not changed since the RTL freeze), counted from the Yosys statistics by scripts/size_table.py.
+tables give the synthesis of the RTL at commit 12ca30a (``make lane-synth`` and ``make top-synth``),
+after the lane's slot-count change and the top's distributed reset, counted from the Yosys statistics
+by scripts/size_table.py.
 Logic cells exclude buffers, delay cells and ties, which placement removes and repair adds again.
 Cell area is the standard-cell area at synthesis, buffers included and SRAMs apart.
 
 .. include:: size_lane.inc
 
-The lane has 17,393 logic cells against the 17,000 estimated at TAPS = 6. The growth fit and the
+The lane has 17,388 logic cells against the 17,000 estimated at TAPS = 6. The growth fit and the
 filter hold three quarters of them. The fit computes b n (16 by 16 bits), the two gain products
 mant e_sat (12 by 18 bits) and two dithered roundings with a shift of 0 to 30, pipelined from L5 to
 L11. The filter has six registered products of 8 by 16 bits and their adder tree over L4 to L6. The
@@ -744,29 +745,30 @@ Top
 
 The lanes sit 2 x 2 around a central cross. The vertical arm is a plain channel of 83 sites,
 39.84 um wide. The horizontal arm is a band for the top logic and the capture SRAMs. The top's
-standard cells took 320,554 um\ :sup:`2` at the floorplan stage of the routed top (20,669 logic
-cells, see `Size`_), and the two 1P 512x64 macros of 784.48 x 191.34 um take 300,205 um\ :sup:`2`.
-The band holds them at 52% after the cells grow by 30% in scan insertion, repair and the clock tree:
+standard cells take 320,931 um\ :sup:`2` at the floorplan stage (20,641 logic cells, see `Size`_),
+and the two 1P 512x64 macros of 784.48 x 191.34 um take 300,205 um\ :sup:`2`. The band holds them
+at 52% after the cells grow by 40% in scan insertion, repair and the clock tree, which is what the
+first routed top showed (320,554 um\ :sup:`2` at the floorplan, 449,797 um\ :sup:`2` routed):
 
-  (1.30 x 320,554 + 300,205) / 0.52 = 1,378,702 um\ :sup:`2`.
+  (1.40 x 320,931 + 300,205) / 0.52 = 1,441,362 um\ :sup:`2`.
 
-Over the die width of 2 x 1,509.60 + 39.84 = 3,059.04 um this needs 450.70 um, so the band is 120
-rows, 453.60 um. It is never made less than 90 rows, which keep room in front of the SRAMs and for
-the tree. The die is 2 x 941.22 + 453.60 = 2,336.04 um high.
+Over the die width of 2 x 1,509.60 + 39.84 = 3,059.04 um this needs 471.18 um, so the band is 125
+rows, 472.50 um. It is never made less than 90 rows, which keep room in front of the SRAMs and for
+the tree. The die is 2 x 941.22 + 472.50 = 2,354.94 um high, 7,203,858 um\ :sup:`2`.
 
 =========  ===========  ====================  ================================================
 instance   orientation  origin (um)           note
 =========  ===========  ====================  ================================================
 lane 3     MX           (0, 0)                south-west
 lane 2     R180         (1,549.44, 0)         south-east
-lane 0     R0           (0, 1,394.82)         north-west
-lane 1     MY           (1,549.44, 1,394.82)  north-east
-capture 0  R0           (4.80, 1,194.48)      west end of the band, pins facing south
-capture 1  MY           (2,269.76, 1,194.48)  east end of the band, pins facing south
+lane 0     R0           (0, 1,413.72)         north-west
+lane 1     MY           (1,549.44, 1,413.72)  north-east
+capture 0  R0           (5.22, 1,213.38)      west end of the band, pins facing south
+capture 1  MY           (2,269.86, 1,213.38)  east end of the band, pins facing south
 =========  ===========  ====================  ================================================
 
-The band spans y = 941.22 to 1,394.82 um. The capture macros lie flat against its north edge, 10
-sites from the die edges and 9.00 um below the lanes, with 253.26 um of open band in front of their
+The band spans y = 941.22 to 1,413.72 um. The capture macros lie flat against its north edge, 10
+sites from the die edges and 9.00 um below the lanes, with 272.16 um of open band in front of their
 pins, and end 90.56 um short of the H-tree branches at x = 879.84 and 2,179.20 um. Their outputs go
 straight into registers (6.4 ns clock-to-output at the slow corner). The lanes' port regions open
 into the band near its centre, where the ADC input registers, kick merge, tracker, NCO, fit gain,

@@ -56,20 +56,32 @@ for {set round 0} {$round < 4} {incr round} {
   if {$sized == 0} break
 }
 
-# drivers over their capacitance limit, one size up where a stronger cell
-# exists; design repair below buffers the rest
+# drivers over their capacitance limit: one size up where a stronger cell
+# exists, else a buf_4 beside the driver takes the net
 sta::redirect_string_begin
 report_check_types -max_capacitance -violators
 set report [sta::redirect_string_end]
+set buffered 0
 foreach line [split $report "\n"] {
   if {![string match "*VIOLATED*" $line]} continue
-  set cell [get_cells -of_objects [get_pins [lindex $line 0]]]
+  set pin [get_pins [lindex $line 0]]
+  set cell [get_cells -of_objects $pin]
   set name [get_full_name $cell]
   set master [get_property $cell ref_name]
-  if {$name in $changed || ![dict exists $stronger $master]} continue
-  replace_cell $cell [dict get $stronger $master]
+  if {$name in $changed} continue
   lappend changed $name
-  puts "sized $name $master to [dict get $stronger $master]"
+  if {[dict exists $stronger $master]} {
+    replace_cell $cell [dict get $stronger $master]
+    puts "sized $name $master to [dict get $stronger $master]"
+    continue
+  }
+  lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+  set buffer eco_cap_buffer_$buffered
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer -net_name ${buffer}_net
+  lappend changed $buffer
+  incr buffered
+  puts "buffered $name ($master) with $buffer"
 }
 
 # A gate on a near-critical path that the legalizer left far from every cell
@@ -116,14 +128,17 @@ foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_p
   }
 }
 
-# remaining capacitance and slew, then hold at the fast corner. Cells that
-# these add or resize join the changed ones.
+# setup, then hold at the fast corner. Cells that these add or resize join
+# the changed ones.
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.05
+# Sizing only: nets that a buffer would make have no extracted parasitics
+# here. The margin covers sign-off's extraction of the rerouted nets, which
+# read 0.17 ns worse on the sum hop than this session's view.
+repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_buffering -skip_gate_cloning
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.1
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {

@@ -72,5 +72,27 @@ add_blockage $core_left [expr {$fit_y + $sram_height}] [expr {$core_left + $sram
 # between the history SRAMs of rows that no supply strap would cross
 cut_rows -halo_width_x 7.5 -halo_width_y 1.0
 
+# A row whose n-well edge faces an SRAM edge 2.0 to 2.3 um away broke NW.b1
+# (1.8 um of p-well between n-wells of different nets) at sign-off. Such rows
+# go; a row that faces an SRAM with its ground rail stays.
+set well_clearance [ord::microns_to_dbu 2.5]
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach macro [list $history_west $history_east $iq_state $fit_state] {
+    set edge [$macro getBBox]
+    if {[$box xMax] <= [$edge xMin] || [$box xMin] >= [$edge xMax]} continue
+    set below [expr {[$edge yMin] - [$box yMax]}]
+    set above [expr {[$box yMin] - [$edge yMax]}]
+    if {([$row getOrient] eq "R0" && $below >= 0 && $below < $well_clearance) ||
+        ([$row getOrient] eq "MX" && $above >= 0 && $above < $well_clearance)} {
+      odb::dbRow_destroy $row
+      incr removed
+      break
+    }
+  }
+}
+puts "rows removed beside SRAM edges: $removed"
+
 check_macros
 save_stage build/lane/2_2_macro_place.odb

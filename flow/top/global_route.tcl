@@ -64,8 +64,11 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-set_global_routing_layer_adjustment TopMetal1 0.15
+set_global_routing_layer_adjustment Metal5 0.10
+
+# TopMetal1 carries few pins, and at 0.15 the channel's vertical column
+# overflowed by one to three tracks
+set_global_routing_layer_adjustment TopMetal1 0.0
 
 pin_access
 global_route -congestion_report_file $build/reports/5_1_congestion.rpt -congestion_iterations 50 -verbose
