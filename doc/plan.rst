@@ -763,15 +763,17 @@ lane 3     MX           (0, 0)                south-west
 lane 2     R180         (1,549.44, 0)         south-east
 lane 0     R0           (0, 1,413.72)         north-west
 lane 1     MY           (1,549.44, 1,413.72)  north-east
-capture 0  R0           (5.22, 1,213.38)      west end of the band, pins facing south
-capture 1  MY           (2,269.86, 1,213.38)  east end of the band, pins facing south
+capture 0  R0           (60.42, 1,213.38)     west end of the band, pins facing south
+capture 1  MY           (2,214.66, 1,213.38)  east end of the band, pins facing south
 =========  ===========  ====================  ================================================
 
-The band spans y = 941.22 to 1,413.72 um. The capture macros lie flat against its north edge, 10
-sites from the die edges and 9.00 um below the lanes, with 272.16 um of open band in front of their
-pins, and end 90.56 um short of the H-tree branches at x = 879.84 and 2,179.20 um. Their outputs go
-straight into registers (6.4 ns clock-to-output at the slow corner). The lanes' port regions open
-into the band near its centre, where the ADC input registers, kick merge, tracker, NCO, fit gain,
+The band spans y = 941.22 to 1,413.72 um. The capture macros lie flat against its north edge, 9.00
+um below the lanes and 60 um in from the die edges, with 272.16 um of open band in front of their
+pins, and end 35.06 um short of the H-tree branches at x = 879.84 and 2,179.20 um. The strips beside
+them carry the band-edge pins, which run the whole height of the band. With the 209 east pins below
+capture 1 alone, global routing overflowed at the east edge. The SRAM outputs go straight into
+registers that are placed under their pins (6.4 ns clock-to-output at the slow corner). The lanes'
+port regions open into the band near its centre, where the ADC input registers, kick merge, tracker, NCO, fit gain,
 sequencer and capture packer sit.
 
 ==========  ===================================  ==============================================
@@ -780,8 +782,8 @@ edge        pins                                 place
 north       ``clk`` (x = 1,529.28), ``rst_n``,   inside the channel, Metal2 and Metal4
             ``axi_aclken``, ``adc_*`` (36)       alternately, about 0.96 um apart on each
 south       ``kick_data``, ``kick_marker`` (65)  inside the channel, as north
-west        ``xbus_in`` (72)                     band, below capture 0
-east        ``xbus_out``, ``s_axi_*``,           band, below capture 1
+west        ``xbus_in`` (72)                     band, its whole height
+east        ``xbus_out``, ``s_axi_*``,           band, its whole height
             ``scan_*``, ``test_mode`` (209)
 ==========  ===================================  ==============================================
 

@@ -26,6 +26,47 @@ global_route -start_incremental
 set block [ord::get_db_block]
 set changed {}
 
+# The tree builder left a register on a trunk net, beside three leaf buffers,
+# where its clock slew was 203 ps against 150 ps at the typical corner. Such a
+# register gets a buffer of its own, as a leaf.
+set leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set registers {}
+  set buffers 0
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} continue
+    set master [[$term getInst] getMaster]
+    if {[string match sg13g2_buf_* [$master getName]]} {
+      incr buffers
+    } elseif {[string match sg13g2_*df* [$master getName]]} {
+      lappend registers $term
+    }
+  }
+  if {$buffers == 0 || [llength $registers] == 0} continue
+  foreach term $registers {
+    set inst [$term getInst]
+    lassign [$inst getLocation] x y
+    set buffer eco_clock_leaf_$leaves
+    set pin [get_pins "[$inst getName]/[[$term getMTerm] getName]"]
+    if {[llength $pin] != 1} {
+      error "no pin for [$inst getName]/[[$term getMTerm] getName]"
+    }
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer -net_name ${buffer}_net
+    set leaf_net [$term getNet]
+    $leaf_net setSigType CLOCK
+    foreach leaf_term [$leaf_net getITerms] {
+      if {[$leaf_term isOutputSignal]} {
+        set buffer [[$leaf_term getInst] getName]
+      }
+    }
+    lappend changed $buffer [$inst getName]
+    incr leaves
+    puts "[$inst getName] taken off trunk net [$net getName] by $buffer"
+  }
+}
+
 # drive strengths up on the worst path to every endpoint within the margin
 set stronger {
   sg13g2_buf_1 sg13g2_buf_4

@@ -6,8 +6,8 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set row_height [ord::microns_to_dbu 3.78]
 set site_width [ord::microns_to_dbu 0.48]
-set pin_distance [ord::microns_to_dbu 100.0]
-set column_pitch [ord::microns_to_dbu 10.0]
+set pin_distance [ord::microns_to_dbu 16.0]
+set column_pitch [ord::microns_to_dbu 12.0]
 
 proc bus_register {port pin_name} {
   set found {}
@@ -29,7 +29,7 @@ foreach {side port_name pin_name} {west xbus_in D east xbus_out Q} {
     set register [bus_register $port $pin_name]
     set pin_y [[[$block findBTerm $port] getBBox] yMin]
     set row [expr {($pin_y - [$core yMin]) / $row_height}]
-    set column [expr {$bit % 8}]
+    set column [expr {$bit % 2}]
     if {$side eq "west"} {
       set x [expr {[$core xMin] + $pin_distance + $column * $column_pitch}]
     } else {

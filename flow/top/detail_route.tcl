@@ -4,7 +4,7 @@ set build $::env(TOP_BUILD)
 read_db $build/5_1_global_route.odb
 set ::clock_tree_built 1
 read_strict_sdc $::env(TOP_SDC)
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
 
 detailed_route -output_drc $build/reports/5_2_route_drc.rpt \
   -drc_report_iter_step 5 \

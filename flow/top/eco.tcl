@@ -20,7 +20,7 @@ report_worst_slack -max
 report_tns -max
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $build/reports/6_1_eco_setup_before.rpt
 
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15

@@ -87,11 +87,13 @@ foreach lane $lanes place $lane_places {
 }
 
 # capture SRAMs flat at the ends of the band, against its north edge, pins facing south, two
-# rows below the lanes
+# rows below the lanes. They stand 60 um in from the die edges, so that the band-edge pins
+# run the whole band height: 209 east pins below the SRAM alone overflowed global routing.
 set macro_gap 7.56
+set sram_edge_gap [expr {125 * $site_width}]
 set sram_y [expr {floor(($band_top - $macro_gap - $sram_height) / $row_height) * $row_height}]
-set sram_west_x [expr {10 * $site_width}]
-set sram_east_x [expr {$die_width - 10 * $site_width - $sram_width}]
+set sram_west_x $sram_edge_gap
+set sram_east_x [expr {$die_width - $sram_edge_gap - $sram_width}]
 place_macro -macro_name [lindex $srams 0] -location "$sram_west_x $sram_y" -orientation R0
 place_macro -macro_name [lindex $srams 1] -location "$sram_east_x $sram_y" -orientation MY
 
@@ -175,8 +177,8 @@ set south_pins [concat [bus_bits kick_data 15 0] [bus_bits kick_data 63 48] kick
   [bus_bits kick_data 47 32] [bus_bits kick_data 31 16]]
 place_channel_pins $south_pins south $channel_centre
 
-# band edges: crossing bus in on the west, the rest on the east, below the capture SRAMs
-set pin_top [expr {$sram_y - 10}]
+# band edges: crossing bus in on the west, the rest on the east, over the band's height
+set pin_top [expr {$band_top - 10}]
 set pin_bottom [expr {$band_bottom + 10}]
 set_io_pin_constraint -pin_names [get_ports {xbus_in[*]}] -region left:$pin_bottom-$pin_top
 set_io_pin_constraint -pin_names [get_ports {xbus_out[*] s_axi_* scan_* test_mode}] -region right:$pin_bottom-$pin_top

@@ -60,7 +60,7 @@ detailed_placement
 check_placement -verbose
 elapsed diodes
 
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
