@@ -50,3 +50,22 @@ lane-outline-2     +0.19 / +0.05               not run                     not r
 lane-outline-3     -0.05 / +0.06               -0.25 / -0.02               +0.07 / +0.09
 lane-outline-4     +0.12 / +0.11               +0.25 / +0.08               +0.39 / +0.08
 =================  ==========================  ==========================  ==========================
+
+lane-signoff-9 (on lane-outline-4) passed DRC, LVS and timing (+0.262 ns setup, +0.079 ns hold) and
+failed only the clocks check: ``u_demodulator/state[8]`` had 203 ps of clock slew against 150 ps at
+the typical corner. The tree builder had left it on a trunk net of 190 fF beside three leaf buffers.
+The ECO now gives every register on a trunk net a leaf buffer of its own (eight registers in this
+lane). The whole run on that database, with ``--record``, gave::
+
+    SIGNOFF PASS bbfb_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+==============================  ====================  ====================
+figure                          lane-signoff-7        lane-signoff-10
+==============================  ====================  ====================
+outline (um)                    1,440.00 x 899.64     1,509.60 x 941.22
+utilization (cells and SRAMs)   57.1%                 52.1%
+setup, func, slow (ns)          +0.072                +0.278
+hold (ns)                       +0.041                +0.081
+cell area (um2)                 326,893               328,000
+power (mW)                      not recorded          54.4
+==============================  ====================  ====================

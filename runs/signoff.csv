@@ -2,15 +2,15 @@ name,figure,value
 bbfb_lane,bench_kick_latency_cycles,12
 bbfb_lane,bench_samples_per_cycle,4
 bbfb_lane,bench_xbus_latency_cycles,2
-bbfb_lane,cell_area_um2,326893
-bbfb_lane,core_area_um2,1.24598e+06
-bbfb_lane,die_area_um2,1.29548e+06
+bbfb_lane,cell_area_um2,328004
+bbfb_lane,core_area_um2,1.36899e+06
+bbfb_lane,die_area_um2,1.42087e+06
 bbfb_lane,excepted_endpoints,0
 bbfb_lane,exceptions,1
-bbfb_lane,hold_slack_ns,0.040896
+bbfb_lane,hold_slack_ns,0.081063
 bbfb_lane,period_ns,8.4
-bbfb_lane,power_mw,54.0772
-bbfb_lane,setup_slack_ns,0.072154
-bbfb_lane,synth_cells,18125
+bbfb_lane,power_mw,54.367
+bbfb_lane,setup_slack_ns,0.27804
+bbfb_lane,synth_cells,18121
 bbfb_lane,timed_endpoints,7792
-bbfb_lane,wire_length_um,945921
+bbfb_lane,wire_length_um,916080

@@ -1,0 +1,57 @@
+===================
+Top timing closure
+===================
+
+top-signoff-3 failed setup by 1.308 ns (166 endpoints), hold by 0.254 ns, 75 electrical pins and
+flat skew by 1.1 ns. This pass took each class to its cause. The reset change has a record of its
+own (`top core reset tree <top-reset-tree.rst>`_).
+
+Clock tree
+==========
+
+The kick and second crossing-bus registers hung on an early branch from the band centre at about
+1.2 ns, while the balanced registers saw 2.63 ns, and the register file behind its clock gates
+arrived at 3.1 ns, since the gated nets had trees of their own that nothing balanced. Every port
+budget now counts from the mean register arrival, as the constraints already did, and the early
+branch is gone. The 65 clock gates hang on a tree of their own from the band centre, behind a chain
+and per-gate trims that the balancing step sizes (``reports/4_1_balance.rpt``). With both corners
+loaded, the generated ``axi_clk`` had taken its latency from the other corner, so the step now times
+``clk`` through the gates with the generated clocks removed.
+
+=======================================  ==============  ==============
+at the clock tree, placement parasitics   before (slow)   after (slow)
+=======================================  ==============  ==============
+top registers, min / max (ns)             1.316 / 3.121   2.346 / 2.797
+flat skew (ns)                            1.805           0.532
+largest clock-net fanout                  16              8
+=======================================  ==============  ==============
+
+Setup and electrical
+====================
+
+Setup repair had strung 46 ``rebuffer`` cells within 30 um on the coefficient-check path, 5.6 ns of
+pure delay. ``flow/top/rebuffer_chains.tcl`` removes runs of four or more such cells after each setup
+repair before routing, from a checked, non-empty list, and repairs again. The path then has more than
+4 ns to spare.
+
+The 47 slew pins of top-signoff-3 lay on the capture write side: one mux at the die centre drives
+each data and address bit into both SRAMs at the band's ends, and the ECO had put an sg13g2_buf_1 in
+the middle of such a net (532 fF). Design repair before routing now splits wires at 400 um. The 128
+capture read registers start fixed under their SRAM outputs for global placement, so the SRAM
+outputs drive short wires. Global placement is timing driven, which took the capture packer's path
+from -0.057 to +0.284 ns at global route.
+
+The crossing-bus registers are now placed beside their pins, as the specification asks. The first
+run had put the second stage in the west, 2.9 mm from its pins.
+
+Global routing
+==============
+
+The first global route of the new floorplan overflowed by 266, then 195 with TopMetal1 at full
+capacity, and 64. A count of TopMetal1 guides per 100 um bin found 40 to 54 clock guides in each bin
+of the east band (x = 2,000 to 2,400 um), because clock nets were held to Metal5 and TopMetal1, so
+every vertical clock segment needed TopMetal1 at its 2.28 um pitch. Clock nets may now use Metal4 as
+well. The remaining overflow of 9 sat at the east edge, where 209 pins were squeezed into the 272 um
+below capture 1. The capture SRAMs now stand 60 um in from the die edges, and the band-edge pins run
+the whole band height. Global route then ended with 0 overflow, +0.083 ns setup in the functional
+mode and no slew, capacitance or fanout pin.
