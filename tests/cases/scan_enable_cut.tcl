@@ -10,9 +10,13 @@ proc scan_load {net} {
       return $inst
     }
     if {$pin eq "A" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      return [scan_load [[$inst findITerm X] getNet]]
+      set found [scan_load [[$inst findITerm X] getNet]]
+      if {$found ne ""} {
+        return $found
+      }
     }
   }
+  return ""
 }
 
 read_db $::env(PLACED)
