@@ -93,8 +93,9 @@ Top pins
 
 North and south pins lie inside the channel, centred on it (x = 1,529.52 um), one per 0.48 um track
 on Metal2 and Metal4 alternately, each 0.20 x 1.00 um. West and east pins lie on the band's edges
-from 10 um above the lanes to 10 um below the capture SRAMs (y = 951.22 to 1,184.48 um), on Metal3
-and Metal5 in the order that the pin placer gives. The LEF gives every position.
+from 10 um above the southern lanes to 10 um below the northern lanes (y = 951.22 to 1,403.72 um),
+beside the capture SRAMs, which stand 60 um in from the die edges, on Metal3 and Metal5 in the order
+that the pin placer gives. The LEF gives every position.
 
 =====  ============================================  ====  ===================================
 edge   ports                                         pins  order
@@ -165,12 +166,10 @@ edge at the ``clk`` pin early by the block's insertion delay, that is, time the 
 block's clock latency as its timing views give it at each corner. The block's registers then see
 the edge when the chip's registers do, and the budgets hold as written.
 
-The specification's limit on insertion delay is 5.1 ns. In the routed top of top-signoff-3 the mean
-arrival over the 9,836 registers of both levels on the balanced tree is 2.47 ns at the slow corner
-and 1.09 ns at the fast corner, and the register that the constraints take as reference arrives at
-2.55 ns and 1.09 ns (``make measure-clock`` on the extraction of top-signoff-3). That database still
-clocks the 137 kick and crossing-bus output registers from an early branch, which the figures leave
-out. They will be updated from the final run.
+The specification's limit on insertion delay is 5.1 ns. In the routed top of top-signoff-4 the mean
+arrival over every register of both levels is 2.33 ns at the slow corner and 1.06 ns at the fast
+corner, from 2.11 to 2.60 ns and from 0.96 to 1.24 ns (``make measure-taps`` on sign-off's
+extraction of that run). The lane clock pins see 0.97 to 1.03 ns and 0.45 to 0.49 ns.
 
 =======  ======================  ===============================================================
 clock    period                  source

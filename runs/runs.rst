@@ -41,6 +41,11 @@ top-synth-reset          6cd31b7      synthesis  n/a       n/a         n/a      
 top-place-reset          6cd31b7      placement  -0.70     -0.75       -0.26      n/a       n/a   band 49.0%, one reset per unit
 top-cts-reset            6cd31b7      CTS        -0.86     -34.2       n/a        n/a       n/a   reset paths met, not repaired
 mutants-reset            6cd31b7      mutants    n/a       n/a         n/a        n/a       n/a   29 of 30, 18 of 20 control
+lane-outline-3           fce9c18      sign-off   -0.116    -0.144      +0.096     0         2     FAIL: drc (NW.b1), slack, electrical
+lane-signoff-9           c3da668      sign-off   +0.262    0           +0.079     0         0     FAIL: clock slew of one register
+lane-signoff-10          6588c86      sign-off   +0.278    0           +0.081     0         0     SIGNOFF PASS, 52.1%, --record
+top-route-3              6588c86      gl. route  +0.083    0           n/a        0         n/a   after 266, 195 and 64 overflow
+top-signoff-4            6588c86      sign-off   +0.112    0           +0.080     0         0     30 passed; FAIL record (stale row)
 =======================  ===========  =========  ========  ==========  =========  ========  ====  ===============================
 
 Records: `lane first synthesis and TAPS <lane-first-synthesis.rst>`_,

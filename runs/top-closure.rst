@@ -55,3 +55,32 @@ well. The remaining overflow of 9 sat at the east edge, where 209 pins were sque
 below capture 1. The capture SRAMs now stand 60 um in from the die edges, and the band-edge pins run
 the whole band height. Global route then ended with 0 overflow, +0.083 ns setup in the functional
 mode and no slew, capacitance or fanout pin.
+
+Sign-off
+========
+
+On sign-off's extraction of 6_final, setup missed by 0.246 ns on 6 endpoints, from lane 0's
+``kick_marker`` into the capture ``slot_hit`` registers, and no electrical or clock item failed. The
+ECO changed 11 cells and rerouted 35 nets. The whole run on the ECO database with ``--record``
+(top-signoff-4) gave::
+
+    SIGNOFF FAIL bbfb_top (not signed off): 30 passed; failed: record
+
+The record check failed only because the pending row for the top's record was still listed when
+the run started, while the run itself wrote the top's figures to runs/signoff.csv. The row is
+removed; a whole run that shows SIGNOFF PASS at the top has not been made yet.
+
+===============================  ==================  ==================
+figure                           top-signoff-3       top-signoff-4
+===============================  ==================  ==================
+die (um)                         2,919.84 x 2,271.78 3,059.04 x 2,354.94
+setup, func, slow (ns)           -1.308 (166)        +0.112
+hold (ns)                        -0.254              +0.080
+slew, capacitance, fanout pins   47, 26, 2           0
+flat clock skew, slow (ns)       1.904               0.486
+tap spread, slow (ps)            1.4                 60
+power (mW)                       248                 250
+===============================  ==================  ==================
+
+The tap spread grew from 1.4 to 60 ps (limit 100 ps); the cause was not examined. The scan flush of
+the top's chains was not run on this database.

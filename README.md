@@ -9,63 +9,69 @@ with two coefficient sets, a complex demodulator, a log-magnitude stage and a pe
 
 ![Routed top](runs/top_routed.png)
 
-The routed top (2,919.84 x 2,271.78 um): the four lanes in the corners as hardened blocks, the
-vertical channel between them, and the band across the middle with the capture SRAMs at its ends.
-The lane is 1,440.00 x 899.64 um; its placement is in [runs/lane_placed.png](runs/lane_placed.png).
+The routed top (3,059.04 x 2,354.94 um): the four lanes in the corners as hardened blocks, each with
+its four SRAMs, the 39.84 um channel between them, the band across the middle with the two capture
+SRAMs, and the H-tree in red from the north pin down the channel to one tap under each pair of lane
+clock pins. The lane is 1,509.60 x 941.22 um at 52% utilization; its placement is in
+[runs/lane_placed.png](runs/lane_placed.png).
 
-The design is **not signed off**. Both levels are routed to GDS. The lane gives SIGNOFF PASS in its
-whole sign-off run (lane-signoff-7). The top's whole run (top-signoff-3) passes DRC, LVS, IR drop,
-equivalence, gate-level simulation, clocks and 20 other checks (27 in all), and fails setup and hold
-timing, electrical limits, levels and the record; those misses stand in
-[signoff/pending](signoff/pending). Its levels check failed because the lane's run predated the
-AXI ready change in the top RTL, which the lane's bench includes; with the lane's rerun
-(lane-signoff-7) it passes.
+The design is **not signed off and release 1.0 is not declared**. The lane gives SIGNOFF PASS in its
+whole run (lane-signoff-10). The top's whole run (top-signoff-4) passes 30 checks, DRC, LVS, setup,
+hold, electrical, clocks, levels and the die-area goals among them. It failed only the record check,
+because the pending row for the top's record was still in signoff/pending when the run started, and
+that run itself wrote the top's figures to runs/signoff.csv. The row is now removed, and no whole run
+has yet shown SIGNOFF PASS at the top. No `make signoff` from a clean checkout has been run on this
+commit, so the release run, `signoff run --release` and the hand-off views of the final databases
+are still open. The project's own measurements pass on the same databases.
 
 ## RTL freeze
 
-The RTL is frozen at commit b048bee, which made the AXI readies `axi_clk` registers after the top's
-timing showed that a ready gated by a `clk` register can't meet its port budget. From that commit on,
-an RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit b048bee, which made the AXI readies `axi_clk` registers after the top's
+timing showed that a ready gated by a `clk` register can't meet its port budget. Two changes followed
+with their reasons. At 6cd31b7 each top unit and each lane got its own core reset register, because
+top-signoff-3 failed setup by -1.308 ns at the slow corner on the path from the single
+`stretched_reset_n` register across the band into the capture `slot_hit` registers. At 8c8f036 the
+lane's slot counter resets to 255, so the last sample in reset is slot 0 as the specification states.
+The testbench had allowed `kick_marker` one cycle early before the first marker, and that tolerance
+is removed.
 
 ## Status
 
 Figures are from the runs listed in [runs/runs.rst](runs/runs.rst). Timing is at the slow corner
 for setup and the fast corner for hold, with 5% OCV and 0.25 ns setup uncertainty, on sign-off's
-extraction unless the row says otherwise.
+extraction. Figures from c9eba13 on come from the databases that the flow at 6588c86 built.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| bench runs pass at both levels | all 12 | 12 of 12 | top-signoff-3, 2db57d9 |
-| samples per cycle (workload) | at least 4.0 | 4.000 | top-signoff-3, 2db57d9 |
-| sample-to-kick latency | at most 12, constant | 12 in every run | top-signoff-3, 2db57d9 |
-| crossing-bus latency | exactly 2 | 2 in every run | top-signoff-3, 2db57d9 |
-| coverage (in CI) | 90% lines and branches | top 97.2% / 96.9%, lane 97.5% / 96.4% | top-signoff-3, 2db57d9; lane-signoff-7, ac40938 |
-| mutants caught (top) | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | top-signoff-3, 2db57d9 |
-| mutants caught (lane) | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | lane-signoff-7, ac40938 |
-| lane cells at synthesis (logic, no buffers or ties) | estimate 17,000, limit 34,000 | 17,393 at TAPS 6 | lane-synth-taps6, 610f249 |
-| top cells (logic, no buffers or ties) | estimate 13,000, limit 26,000 | 20,669 | top-route-2, 78870b2 |
-| lane sign-off (whole run, both modes) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | lane-signoff-7, ac40938 |
-| lane setup and hold | 0 or better | +0.072 ns, hold +0.041 ns | lane-signoff-7, ac40938 |
-| lane DRC, LVS, IR drop | clean, at most 1% | 0 markers, LVS pass, 0.15% | lane-signoff-7, ac40938 |
-| lane utilization | 52% | 57.1% (open) | lane-signoff-5, ee747f6 |
-| top sign-off (whole run, both modes) | SIGNOFF PASS | FAIL: slack, electrical, levels, record; 27 checks passed (levels passes since lane-signoff-7) | top-signoff-3, 2db57d9 |
-| top setup (func, slow) | 0 or better | -1.308 ns, 166 endpoints, TNS -65.5 ns (open) | top-signoff-3, 2db57d9 |
-| top hold (both modes) | 0 or better | -0.254 ns slow, -0.101 ns fast, 9 to 10 endpoints (open) | top-signoff-3, 2db57d9 |
-| top DRC, LVS, antenna, routing | clean | pass | top-signoff-3, 2db57d9 |
-| top static IR drop | at most 2% | 0.21% | top-signoff-3, 2db57d9 |
-| flat timing, both levels, both modes | met | setup -1.308 ns, hold -0.254 ns (open) | make measure-flat-timing, 2db57d9 |
-| clock insertion delay (flat) | at most 5.1 ns | 3.108 ns slow, 1.388 ns fast | make measure-clock, 2db57d9 |
-| tap-arrival spread | within 100 ps | 1.4 ps slow, 6.0 ps fast | make measure-clock, 2db57d9 |
-| flat clock skew | at most 0.8 ns | 1.904 ns slow, 0.844 ns fast (open) | make measure-clock, 2db57d9 |
-| hold-buffer share | under 10% of cell area | lane 1.48%, top 1.96%, die 1.60% | make measure-hold-share, 2db57d9 |
-| plain channel width | at most 40 um | 39.84 um, both channels | make measure-channels, 2db57d9 |
-| lane aspect ratio | 1.6:1 | 1.60 | make measure-lane-area, 2db57d9 |
-| scan shift flush, every chain | every chain | lane 2 x 891 flops; top 10 chains, 9,973 flops through the lanes | check-scan-lane, ee747f6; check-scan-top on the routed top, 2db57d9 |
-| four-state reset simulation | no control output unknown | 0 of 1,036 cycles | check-four-state, b048bee |
-| lane and top constraints (`signoff --early`) | pass | pass | CI on a clean clone, cc2e304 |
+| bench runs pass at both levels | all 12 | 12 of 12 | top-signoff-4, lane-signoff-10, 6588c86 |
+| samples per cycle (workload) | at least 4.0 | 4.000 | top-signoff-4, 6588c86 |
+| sample-to-kick latency | at most 12, constant | 12 in every run | top-signoff-4, 6588c86 |
+| crossing-bus latency | exactly 2 | 2 in every run | top-signoff-4, 6588c86 |
+| coverage (in CI) | 90% lines and branches | pass at both levels | top-signoff-4, lane-signoff-10, 6588c86 |
+| mutants caught | 26 of 30, 14 of 20 control | pass at both levels (top 29 of 30 and 18 of 20 in the reset branch's run) | top-signoff-4, lane-signoff-10 |
+| lane sign-off (whole run, both modes) | SIGNOFF PASS | SIGNOFF PASS, 29 checks | lane-signoff-10, 6588c86 |
+| lane setup and hold | 0 or better | +0.278 ns, +0.081 ns | lane-signoff-10, 6588c86 |
+| lane utilization and aspect | 52% within 1.5 points, 1.6:1 | 52.09%, 1.604 | make measure-lane-area, 6588c86 |
+| lane die area (goal) | 1,365,000 to 1,465,000 um2 | 1,420,866 um2 | lane-signoff-10 |
+| top sign-off (whole run, both modes) | SIGNOFF PASS | FAIL on record alone (stale pending row), 30 checks passed (open) | top-signoff-4, 6588c86 |
+| top setup and hold | 0 or better | +0.112 ns, +0.080 ns | top-signoff-4, 6588c86 |
+| top electrical, DRC, LVS, antenna | clean | pass | top-signoff-4, 6588c86 |
+| top die area (goal) | 6,930,000 to 7,430,000 um2 | 7,203,858 um2 | top-signoff-4 |
+| top static IR drop and power | at most 2% (top share) | pass; 250 mW | top-signoff-4 |
+| flat timing, both levels, both modes | met | setup +0.093 ns, hold +0.080 ns | make measure-flat-timing, top-signoff-4 extraction |
+| clock insertion delay (flat) | at most 5.1 ns | 2.597 ns slow | make measure-clock |
+| tap-arrival spread | within 100 ps | 60 ps slow, 40 ps fast | make measure-taps |
+| flat clock skew | at most 0.8 ns | 0.486 ns slow, 0.281 ns fast | make measure-clock |
+| hold-buffer share | under 10% of cell area | lane 1.65%, top 0.65%, die 1.38% | make measure-hold-share |
+| plain channel width | at most 40 um | 39.84 um, both channels | make measure-channels |
+| lane port groups, four placements | met | worst setup +0.093 ns (lane 0 kick), all groups met | make measure-port-groups |
+| scan shift flush | every chain | lane 2 x 891 flops pass; top flush on the final database not run | make check-scan-lane, f09b946 |
+| four-state reset simulation | no control output unknown | 0 of 1,036 cycles | make check-four-state, f09b946 |
+| CI on a clean clone, empty HOME | pass | 3 passed, 0 failed | .ci/run, f09b946 |
 
 The CSV files of the project's own measurements are in runs/measure/, copied from build/measure/ as
-`make measure` wrote them.
+the measure targets wrote them, with an excerpt of the tap-arrival report. The grow-damp capture and
+fit from the workload is in [runs/grow-damp.rst](runs/grow-damp.rst) (`make grow-damp`, RTL only).
 
 ## Layout of the repository
 
@@ -111,7 +117,8 @@ four-state run and the project's own measurements (`make measure`), and reports 
 steps passed. It takes several hours. A stage is redone when the content of its committed inputs
 changes: each input has a checksum file under build/stamps.
 
-Other targets: `make lane-place`, `make lane-eco`, `make lane-views`, `make lane-latency`,
+`make views` writes the hand-off views of both levels (GDS, LEF, Liberty at three corners, netlist,
+SPEF and the SDC of both modes) under build/views. Other targets: `make lane-place`, `make lane-eco`, `make lane-views`, `make lane-latency`,
 `make top-place`, `make top-cts`, `make top-repair`, `make top-route`, `make top-eco`,
 `make check-scan-top`, `make measure-flat-timing` (and the other `measure-*` targets),
 `make model-study` (fit-range and mode studies), `make runs/lane_placed.png` and
