@@ -71,7 +71,7 @@ top-signoff: build/top/6_1_eco.gds cases
 	signoff run signoff/bbfb_top.toml -j $(SIGNOFF_JOBS)
 
 check-scan-final: build/top/6_1_eco.odb build/lane/6_1_eco.odb
-	$(MAKE) check-scan-lane
+	$(MAKE) check-scan-lane LANE_SCAN_DB=build/lane/6_1_eco.odb
 	$(MAKE) check-scan-top TOP_SCAN_DB=build/top/6_1_eco.odb
 
 signoff:

@@ -171,6 +171,17 @@ If mag is 0, m = 0. Otherwise p is the position of the leading one, f is the 8 b
 units). Since mag is at most 45,056, p is at most 15 and m at most 15.375. The capture byte of the
 log magnitude is min(255, floor(m / 16)) (Q4.4), which reaches at most 246.
 
+m is linear in mag within each octave, so it lies at most 0.09 log2 units below log2(mag) (0.086
+from the octave's chord and 2^-8 from dropping the bits below f), and its slope against log2(mag) is
+(1 + f/256) ln 2, which runs from 0.69 at the bottom of an octave to 1.39 at its top. A growth or
+damping rate fitted to m is therefore exact only on average over whole octaves. Over part of an
+octave it is scaled by the mean slope over that part, by up to -31% or +39% at the ends of an
+octave. The magnitude estimate mag itself lies between 2.8% below and 6.8% above sqrt(I'^2 + Q'^2),
+depending on the phase, which adds a ripple to m but no trend. The grow-damp run of the bench shows
+the first: a mode that grows by 0.37 of an octave over the 256 turns of GROW is fitted at 1.117e-3
+per turn (natural log) from m on the capture turns, against 1.002e-3 from the floating-point log2 of
+the magnitude of I and Q on the same turns, 12% fast.
+
 Growth fit
 ----------
 

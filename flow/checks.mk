@@ -4,6 +4,7 @@ CHECKS_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 SCAN_SHIFT_LANE = $(PYTHON) scripts/scan_shift/scan_shift.py --top bbfb_lane --chains 2 --flush 0 1 \
   --macro-lib $(CHECKS_SRAM_LIB)/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 TOP_SCAN_DB ?= build/top/3_place.odb
+LANE_SCAN_DB ?= build/lane/3_4_detail_place.odb
 LANE_SCAN_NETLIST ?= build/lane/6_1_eco.v
 SCAN_SHIFT_TOP = $(PYTHON) scripts/scan_shift/scan_shift.py --top bbfb_top --chains 10 --block $(LANE_SCAN_NETLIST) \
   --macro-lib $(CHECKS_SRAM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
@@ -12,8 +13,9 @@ FOUR_STATE = $(PYTHON) scripts/four_state/four_state.py
 
 .PHONY: check-scan-lane check-scan-top check-four-state
 
-# damaged copies of the lane first, each must fail for its own reason
-check-scan-lane: build/lane/3_4_detail_place.odb
+# damaged copies of the lane first, each must fail for its own reason; the placed lane in CI, the
+# routed one in check-scan-final
+check-scan-lane: $(LANE_SCAN_DB)
 	mkdir -p $(CHECKS_BUILD)/cases
 	PLACED=$< CASE=$(CHECKS_BUILD)/cases/scan_links_swapped.odb $(CHECKS_OPENROAD) tests/cases/scan_links_swapped.tcl > $(CHECKS_BUILD)/cases/scan_links_swapped.log
 	! $(SCAN_SHIFT_LANE) --database $(CHECKS_BUILD)/cases/scan_links_swapped.odb --work $(CHECKS_BUILD)/cases/scan_links_swapped > $(CHECKS_BUILD)/cases/scan_links_swapped.result

@@ -82,5 +82,34 @@ tap spread, slow (ps)            1.4                 60
 power (mW)                       248                 250
 ===============================  ==================  ==================
 
-The tap spread grew from 1.4 to 60 ps (limit 100 ps); the cause was not examined. The scan flush of
-the top's chains was not run on this database.
+The tap spread grew from 1.4 to 60 ps (limit 100 ps). Arrivals along the H-tree on the same
+extraction (slow corner, no derate) put the difference between the east taps (lanes 1 and 2) and
+the west taps (lanes 0 and 3) in the east branch net. From the centre the two sides arrive within
+4 ps at the branch buffers' drivers; the drivers' outputs reach the branch buffers 56 ps later in
+the east against 30 ps in the west, with an input slew of 136 ps against 86 ps, and the slower slew
+costs the east branch buffer another 29 ps. The tap nets below them add 56 and 55 ps. The router
+took ``clk_htree_east`` 70 um south of the buffer row and across in jogs (791 um with 20 vias, a
+29 um Metal3 stretch and a 61 um TopMetal1 drop), while ``clk_htree_west`` is one Metal5 run with two
+Metal4 legs (723 um, 8 vias); the east net has 148 fF of wire against 100 fF. Routing the H-tree
+ahead of the signal nets, on fixed tracks, would make the two sides equal; that was not done, since
+the spread is within its limit.
+
+Scan flush of the routed databases
+==================================
+
+``make check-scan-lane LANE_SCAN_DB=build/lane/6_1_eco.odb`` and ``make check-scan-top
+TOP_SCAN_DB=build/top/6_1_eco.odb``, on the databases of lane-signoff-10 and top-signoff-4, each
+after its damaged copies had failed::
+
+    SCAN SHIFT FAIL: scan flops on no flushed chain: 1, such as u_growth_fit/mantissa_a[5]$_SDFFE_PN0P_
+    SCAN SHIFT FAIL: shifted bits lost on chains 1, 26 s
+    SCAN SHIFT PASS: chains 0 1 flushed through 1782 scan flops, 26 s
+    SCAN SHIFT FAIL: chain 4 starts at scan_in[5]
+    SCAN SHIFT FAIL: shifted bits lost on chains 4 5, 110 s
+    SCAN SHIFT PASS: chains 0 1 2 3 4 5 6 7 8 9 flushed through 9988 scan flops, 81 s
+
+On the routed lane, ``scan_in[0]`` reaches its first flop through a hold delay cell
+(sg13g2_dlygate4sd3_1) and an input buffer, so the scripts that damage the lane's chains now follow
+delay cells as well as buffers to the next scan flop; before that they stopped on the routed lane
+with an empty instance. ``make check-scan-final`` flushes the routed lane (it took the placed one
+before).

@@ -332,7 +332,32 @@ def fill(text):
     return "\n\n".join(blocks)
 
 
-def write_outputs(case, data, out, log, verdict, walltime, summary, kicks_compared, study):
+def netlist_paragraph(netlist_logs, reads):
+    """The gate-level runs of the same case, each of which must pass and read what the RTL read."""
+    if not netlist_logs:
+        return ("The case is not among the twelve runs of design.json, the most that the bench check allows, so "
+                "the coverage, mutant and gate-level checks of the sign-off runs leave it out, and ``make "
+                "grow-damp`` runs it on the RTL only.")
+    for path in netlist_logs:
+        netlist_reads = read_log(path)[0]
+        if netlist_reads != reads:
+            differ = sorted(key for key in set(reads) | set(netlist_reads)
+                            if reads.get(key) != netlist_reads.get(key))
+            raise Failure("%s read %d AXI words otherwise than the RTL run, first op %d"
+                          % (path, len(differ), differ[0]))
+    folders = sorted({str(path.parent.parent.resolve().relative_to(ROOT.resolve())) if path.is_absolute()
+                      else str(path.parent.parent) for path in netlist_logs})
+    return ("The case is not among the twelve runs of design.json, the most that the bench check allows, so "
+            "the coverage and mutant checks of the sign-off runs leave it out. ``make grow-damp-netlist`` "
+            "also runs it through sign-off's zero-delay gate-level check on the synthesis netlist and the "
+            "final netlist of the top with the lanes' netlists, from three random starts and from all ones: "
+            "%d runs, each of which passed and read the same %d AXI words as the RTL run, so the table and "
+            "the plot hold for them too (logs under %s)."
+            % (len(netlist_logs), len(reads), ", ".join(folders)))
+
+
+def write_outputs(case, data, out, log, verdict, walltime, summary, kicks_compared, study, netlist="",
+                  netlist_run=False):
     rows = data["rows"]
     out.mkdir(parents=True, exist_ok=True)
     columns = ["bunch", "lane", "slot", "a", "b", "exact a", "exact b", "b - exact b", "dither std of b",
@@ -458,7 +483,7 @@ constant of 16 turns.
 Run
 ===
 
-The table, the CSV file and the plot were written by ``make grow-damp`` at commit {commit} from the
+The table, the CSV file and the plot were written by ``{target}`` at commit {commit} from the
 RTL run of the bench in {log}, made by ``signoff run`` with the bench reduced to this case (bench
 check {verdict}). The simulation of {cycles:,} cycles took {duration} in Verilator. The run ends with
 these lines.
@@ -470,11 +495,9 @@ these lines.
 Not checked
 ===========
 
-The case is not among the twelve runs of design.json, the most that the bench check allows, so the
-coverage, mutant and gate-level checks of the sign-off runs leave it out, and ``make grow-damp``
-runs it on the RTL only. The mode study's second mode is not excited, and the grow set's damping
-of other modes is not measured.
-""".format(
+{netlist} The mode study's second mode is not excited, and the grow set's damping of other modes
+is not measured.
+""".format(netlist=netlist, target="make grow-damp-netlist" if netlist_run else "make grow-damp",
         records=model.RECORDS, mode=case_module.MODE, tune=case_module.TUNE, growth=mode_study.NATURAL_GROWTH,
         amplitude=case_module.AMPLITUDE, gain=mode_study.KICK_GAIN, compared=kicks_compared,
         damp1=case_module.DAMP1, grow=case_module.GROW, damp2=case_module.DAMP2, every=every,
@@ -496,6 +519,8 @@ def main():
     parser.add_argument("--run", type=pathlib.Path, help="report.json of the signoff run")
     parser.add_argument("--cases", default=ROOT / "build" / "cases", type=pathlib.Path)
     parser.add_argument("--out", required=True, type=pathlib.Path)
+    parser.add_argument("--netlist-log", nargs="*", default=[], type=pathlib.Path,
+                        help="gate-level runs of the same case, which must read what the RTL read")
     arguments = parser.parse_args()
 
     try:
@@ -513,8 +538,10 @@ def main():
         kicks_compared = beam_check(case, result)
         data = measure(case, result, reads)
         study = [mode_study.growth_rates(mode_study.run(np.array(taps)))[1] for taps in (DAMP_TAPS, GROW_TAPS)]
+        netlist = netlist_paragraph(arguments.netlist_log, reads)
         log = arguments.log.resolve().relative_to(ROOT.resolve()) if arguments.log.is_absolute() else arguments.log
-        write_outputs(case, data, arguments.out, log, verdict, walltime, summary, kicks_compared, study)
+        write_outputs(case, data, arguments.out, log, verdict, walltime, summary, kicks_compared, study,
+                      netlist, bool(arguments.netlist_log))
     except Failure as failure:
         print("GROW DAMP FAIL: %s" % failure)
         return 1

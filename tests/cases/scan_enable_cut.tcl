@@ -1,7 +1,7 @@
 # the first flop of lane chain 1 has its scan enable tied low, so it loads its functional input
 # during shift while the chain still looks whole
 
-# the scan flop that a net feeds, through buffers
+# the scan flop that a net feeds, through buffers and hold delay cells
 proc scan_load {net} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -9,7 +9,7 @@ proc scan_load {net} {
     if {$pin eq "SCD"} {
       return $inst
     }
-    if {$pin eq "A" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    if {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
       set found [scan_load [[$inst findITerm X] getNet]]
       if {$found ne ""} {
         return $found

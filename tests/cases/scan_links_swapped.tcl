@@ -1,6 +1,6 @@
 # the first two links of lane chain 0 exchanged, so the first flop feeds itself and leaves the chain
 
-# the scan flop that a net feeds, through buffers
+# the scan flop that a net feeds, through buffers and hold delay cells
 proc scan_load {net} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -8,7 +8,7 @@ proc scan_load {net} {
     if {$pin eq "SCD"} {
       return $inst
     }
-    if {$pin eq "A" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    if {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
       set found [scan_load [[$inst findITerm X] getNet]]
       if {$found ne ""} {
         return $found

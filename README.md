@@ -141,8 +141,14 @@ SPEF and the SDC of both modes) under build/views. Other targets: `make lane-pla
 - `rst_n` stuck at 1 in the per-bunch readout's reset register survives. That unit then enters reset
   one cycle late while every unit around it is already in reset, so no run sees it, and it is
   probably equivalent.
-- In two of seven random stress runs of 100,000 cycles, four COEF writes that took effect within a
-  cycle of a marker were answered SLVERR by the model and OKAY by the RTL. The bench cases place
-  their operations inside the timing window that avoids this, and the difference is not explained.
 - The grow-damp run reads the growth rate 12% high from the log magnitude, because the magnitude is
-  linear within each octave (runs/grow-damp.rst). The specification does not state this.
+  linear within each octave and the mode grows by only 0.37 of an octave in GROW
+  (runs/grow-damp.rst). The specification (Log magnitude) gives the bound: a rate fitted over part
+  of an octave is scaled by -31% to +39%.
+- The H-tree's east taps arrive 55 to 60 ps after the west taps at the slow corner (limit 100 ps),
+  because the router took the east branch net on a detour with more vias (runs/top-closure.rst). The
+  tree is not routed ahead of the signal nets.
+- The random stress runs of 100,000 cycles that found four COEF writes answered SLVERR by the model
+  and OKAY by the RTL are not part of the repository. The cause was the model judging a COEF write
+  when issued instead of at the edge where it takes effect; the model was corrected at ff97e80, and
+  the `coef` bench case has writes that meet a slot 0 or a tick between issue and effect.
