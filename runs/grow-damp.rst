@@ -103,10 +103,11 @@ damping with their time constant of 16 turns.
 Run
 ===
 
-The table, the CSV file and the plot were written by ``make grow-damp`` at commit 06ddfc9 from the
-RTL run of the bench in build/grow_damp/signoff/bench/run.test=grow_damp.log, made by ``signoff
-run`` with the bench reduced to this case (bench check PASS). The simulation of 152,000 cycles took
-2.8 s in Verilator. The run ends with these lines.
+The table, the CSV file and the plot were written by ``make grow-damp-netlist`` at commit 32064c6
+with uncommitted changes from the RTL run of the bench in
+build/grow_damp/signoff/bench/run.test=grow_damp.log, made by ``signoff run`` with the bench reduced
+to this case (bench check PASS). The simulation of 152,000 cycles took 3.1 s in Verilator. The run
+ends with these lines.
 
 .. code-block:: text
 
@@ -120,6 +121,9 @@ Not checked
 ===========
 
 The case is not among the twelve runs of design.json, the most that the bench check allows, so the
-coverage, mutant and gate-level checks of the sign-off runs leave it out, and ``make grow-damp``
-runs it on the RTL only. The mode study's second mode is not excited, and the grow set's damping of
-other modes is not measured.
+coverage and mutant checks of the sign-off runs leave it out. ``make grow-damp-netlist`` also runs
+it through sign-off's zero-delay gate-level check on the synthesis netlist and the final netlist of
+the top with the lanes' netlists, from three random starts and from all ones: 8 runs, each of which
+passed and read the same 268 AXI words as the RTL run, so the table and the plot hold for them too
+(logs under build/grow_damp/signoff/gatesim). The mode study's second mode is not excited, and the
+grow set's damping of other modes is not measured.
