@@ -59,10 +59,11 @@ ci:
 	test $$failed -eq 0
 
 # every level from the committed files to GDS, each level's whole sign-off run, then the scan
-# flushes, the four-state run and the project's own measurements on the routed databases; every
-# step runs, and the verdicts stand in build/signoff and build/measure
+# flushes, the four-state run and the project's own measurements on the routed databases, the
+# hand-off views and the grow-damp case on the netlists; every step runs, and the verdicts stand in
+# build/signoff, build/checks, build/measure, build/views and runs/grow-damp.rst
 SIGNOFF_JOBS ?= 12
-SIGNOFF_STEPS = lane-signoff top-signoff check-scan-final check-four-state measure
+SIGNOFF_STEPS = lane-signoff top-signoff check-scan-final check-four-state measure views grow-damp-netlist
 
 lane-signoff: build/lane/6_1_eco.gds build/lane/views/bbfb_lane.lef cases
 	signoff run signoff/bbfb_lane.toml -j $(SIGNOFF_JOBS)

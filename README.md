@@ -113,8 +113,9 @@ there.
 rebuilds every level from the committed files to GDS (lane to its ECO stage and timing views, then
 the top through its H-tree, repair, routing and ECO stages), runs each level's whole sign-off, the
 scan flush of every chain of both levels on the routed databases (`make check-scan-final`), the
-four-state run and the project's own measurements (`make measure`), and reports how many of these
-steps passed. It takes several hours. A stage is redone when the content of its committed inputs
+four-state run, the project's own measurements (`make measure`), the hand-off views (`make views`)
+and the grow-damp case on the RTL and the netlists (`make grow-damp-netlist`), and reports how many
+of these steps passed. It takes several hours. A stage is redone when the content of its committed inputs
 changes: each input has a checksum file under build/stamps.
 
 `make views` writes the hand-off views of both levels (GDS, LEF, Liberty at three corners, netlist,
