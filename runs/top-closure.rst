@@ -67,8 +67,12 @@ ECO changed 11 cells and rerouted 35 nets. The whole run on the ECO database wit
     SIGNOFF FAIL bbfb_top (not signed off): 30 passed; failed: record
 
 The record check failed only because the pending row for the top's record was still listed when
-the run started, while the run itself wrote the top's figures to runs/signoff.csv. The row is
-removed; a whole run that shows SIGNOFF PASS at the top has not been made yet.
+the run started, while the run itself wrote the top's figures to runs/signoff.csv. The row was
+removed, and the whole run on the same databases with ``--record`` (top-signoff-5, 52dea7b) gave::
+
+    SIGNOFF PASS bbfb_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+with the same figures as top-signoff-4 to the last digit in runs/signoff.csv.
 
 ===============================  ==================  ==================
 figure                           top-signoff-3       top-signoff-4

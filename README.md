@@ -15,14 +15,12 @@ SRAMs, and the H-tree in red from the north pin down the channel to one tap unde
 clock pins. The lane is 1,509.60 x 941.22 um at 52% utilization; its placement is in
 [runs/lane_placed.png](runs/lane_placed.png).
 
-The design is **not signed off and release 1.0 is not declared**. The lane gives SIGNOFF PASS in its
-whole run (lane-signoff-10). The top's whole run (top-signoff-4) passes 30 checks, DRC, LVS, setup,
-hold, electrical, clocks, levels and the die-area goals among them. It failed only the record check,
-because the pending row for the top's record was still in signoff/pending when the run started, and
-that run itself wrote the top's figures to runs/signoff.csv. The row is now removed, and no whole run
-has yet shown SIGNOFF PASS at the top. No `make signoff` from a clean checkout has been run on this
-commit, so the release run, `signoff run --release` and the hand-off views of the final databases
-are still open. The project's own measurements pass on the same databases.
+Both levels give SIGNOFF PASS in whole runs on the routed databases that the flow at 6588c86
+built: the lane in lane-signoff-10 and the top in top-signoff-5, with setup, hold, electrical,
+DRC, LVS, IR drop, levels and the die-area goals met. The project's own measurements, the scan
+flush of every chain on the routed databases and the four-state run pass on the same
+databases. Release 1.0 is **not declared yet**: it waits for one `make signoff` from a clean
+checkout and `signoff run --release` at each level.
 
 ## RTL freeze
 
@@ -53,7 +51,7 @@ extraction. Figures from c9eba13 on come from the databases that the flow at 658
 | lane setup and hold | 0 or better | +0.278 ns, +0.081 ns | lane-signoff-10, 6588c86 |
 | lane utilization and aspect | 52% within 1.5 points, 1.6:1 | 52.09%, 1.604 | make measure-lane-area, 6588c86 |
 | lane die area (goal) | 1,365,000 to 1,465,000 um2 | 1,420,866 um2 | lane-signoff-10 |
-| top sign-off (whole run, both modes) | SIGNOFF PASS | FAIL on record alone (stale pending row), 30 checks passed (open) | top-signoff-4, 6588c86 |
+| top sign-off (whole run, both modes) | SIGNOFF PASS | SIGNOFF PASS, 30 checks | top-signoff-5 (52dea7b), databases of 6588c86 |
 | top setup and hold | 0 or better | +0.112 ns, +0.080 ns | top-signoff-4, 6588c86 |
 | top electrical, DRC, LVS, antenna | clean | pass | top-signoff-4, 6588c86 |
 | top die area (goal) | 6,930,000 to 7,430,000 um2 | 7,203,858 um2 | top-signoff-4 |
@@ -65,8 +63,10 @@ extraction. Figures from c9eba13 on come from the databases that the flow at 658
 | hold-buffer share | under 10% of cell area | lane 1.65%, top 0.65%, die 1.38% | make measure-hold-share |
 | plain channel width | at most 40 um | 39.84 um, both channels | make measure-channels |
 | lane port groups, four placements | met | worst setup +0.093 ns (lane 0 kick), all groups met | make measure-port-groups |
-| scan shift flush | every chain | lane 2 x 891 flops pass; top flush on the final database not run | make check-scan-lane, f09b946 |
+| scan shift flush | every chain | routed lane 2 chains, 1,782 flops; routed top 10 chains, 9,988 flops; pass | make check-scan-lane, make check-scan-top, 32064c6 |
 | four-state reset simulation | no control output unknown | 0 of 1,036 cycles | make check-four-state, f09b946 |
+| hand-off views, both levels | from the ECO databases | GDS, LEF, Liberty slow/typ/fast (one corner a session), netlist, SPEF, SDC of both modes written | make views, 32064c6 |
+| grow-damp capture and fit | measured against model and exact fit | table in runs/grow-damp.rst; 8 gate-level runs read the same 268 words as the RTL | make grow-damp-netlist, 32064c6 |
 | CI on a clean clone, empty HOME | pass | 3 passed, 0 failed | .ci/run, f09b946 |
 
 The CSV files of the project's own measurements are in runs/measure/, copied from build/measure/ as
