@@ -3,7 +3,7 @@ PYTHON ?= python3
 PYTHON_EXE ?= /opt/eda/bin/python3
 export TMPDIR := /tmp
 
-.PHONY: all cases model-study ci ci-function ci-lane ci-early signoff lane-signoff top-signoff \
+.PHONY: all cases model-study ci ci-function ci-lane ci-early signoff lane-signoff top-signoff lane-built levels-signoff \
   check-scan-final clean FORCE
 
 all: ci
@@ -63,7 +63,14 @@ ci:
 # hand-off views and the grow-damp case on the netlists; every step runs, and the verdicts stand in
 # build/signoff, build/checks, build/measure, build/views and runs/grow-damp.rst
 SIGNOFF_JOBS ?= 12
-SIGNOFF_STEPS = lane-signoff top-signoff check-scan-final check-four-state measure views grow-damp-netlist
+SIGNOFF_STEPS = lane-built levels-signoff check-scan-final check-four-state measure views grow-damp-netlist
+
+# the lane to its views first, so that the top's make finds them when it starts; then the lane's
+# sign-off runs beside the top's flow and sign-off
+lane-built: build/lane/6_1_eco.gds build/lane/views/bbfb_lane.lef $(LANE_LATENCY)
+
+levels-signoff:
+	$(MAKE) -k -j2 lane-signoff top-signoff
 
 lane-signoff: build/lane/6_1_eco.gds build/lane/views/bbfb_lane.lef cases
 	signoff run signoff/bbfb_lane.toml -j $(SIGNOFF_JOBS)

@@ -12,7 +12,8 @@ ifneq ($(wildcard $(TOP_LANE_VIEWS)/bbfb_lane.lef),)
 else
   TOP_LANE_ABSTRACT ?= $(TOP_BUILD)/lane_estimate
 endif
-export TOP_LANE_ABSTRACT
+# not exported: a make that starts before the lane's views exist would hand the estimate to every
+# make below it; synthesis and the stages get it by name
 
 TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_LANE_ABSTRACT=$(TOP_LANE_ABSTRACT) \
   TOP_SDC="$(TOP_SDC)" PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
@@ -29,7 +30,7 @@ top-synth: $(TOP_NETLIST)
 
 $(TOP_NETLIST): $(TOP_LANE_ABSTRACT)/bbfb_lane.lef $(call stamp,$(wildcard rtl/common/*.sv rtl/top/*.sv) $(TOP_CONFIG) $(TOP_SDC))
 	TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
-	  WORK_HOME=$(abspath $(TOP_ORFS)) NUM_CORES=4 synth
+	  WORK_HOME=$(abspath $(TOP_ORFS)) TOP_LANE_ABSTRACT=$(TOP_LANE_ABSTRACT) NUM_CORES=4 synth
 	@grep -A3 "Chip area for top module" $(TOP_ORFS)/reports/ihp-sg13g2/bbfb_top/base/synth_stat.txt || true
 
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
