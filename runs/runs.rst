@@ -47,6 +47,8 @@ lane-signoff-10          6588c86      sign-off   +0.278    0           +0.081   
 top-route-3              6588c86      gl. route  +0.083    0           n/a        0         n/a   after 266, 195 and 64 overflow
 top-signoff-4            6588c86      sign-off   +0.112    0           +0.080     0         0     30 passed; FAIL record (stale row)
 top-signoff-5            6588c86      sign-off   +0.112    0           +0.080     0         0     SIGNOFF PASS, --record, same DB
+lane-release-1           6588c86      --release  +0.278    0           +0.081     0         0     SIGNOFF PASS, 30 checks
+top-release-1            6588c86      --release  +0.112    0           +0.080     0         0     SIGNOFF PASS, 31 checks
 =======================  ===========  =========  ========  ==========  =========  ========  ====  ===============================
 
 Records: `lane first synthesis and TAPS <lane-first-synthesis.rst>`_,

@@ -74,6 +74,14 @@ removed, and the whole run on the same databases with ``--record`` (top-signoff-
 
 with the same figures as top-signoff-4 to the last digit in runs/signoff.csv.
 
+``signoff run --release`` at afb2078 on the same databases of both levels (lane-release-1 and
+top-release-1, each with its own output folder) gave::
+
+    SIGNOFF PASS bbfb_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS bbfb_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The top's record check compared its 17 figures with runs/signoff.csv and passed.
+
 ===============================  ==================  ==================
 figure                           top-signoff-3       top-signoff-4
 ===============================  ==================  ==================
