@@ -19,8 +19,17 @@ Both levels give SIGNOFF PASS in whole runs on the routed databases that the flo
 built: the lane in lane-signoff-10 and the top in top-signoff-5, with setup, hold, electrical,
 DRC, LVS, IR drop, levels and the die-area goals met. The project's own measurements, the scan
 flush of every chain on the routed databases and the four-state run pass on the same
-databases. Release 1.0 is **not declared yet**: it waits for one `make signoff` from a clean
-checkout and `signoff run --release` at each level.
+databases, and `signoff run --release` passes at both levels on them (lane-release-1,
+top-release-1).
+
+Release 1.0 is **not declared**. The `make signoff` from a clean checkout (runs/release.rst) found
+two faults, each fixed: the top's make handed the lane's RTL estimate to the top's stages
+(release-1), and the top's ECO stalled 0.031 ns short of setup on two clock-gate enables
+(release-2). In release-3 (64e4aad) the lane gave SIGNOFF PASS, and the top met setup (+0.122 ns)
+and hold (+0.036 ns) with every check that had ended passing, but its layout decks and the steps
+after them had not ended when this status was written. The flow at this commit differs from 6588c86's in the top's
+ECO step alone, and the figures in the table below come from 6588c86's databases unless a row
+names release-3.
 
 ## RTL freeze
 
@@ -67,6 +76,7 @@ extraction. Figures from c9eba13 on come from the databases that the flow at 658
 | four-state reset simulation | no control output unknown | 0 of 1,036 cycles | make check-four-state, f09b946 |
 | hand-off views, both levels | from the ECO databases | GDS, LEF, Liberty slow/typ/fast (one corner a session), netlist, SPEF, SDC of both modes written | make views, 32064c6 |
 | grow-damp capture and fit | measured against model and exact fit | table in runs/grow-damp.rst; 8 gate-level runs read the same 268 words as the RTL | make grow-damp-netlist, 32064c6 |
+| `make signoff` from a clean checkout | every step passes | release-3: lane SIGNOFF PASS; top slack, electrical and the other ended checks pass; DRC, LVS and later steps not ended (open) | runs/release.rst, 64e4aad |
 | CI on a clean clone, empty HOME | pass | 3 passed, 0 failed | .ci/run, f09b946 |
 
 The CSV files of the project's own measurements are in runs/measure/, copied from build/measure/ as
