@@ -60,7 +60,7 @@ The lane's sign-off repeated lane-signoff-10 to the last digit::
 
 At the time of this record every check of the top's sign-off that had ended had passed, slack among
 them (setup +0.122 ns at the slow corner and hold +0.036 ns at the fast corner, read from its timing
-reports), and its layout decks were still running after 80 minutes, where top-signoff-5 took 47
+reports), and its DRC decks were still running after 95 minutes, where top-signoff-5 took 47
 minutes for DRC. The scan flushes, the four-state run, the measurements, the views and the
 grow-damp step of this run had not started.
 

@@ -77,7 +77,7 @@ extraction. Figures from c9eba13 on come from the databases that the flow at 658
 | hand-off views, both levels | from the ECO databases | GDS, LEF, Liberty slow/typ/fast (one corner a session), netlist, SPEF, SDC of both modes written | make views, 32064c6 |
 | grow-damp capture and fit | measured against model and exact fit | table in runs/grow-damp.rst; 8 gate-level runs read the same 268 words as the RTL | make grow-damp-netlist, 32064c6 |
 | `make signoff` from a clean checkout | every step passes | release-3: lane SIGNOFF PASS; top slack, electrical and the other ended checks pass; DRC, LVS and later steps not ended (open) | runs/release.rst, 64e4aad |
-| CI on a clean clone, empty HOME | pass | 3 passed, 0 failed | .ci/run, f09b946 |
+| CI on a clean clone, empty HOME | pass | 3 passed, 0 failed | .ci/run, 64e4aad |
 
 The CSV files of the project's own measurements are in runs/measure/, copied from build/measure/ as
 the measure targets wrote them, with an excerpt of the tap-arrival report. The grow-damp capture and
