@@ -21,6 +21,7 @@ include flow/top/top.mk
 include flow/checks.mk
 include flow/measure.mk
 include flow/grow_damp.mk
+include flow/stress.mk
 include flow/views.mk
 
 # bench vectors from the reference model
@@ -48,7 +49,7 @@ ci-early: lane-place top-synth
 	signoff run signoff/bbfb_top.toml -j 4 --early $(TOP_NETLIST) --out build/signoff/top_early
 
 # every step runs; any failure fails ci
-CI_STEPS = ci-function ci-lane ci-early
+CI_STEPS = ci-function ci-lane ci-early stress
 
 ci:
 	@passed=0; failed=0; \

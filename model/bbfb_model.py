@@ -311,6 +311,7 @@ class Model:
         self.record_buffer = None
         if self.presented.record is not None:
             self.record_buffer = np.zeros(64, np.int64)
+            self.record_start = t
 
     def process(self, a, b):
         slots = self.slot[a:b]
@@ -653,6 +654,27 @@ class Model:
             mask &= ~0x10
         return value, mask
 
+    def collected_word(self, record, first, c):
+        # a record in collection is written one 64-bit word at a time: a word when the entry of its
+        # byte 7 is taken, and the words after the last entry by the fill after it, so a read
+        # returns the new bytes of the words written so far and the old bytes of the rest
+        # (interface specification, Windows); a read within 16 cycles of a word's write may see either
+        turn = self.lanes.turn
+        if self.record_buffer is None or turn.record is None or turn.record[0] != record:
+            return None
+        selection = turn.record[1]
+        start = self.record_start
+        word = first >> 3
+        if 8 * word + 7 < len(selection):
+            written = (start + (selection[8 * word + 7][1] >> 2),) * 2
+        else:
+            finish = start + (selection[-1][1] >> 2) if selection else start
+            written = (finish, finish + 8)
+        if c >= written[1] + 16:
+            return self.record_buffer[first:first + 4], False
+        old = self.capture_memory[record, first:first + 4]
+        return old, self.record_done[record] < 0 or c > written[0] - 16
+
     def read(self, operation, address, c, uncertain):
         if uncertain:
             operation.expect_any()
@@ -686,9 +708,13 @@ class Model:
             record = word >> 4
             first = (word & 15) * 4
             data = self.capture_memory[record, first:first + 4]
+            unknown = self.record_done[record] < 0 or self.record_done[record] + 16 > c
+            collected = self.collected_word(record, first, c)
+            if collected is not None:
+                data, unknown = collected
             value = int(data[0]) | int(data[1]) << 8 | int(data[2]) << 16 | int(data[3]) << 24
             operation.expect(value)
-            if self.record_done[record] < 0 or self.record_done[record] + 16 > c:
+            if unknown:
                 operation.mask = 0
         elif READOUT_WINDOW <= address < READOUT_WINDOW + 0x2000:
             bunch = (address - READOUT_WINDOW) >> 3

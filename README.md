@@ -114,8 +114,8 @@ It generates the bench cases from the model, runs `signoff run --only lock,desig
 and the mutant check at both levels, takes the lane through placement and holds it to the floorplan
 and scan targets (`make lane-check`, and `make lane-check-cases`, which must see that check fail on a
 flipped macro), flushes the lane's scan chains (`make check-scan-lane`), runs the four-state reset
-simulation (`make check-four-state`), synthesises the top and runs `signoff run --early` at both
-levels. Each of the project's own checks first runs on its bad input from tests/cases and must fail
+simulation (`make check-four-state`), synthesises the top, runs `signoff run --early` at both
+levels and runs the random AXI stress case (`make stress`, below). Each of the project's own checks first runs on its bad input from tests/cases and must fail
 there.
 
     make signoff
@@ -127,6 +127,23 @@ four-state run, the project's own measurements (`make measure`), the hand-off vi
 and the grow-damp case on the RTL and the netlists (`make grow-damp-netlist`), and reports how many
 of these steps passed. It takes several hours. A stage is redone when the content of its committed inputs
 changes: each input has a checksum file under build/stamps.
+
+`make stress` generates a random AXI case of 100,000 cycles from the model (tests/cases/stress.py,
+seeded by `STRESS_SEED`, 1 by default) and runs the top's bench on it alone, with `signoff run --only
+design,bench`. The case writes and reads both coefficient sets, ROLE_MAP, CONTROL, the sequencer turn
+registers and the other registers, many of them timed to take effect within a few cycles of a slot 0
+or a tick, over an oscillating beam with six missing markers. Five times in the run it starts a
+capture series of its own and reads each record in the turn that collects it: words written early
+and late in the turn and words past the end of the list, before and after their write. Seeds 1 to 6
+make 126 to 164 such reads each, of which 75 to 102 are compared with the new bytes, 46 to 80 with
+the old ones, and at most one is left unchecked. The bench must first fail on the expectations of
+two faulty models. One judges a COEF write when issued instead of at the edge where it takes effect
+(the fault that ff97e80 corrected, tests/cases/stress_judged_at_issue.py), and one answers a read
+of the record in collection with the record's previous contents
+(tests/cases/stress_capture_read_old.py, 65 to 81 failed reads a seed).
+Seeds 1 to 6 pass, and each takes about 50 s with both failing runs. SELECT is written only before
+the first capture, since the interface specification leaves the records collected around a SELECT
+write unspecified. CI runs `make stress` with seed 1.
 
 `make views` writes the hand-off views of both levels (GDS, LEF, Liberty at three corners, netlist,
 SPEF and the SDC of both modes) under build/views. Other targets: `make lane-place`, `make lane-eco`, `make lane-views`, `make lane-latency`,
@@ -159,7 +176,3 @@ SPEF and the SDC of both modes) under build/views. Other targets: `make lane-pla
 - The H-tree's east taps arrive 55 to 60 ps after the west taps at the slow corner (limit 100 ps),
   because the router took the east branch net on a detour with more vias (runs/top-closure.rst). The
   tree is not routed ahead of the signal nets.
-- The random stress runs of 100,000 cycles that found four COEF writes answered SLVERR by the model
-  and OKAY by the RTL are not part of the repository. The cause was the model judging a COEF write
-  when issued instead of at the edge where it takes effect; the model was corrected at ff97e80, and
-  the `coef` bench case has writes that meet a slot 0 or a tick between issue and effect.
