@@ -166,10 +166,11 @@ edge at the ``clk`` pin early by the block's insertion delay, that is, time the 
 block's clock latency as its timing views give it at each corner. The block's registers then see
 the edge when the chip's registers do, and the budgets hold as written.
 
-The specification's limit on insertion delay is 5.1 ns. In the routed top of top-signoff-4 the mean
-arrival over every register of both levels is 2.33 ns at the slow corner and 1.06 ns at the fast
-corner, from 2.11 to 2.60 ns and from 0.96 to 1.24 ns (``make measure-taps`` on sign-off's
-extraction of that run). The lane clock pins see 0.97 to 1.03 ns and 0.45 to 0.49 ns.
+The specification's limit on insertion delay is 5.1 ns. In the routed top of release 1.0 (the
+``make signoff`` run release-4) the mean arrival over every register of both levels is 2.34 ns at
+the slow corner and 1.07 ns at the fast corner, from 2.09 to 2.59 ns and from 0.94 to 1.24 ns
+(``make measure-taps`` on the extraction of that run). The lane clock pins see 0.98 to 1.04 ns and
+0.46 to 0.49 ns.
 
 =======  ======================  ===============================================================
 clock    period                  source

@@ -64,4 +64,51 @@ reports), and its DRC decks were still running after 95 minutes, where top-signo
 minutes for DRC. The scan flushes, the four-state run, the measurements, the views and the
 grow-damp step of this run had not started.
 
-Release 1.0 is not declared until this run, or one after it, ends with every step passed.
+The session's stop ended this run in the top's DRC.
+
+release-4 (c08be08): release 1.0
+================================
+
+``make signoff SIGNOFF_JOBS=8`` at c08be08 in a new clone with an empty build folder, on a machine
+whose build cache was empty, from 20:33 to 21:53 (80 minutes). The flow at c08be08 is the flow of
+64e4aad; the commits between them change docs and runs/ only. The run ended::
+
+    7 passed, 0 failed
+
+- lane-built: the lane from synthesis to its ECO stage, GDS, views and latency file.
+- levels-signoff, the whole sign-off of each level beside the other::
+
+      SIGNOFF PASS bbfb_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+      SIGNOFF PASS bbfb_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+  The lane repeated lane-signoff-10 to the last digit (setup +0.278 ns, hold +0.081 ns, 18,121
+  synthesis cells, 1,420,866 um2). The top's ECO swapped 12 drive-1 cells under its margin and met
+  it (``worst slack max -0.06`` before, ``worst slack max 0.24`` on its own extraction after); on
+  sign-off's extraction setup is +0.122 ns at the slow corner and hold +0.036 ns at the fast corner,
+  on the scan hop from ``u_nco/phase[22]`` into the scan input of ``u_axi_slave/s_axi_rdata[25]``.
+  The top's DRC took 1,439 s. Mutants: lane 30 of 30 and 20 of 20 control, top 29 of 30 and 18 of 20.
+- check-scan-final: each damaged copy failed first; then the routed lane flushed 2 chains through
+  1,782 scan flops and the routed top 10 chains through 9,988.
+- check-four-state: 1,036 cycles checked, 0 with an unknown control output, after the bad input
+  failed.
+- measure: all seven measurements passed (runs/measure/, copied from this run's build/measure; the
+  tap-arrival excerpt is the first 30 lines of its report).
+- views: both levels' hand-off views.
+- grow-damp-netlist: the grow-damp case on the RTL and in 8 gate-level runs, each reading the same
+  268 AXI words (runs/grow-damp.rst, written by this run).
+
+``signoff run --release -j 4`` (lane) and ``-j 8`` (top) then ran on the same databases, each with
+its own output folder::
+
+    SIGNOFF PASS bbfb_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults   (lane-release-2)
+    SIGNOFF PASS bbfb_top: 31 passed; not applicable: frozen, rebuilt, faults            (top-release-2)
+
+The record check passed in all four runs: their figures lie within 2% of runs/signoff.csv, whose
+rows come from lane-signoff-10 and top-signoff-5.
+
+After these runs, ``make -B runs/top_routed.png runs/lane_placed.png`` in the same build folder
+remade the lane from synthesis to its ECO stage as well as the pictures. The GDS of that rebuild and
+the copy that the run's views had taken compare equal in cells and geometry (KLayout's LayoutDiff).
+The top's databases were not touched, and runs/top_routed.png is drawn from them.
+
+Release 1.0 is declared at c08be08 with these verdicts.

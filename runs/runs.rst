@@ -51,10 +51,14 @@ lane-release-1           6588c86      --release  +0.278    0           +0.081   
 top-release-1            6588c86      --release  +0.112    0           +0.080     0         0     SIGNOFF PASS, 31 checks
 release-2 top            1f8c946      sign-off   -0.031    -0.057      n/a        0         n/a   FAIL slack: axi_aclken to 2 gates
 release-3 lane           64e4aad      sign-off   +0.278    0           +0.081     0         0     SIGNOFF PASS, make signoff
-release-3 top            64e4aad      sign-off   +0.122    0           +0.036     0         n/a   slack passed; decks running
+release-3 top            64e4aad      sign-off   +0.122    0           +0.036     0         n/a   slack passed; stopped in DRC
+release-4 lane           c08be08      sign-off   +0.278    0           +0.081     0         0     SIGNOFF PASS, 30 checks
+release-4 top            c08be08      sign-off   +0.122    0           +0.036     0         0     SIGNOFF PASS, 31 checks
+lane-release-2           c08be08      --release  +0.278    0           +0.081     0         0     SIGNOFF PASS, 30 checks
+top-release-2            c08be08      --release  +0.122    0           +0.036     0         0     SIGNOFF PASS, 31 checks
 =======================  ===========  =========  ========  ==========  =========  ========  ====  ===============================
 
-Records: `release runs <release.rst>`_, `lane first synthesis and TAPS <lane-first-synthesis.rst>`_,
+Records: `release runs <release.rst>`_, `random AXI stress case <stress.rst>`_, `lane first synthesis and TAPS <lane-first-synthesis.rst>`_,
 `lane placement <lane-placement.rst>`_, `top first placement <top-first-placement.rst>`_,
 `capture packer and the mutant baseline <capture-packer.rst>`_,
 `top timing at placement <top-placement-timing.rst>`_,

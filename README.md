@@ -15,21 +15,19 @@ SRAMs, and the H-tree in red from the north pin down the channel to one tap unde
 clock pins. The lane is 1,509.60 x 941.22 um at 52% utilization; its placement is in
 [runs/lane_placed.png](runs/lane_placed.png).
 
-Both levels give SIGNOFF PASS in whole runs on the routed databases that the flow at 6588c86
-built: the lane in lane-signoff-10 and the top in top-signoff-5, with setup, hold, electrical,
-DRC, LVS, IR drop, levels and the die-area goals met. The project's own measurements, the scan
-flush of every chain on the routed databases and the four-state run pass on the same
-databases, and `signoff run --release` passes at both levels on them (lane-release-1,
-top-release-1).
+**Release 1.0 is declared at commit c08be08.** One `make signoff` from a clean clone of that commit
+with an empty build folder (release-4, runs/release.rst) ended with every step passed ("7 passed, 0
+failed", 80 minutes): both levels rebuilt from the committed files to GDS, SIGNOFF PASS at both
+levels in whole runs (lane 30 checks, top 31 checks), the scan flush of every chain on the routed
+databases, the four-state run, the project's own measurements, the hand-off views and the
+grow-damp case on the RTL and the netlists. `signoff run --release` then passed at both levels on
+that run's databases (lane-release-2, 30 checks; top-release-2, 31 checks). The figures in the
+table below come from release-4 unless a row names another run.
 
-Release 1.0 is **not declared**. The `make signoff` from a clean checkout (runs/release.rst) found
-two faults, each fixed: the top's make handed the lane's RTL estimate to the top's stages
-(release-1), and the top's ECO stalled 0.031 ns short of setup on two clock-gate enables
-(release-2). In release-3 (64e4aad) the lane gave SIGNOFF PASS, and the top met setup (+0.122 ns)
-and hold (+0.036 ns) with every check that had ended passing, but its layout decks and the steps
-after them had not ended when this status was written. The flow at this commit differs from 6588c86's in the top's
-ECO step alone, and the figures in the table below come from 6588c86's databases unless a row
-names release-3.
+Commits after c08be08 add the random AXI stress case and correct the reference model's answer to a
+capture-window read of a record in collection (runs/stress.rst). They add the `make stress` target
+and its CI step, change no RTL, constraint, layout stage or step of `make signoff`, and the expectations of the twelve bench cases that sign-off runs are unchanged by them,
+byte for byte.
 
 ## RTL freeze
 
@@ -44,40 +42,41 @@ is removed.
 
 ## Status
 
-Figures are from the runs listed in [runs/runs.rst](runs/runs.rst). Timing is at the slow corner
-for setup and the fast corner for hold, with 5% OCV and 0.25 ns setup uncertainty, on sign-off's
-extraction. Figures from c9eba13 on come from the databases that the flow at 6588c86 built.
+Figures are from release-4, the `make signoff` run of release 1.0 at c08be08, unless a row names
+another run; runs/runs.rst lists every run. Timing is at the slow corner for setup and the fast
+corner for hold, with 5% OCV and 0.25 ns setup uncertainty, on sign-off's extraction.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| bench runs pass at both levels | all 12 | 12 of 12 | top-signoff-4, lane-signoff-10, 6588c86 |
-| samples per cycle (workload) | at least 4.0 | 4.000 | top-signoff-4, 6588c86 |
-| sample-to-kick latency | at most 12, constant | 12 in every run | top-signoff-4, 6588c86 |
-| crossing-bus latency | exactly 2 | 2 in every run | top-signoff-4, 6588c86 |
-| coverage (in CI) | 90% lines and branches | pass at both levels | top-signoff-4, lane-signoff-10, 6588c86 |
-| mutants caught | 26 of 30, 14 of 20 control | pass at both levels (top 29 of 30 and 18 of 20 in the reset branch's run) | top-signoff-4, lane-signoff-10 |
-| lane sign-off (whole run, both modes) | SIGNOFF PASS | SIGNOFF PASS, 29 checks | lane-signoff-10, 6588c86 |
-| lane setup and hold | 0 or better | +0.278 ns, +0.081 ns | lane-signoff-10, 6588c86 |
-| lane utilization and aspect | 52% within 1.5 points, 1.6:1 | 52.09%, 1.604 | make measure-lane-area, 6588c86 |
-| lane die area (goal) | 1,365,000 to 1,465,000 um2 | 1,420,866 um2 | lane-signoff-10 |
-| top sign-off (whole run, both modes) | SIGNOFF PASS | SIGNOFF PASS, 30 checks | top-signoff-5 (52dea7b), databases of 6588c86 |
-| top setup and hold | 0 or better | +0.112 ns, +0.080 ns | top-signoff-4, 6588c86 |
-| top electrical, DRC, LVS, antenna | clean | pass | top-signoff-4, 6588c86 |
-| top die area (goal) | 6,930,000 to 7,430,000 um2 | 7,203,858 um2 | top-signoff-4 |
-| top static IR drop and power | at most 2% (top share) | pass; 250 mW | top-signoff-4 |
-| flat timing, both levels, both modes | met | setup +0.093 ns, hold +0.080 ns | make measure-flat-timing, top-signoff-4 extraction |
-| clock insertion delay (flat) | at most 5.1 ns | 2.597 ns slow | make measure-clock |
-| tap-arrival spread | within 100 ps | 60 ps slow, 40 ps fast | make measure-taps |
-| flat clock skew | at most 0.8 ns | 0.486 ns slow, 0.281 ns fast | make measure-clock |
-| hold-buffer share | under 10% of cell area | lane 1.65%, top 0.65%, die 1.38% | make measure-hold-share |
-| plain channel width | at most 40 um | 39.84 um, both channels | make measure-channels |
-| lane port groups, four placements | met | worst setup +0.093 ns (lane 0 kick), all groups met | make measure-port-groups |
-| scan shift flush | every chain | routed lane 2 chains, 1,782 flops; routed top 10 chains, 9,988 flops; pass | make check-scan-lane, make check-scan-top, 32064c6 |
-| four-state reset simulation | no control output unknown | 0 of 1,036 cycles | make check-four-state, f09b946 |
-| hand-off views, both levels | from the ECO databases | GDS, LEF, Liberty slow/typ/fast (one corner a session), netlist, SPEF, SDC of both modes written | make views, 32064c6 |
-| grow-damp capture and fit | measured against model and exact fit | table in runs/grow-damp.rst; 8 gate-level runs read the same 268 words as the RTL | make grow-damp-netlist, 32064c6 |
-| `make signoff` from a clean checkout | every step passes | release-3: lane SIGNOFF PASS; top slack, electrical and the other ended checks pass; DRC, LVS and later steps not ended (open) | runs/release.rst, 64e4aad |
-| CI on a clean clone, empty HOME | pass | 3 passed, 0 failed | .ci/run, 64e4aad |
+| `make signoff` from a clean checkout | every step passes | 7 of 7 steps passed, 80 minutes | release-4, c08be08 |
+| lane sign-off (whole run, both modes) | SIGNOFF PASS | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 30 checks | release-4, lane-release-2, c08be08 |
+| top sign-off (whole run, both modes) | SIGNOFF PASS | SIGNOFF PASS, 31 checks; `--release` SIGNOFF PASS, 31 checks | release-4, top-release-2, c08be08 |
+| bench runs pass at both levels | all 12 | 12 of 12 | release-4 |
+| samples per cycle (workload) | at least 4.0 | 4.000 | release-4 |
+| sample-to-kick latency | at most 12, constant | 12 in every run | release-4 |
+| crossing-bus latency | exactly 2 | 2 in every run | release-4 |
+| coverage | 90% lines and branches | pass at both levels | release-4; CI |
+| mutants caught | 26 of 30, 14 of 20 control | lane 30 of 30 and 20 of 20; top 29 of 30 and 18 of 20 (survivors in Known weaknesses) | release-4 |
+| lane setup and hold | 0 or better | +0.278 ns, +0.081 ns | release-4 |
+| lane utilization and aspect | 52% within 1.5 points, 1.6:1 | 52.09%, 1.604 | make measure-lane-area, release-4 |
+| lane die area (goal) | 1,365,000 to 1,465,000 um2 | 1,420,866 um2 | release-4 |
+| top setup and hold | 0 or better | +0.122 ns, +0.036 ns | release-4 |
+| top electrical, DRC, LVS, antenna | clean | pass | release-4 |
+| top die area (goal) | 6,930,000 to 7,430,000 um2 | 7,203,858 um2 | release-4 |
+| top static IR drop and power | at most 2% (top share) | pass; 250 mW | release-4 |
+| flat timing, both levels, both modes | met | setup +0.134 ns, hold +0.036 ns | make measure-flat-timing, release-4 |
+| clock insertion delay (flat) | at most 5.1 ns | 2.592 ns slow, 1.239 ns fast | make measure-clock, release-4 |
+| tap-arrival spread | within 100 ps | 54 ps slow, 33 ps fast | make measure-taps, release-4 |
+| flat clock skew | at most 0.8 ns | 0.498 ns slow, 0.297 ns fast | make measure-clock, release-4 |
+| hold-buffer share | under 10% of cell area | lane 1.65%, top 0.39%, die 1.31% | make measure-hold-share, release-4 |
+| plain channel width | at most 40 um | 39.84 um, both channels | make measure-channels, release-4 |
+| lane port groups, four placements | met | worst setup +0.288 ns (lane 0 kick), worst hold +0.175 ns (lane 0 capture, fast); all groups met | make measure-port-groups, release-4 |
+| scan shift flush | every chain | routed lane 2 chains, 1,782 flops; routed top 10 chains, 9,988 flops; pass | make check-scan-final, release-4 |
+| four-state reset simulation | no control output unknown | 0 of 1,036 cycles | make check-four-state, release-4 |
+| hand-off views, both levels | from the ECO databases | GDS, LEF, Liberty slow/typ/fast (one corner a session), netlist, SPEF, SDC of both modes written | make views, release-4 |
+| grow-damp capture and fit | measured against model and exact fit | table in runs/grow-damp.rst; 8 gate-level runs read the same 268 words as the RTL | make grow-damp-netlist, release-4 |
+| random AXI stress case | bench passes | seeds 1 to 6 pass; the bench fails first on two faulty models | make stress, 4dd257d |
+| CI on a clean clone, empty HOME | pass | 4 passed, 0 failed, 9 minutes | .ci/run, 4dd257d |
 
 The CSV files of the project's own measurements are in runs/measure/, copied from build/measure/ as
 the measure targets wrote them, with an excerpt of the tap-arrival report. The grow-damp capture and
@@ -173,6 +172,10 @@ SPEF and the SDC of both modes) under build/views. Other targets: `make lane-pla
   linear within each octave and the mode grows by only 0.37 of an octave in GROW
   (runs/grow-damp.rst). The specification (Log magnitude) gives the bound: a rate fitted over part
   of an octave is scaled by -31% to +39%.
-- The H-tree's east taps arrive 55 to 60 ps after the west taps at the slow corner (limit 100 ps),
-  because the router took the east branch net on a detour with more vias (runs/top-closure.rst). The
-  tree is not routed ahead of the signal nets.
+- The H-tree's east taps arrive 54 ps after the west taps at the slow corner in release-4 (limit
+  100 ps; 60 ps in the databases of 6588c86). In the 6588c86 databases the cause was the router
+  taking the east branch net on a detour with more vias (runs/top-closure.rst); the routes of
+  release-4 were not examined for it. The tree is not routed ahead of the signal nets.
+- The top's hold margin in release-4 is +0.036 ns at the fast corner, on the scan hop from
+  `u_nco/phase[22]` into the scan input of an AXI read data register, against +0.080 ns in the
+  databases of 6588c86. The cause of the difference was not examined.
