@@ -109,6 +109,10 @@ rows come from lane-signoff-10 and top-signoff-5.
 After these runs, ``make -B runs/top_routed.png runs/lane_placed.png`` in the same build folder
 remade the lane from synthesis to its ECO stage as well as the pictures. The GDS of that rebuild and
 the copy that the run's views had taken compare equal in cells and geometry (KLayout's LayoutDiff).
-The top's databases were not touched, and runs/top_routed.png is drawn from them.
+The top's databases were not touched, and runs/top_routed.png is drawn from them. A later
+``signoff run --record`` of the top in that build folder, meant to renew the top's rows of
+runs/signoff.csv, failed LVS on the lane (``nothing shows that this macro is clean``): the rebuilt
+lane files were no longer the ones that the lane's sign-off had passed. It was stopped there, and
+runs/signoff.csv keeps the rows of lane-signoff-10 and top-signoff-5.
 
 Release 1.0 is declared at c08be08 with these verdicts.
