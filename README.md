@@ -176,6 +176,9 @@ SPEF and the SDC of both modes) under build/views. Other targets: `make lane-pla
   100 ps; 60 ps in the databases of 6588c86). In the 6588c86 databases the cause was the router
   taking the east branch net on a detour with more vias (runs/top-closure.rst); the routes of
   release-4 were not examined for it. The tree is not routed ahead of the signal nets.
-- The top's hold margin in release-4 is +0.036 ns at the fast corner, on the scan hop from
-  `u_nco/phase[22]` into the scan input of an AXI read data register, against +0.080 ns in the
-  databases of 6588c86. The cause of the difference was not examined.
+- The top's hold margin in release-4 is +0.036 ns at the fast corner, against +0.080 ns in the
+  databases of 6588c86. The path is the scan hop from `u_nco/phase[22]` (clk, band tree, 0.97 ns)
+  straight into the scan input of `u_axi_slave/s_axi_rdata[25]` (axi_clk, through the AXI clock
+  gate, 1.16 ns): the capture clock is 0.18 ns late and the hop has no delay cell (sign-off's
+  fast-corner hold report of release-4). The top's chain order follows its placement, which
+  differs from that of the 6588c86 databases, where the worst hold path was another.
