@@ -1,5 +1,7 @@
 source flow/common/common.tcl
 source flow/top/libraries.tcl
+source flow/top/htree.tcl
+source flow/top/scan_chains.tcl
 set build $::env(TOP_BUILD)
 set start [clock seconds]
 proc elapsed {step} {
@@ -70,13 +72,18 @@ proc row_at {y} {
   error "no row at y = $y"
 }
 
-# a fixed buffer with its left edge at x on the row that holds y
-proc place_buffer {name master_name x y {status FIRM}} {
+# a buffer with its left edge at x on the row that holds y, its input pin toward the east or the
+# west side: sg13g2_buf_16 has its input at the east end when it lies as its row does
+proc place_buffer {name master_name x y input_side {status LOCKED}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set row [row_at $y]
   set inst [odb::dbInst_create $block $master $name]
-  $inst setOrient [$row getOrient]
+  set orient [$row getOrient]
+  if {$input_side eq "west"} {
+    set orient [dict get {R0 MY MX R180} $orient]
+  }
+  $inst setOrient $orient
   $inst setLocation [ord::microns_to_dbu $x] [[$row getBBox] yMin]
   $inst setPlacementStatus $status
   return $inst
@@ -92,44 +99,50 @@ proc on_grid {x} {
   expr {round($x / $::site_width) * $::site_width}
 }
 
-# H-tree: the channel trunk from the north pin to the band centre on TopMetal1, east and west along
-# the band on Metal5 to the lane clock pins' x, then up and down to the pins, with one buffer type
-# at mirrored places
+# H-tree (specification, Clock tree): one buffer type at mirrored places, wired by the script in
+# flow/top/htree.tcl. The trunk runs down the channel from the north pin to the band centre; each
+# trunk buffer has its input on the other side from its predecessor's, so that consecutive trunk
+# runs on TopMetal1 lie side by side and not end to end. The two arm buffers and the two branch
+# buffers stand in the band's middle row, mirrored about the die's vertical centre line, with their
+# inputs toward the centre; the centre buffer stands one row above them. The band and gate trees
+# take the clock from two buffers on the last trunk run, above the centre buffer.
 set buffer sg13g2_buf_16
 set buffer_width [ord::dbu_to_microns [[$db findMaster $buffer] getWidth]]
+set row_height [ord::dbu_to_microns [[[row_at $centre_y] getBBox] dy]]
 set trunk_x [on_grid [expr {$centre_x - $buffer_width / 2}]]
 set trunk_length [expr {$die_height - $centre_y}]
-set root [place_buffer clk_htree_root $buffer $trunk_x [expr {$die_height - 12.0}]]
-set trunk_1 [place_buffer clk_htree_trunk_1 $buffer $trunk_x [expr {$centre_y + 2 * $trunk_length / 3}]]
-set trunk_2 [place_buffer clk_htree_trunk_2 $buffer $trunk_x [expr {$centre_y + $trunk_length / 3}]]
-set centre [place_buffer clk_htree_centre $buffer $trunk_x $centre_y]
-set west_x [expr {$trunk_x - $buffer_width}]
-set east_x [expr {$die_width - $west_x - $buffer_width}]
-set west [place_buffer clk_htree_west $buffer $west_x $centre_y]
-set east [place_buffer clk_htree_east $buffer $east_x $centre_y]
+set root [place_buffer clk_htree_root $buffer $trunk_x [expr {$die_height - 12.0}] east]
+set trunk_1 [place_buffer clk_htree_trunk_1 $buffer $trunk_x [expr {$centre_y + 2 * $trunk_length / 3}] west]
+set trunk_2 [place_buffer clk_htree_trunk_2 $buffer $trunk_x [expr {$centre_y + $trunk_length / 3}] east]
+set centre [place_buffer clk_htree_centre $buffer $trunk_x [expr {$centre_y + $row_height}] west]
+set band_tap [place_buffer clk_htree_band $buffer $trunk_x [expr {$centre_y + 2 * $row_height}] west]
+set gate_tap [place_buffer clk_htree_gates $buffer $trunk_x [expr {$centre_y + 3 * $row_height}] west]
+set west [place_buffer clk_htree_west $buffer [expr {$trunk_x - $buffer_width}] $centre_y east]
+set east [place_buffer clk_htree_east $buffer [expr {$trunk_x + $buffer_width}] $centre_y west]
 
-# branch points under the lane pins, mirrored about the die's vertical centre line
+# branch buffers in the middle row, under the lane clock pins: the west one's outer output finger
+# (0.9 um from its west edge) below the west pins, the east one mirrored
 set pin_xs {}
 foreach iterm $lane_pins {
   lassign [$iterm getAvgXY] found x y
   lappend pin_xs [ord::dbu_to_microns $x]
 }
-set branch_west_x [on_grid [expr {[tcl::mathfunc::min {*}$pin_xs] - $buffer_width / 2}]]
+set branch_west_x [on_grid [expr {[tcl::mathfunc::min {*}$pin_xs] - 0.9}]]
 set branch_east_x [expr {$die_width - $branch_west_x - $buffer_width}]
-set branch_west [place_buffer clk_htree_branch_west $buffer $branch_west_x $centre_y]
-set branch_east [place_buffer clk_htree_branch_east $buffer $branch_east_x $centre_y]
+set branch_west [place_buffer clk_htree_branch_west $buffer $branch_west_x $centre_y east]
+set branch_east [place_buffer clk_htree_branch_east $buffer $branch_east_x $centre_y west]
 
-# the top's own trees from the band centre: one for the registers and SRAMs, one for the clock
-# gates, which start earlier since their registers sit behind the gate and a tree of its own
-set row_height [ord::dbu_to_microns [[[row_at $centre_y] getBBox] dy]]
-set band_root [place_buffer clk_band_root $buffer $trunk_x [expr {$centre_y + $row_height}]]
-set gate_root [place_buffer clk_gate_root $buffer $trunk_x [expr {$centre_y - $row_height}]]
+# the roots of the top's own trees: one for the registers and SRAMs, one for the clock gates, which
+# start earlier since their registers sit behind the gate and a tree of its own
+set band_root [place_buffer clk_band_root $buffer $trunk_x [expr {$centre_y + 5 * $row_height}] east FIRM]
+set gate_root [place_buffer clk_gate_root $buffer $trunk_x [expr {$centre_y - 2 * $row_height}] east FIRM]
+set htree_cells [list $root $trunk_1 $trunk_2 $centre $band_tap $gate_tap $west $east $branch_west $branch_east]
 
 # the floorplan kept the branch points clear with placement blockages, which now give way to
 # the buffers they were kept for
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  foreach inst [list $centre $branch_west $branch_east] {
+  foreach inst $htree_cells {
     set inst_box [$inst getBBox]
     if {[$box xMin] < [$inst_box xMax] && [$inst_box xMin] < [$box xMax]
         && [$box yMin] < [$inst_box yMax] && [$inst_box yMin] < [$box yMax]} {
@@ -139,20 +152,23 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-set trunk_nets {}
-foreach {driver load name} [list $root $trunk_1 clk_htree_trunk_1 $trunk_1 $trunk_2 clk_htree_trunk_2 \
-    $trunk_2 $centre clk_htree_trunk_3 $west $branch_west clk_htree_west $east $branch_east clk_htree_east] {
+proc connect {driver load_insts name} {
   set net [make_net $name]
   [$driver findITerm X] connect $net
-  [$load findITerm A] connect $net
-  lappend trunk_nets $name
+  foreach load $load_insts {
+    [$load findITerm A] connect $net
+  }
+  return $net
 }
 [$root findITerm A] connect $clock_net
-set centre_net [make_net clk_htree_centre]
-[$centre findITerm X] connect $centre_net
-foreach load [list $west $east $band_root $gate_root] {
-  [$load findITerm A] connect $centre_net
-}
+connect $root [list $trunk_1] clk_htree_trunk_1
+connect $trunk_1 [list $trunk_2] clk_htree_trunk_2
+connect $trunk_2 [list $centre $band_tap $gate_tap] clk_htree_trunk_3
+connect $centre [list $west $east] clk_htree_centre
+connect $west [list $branch_west] clk_htree_west
+connect $east [list $branch_east] clk_htree_east
+connect $band_tap [list $band_root] clk_band_feed
+connect $gate_tap [list $gate_root] clk_gate_feed
 
 set tap_west [make_net clk_htree_tap_west]
 set tap_east [make_net clk_htree_tap_east]
@@ -177,6 +193,15 @@ foreach iterm $gate_pins {
   $iterm disconnect
   $iterm connect $gate_net
 }
+
+# the H-tree's pre-routes as special wiring with blockages beside its runs, which the routers
+# leave alone; the final stage turns them into the nets' own routing. The buffers' supply pins are
+# joined first, since the wiring marks them untouchable.
+global_connect
+htree::draw_special
+htree::block_runs
+htree::report
+htree::annotate
 puts "H-tree: trunk x $trunk_x, band centre y $centre_y, branches at x $branch_west_x and $branch_east_x"
 puts "band tree sinks [llength $band_pins], clock gates [llength $gate_pins]"
 global_connect
@@ -347,7 +372,7 @@ while {1} {
   if {$added <= 0 || $chain >= 40} break
   for {set i 0} {$i < $added} {incr i} {
     insert_buffer -buffer_cell $delay_cell -load_pins [list clk_band_root/A] \
-      -location [list $centre_x [expr {$centre_y + 2 * $row_height}]] \
+      -location [list $centre_x [expr {$centre_y + 6 * $row_height}]] \
       -buffer_name clk_band_delay_$chain -net_name clk_band_delay_$chain
     incr chain
   }
@@ -398,7 +423,7 @@ for {set round 0} {$round < 8} {incr round} {
     set added [expr {max(1, int($common / 0.15))}]
     for {set i 0} {$i < $added} {incr i} {
       insert_buffer -buffer_cell $delay_cell -load_pins [list clk_gate_root/A] \
-        -location [list $centre_x [expr {$centre_y - 2 * $row_height}]] \
+        -location [list $centre_x [expr {$centre_y - 3 * $row_height}]] \
         -buffer_name clk_gate_delay_$gate_chain -net_name clk_gate_delay_$gate_chain
       incr gate_chain
     }
@@ -442,6 +467,49 @@ dict for {gate sinks} $::gated_sinks {
 }
 close $balance_report
 elapsed gated_balance
+
+# the top's scan chains stitched again: each clock tree's flops together, and the trees in the
+# order of their mean arrival at the fast corner, latest first (specification, Scan)
+set tree_of [dict create]
+set tree_arrival [dict create band [mean_arrival $band_sinks fast]]
+foreach pin $band_sinks {
+  dict set tree_of [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] band
+}
+dict for {gate sinks} $::gated_sinks {
+  dict set tree_arrival $gate [mean_arrival $sinks fast]
+  foreach pin $sinks {
+    dict set tree_of [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] $gate
+  }
+}
+set scan_report [open $build/reports/4_1_scan_order.rpt w]
+puts $scan_report "top scan chains by clock tree, mean arrival at the fast corner in ns, latest first"
+dict for {chain order} [stitch_top_chains $tree_of $tree_arrival] {
+  set previous {}
+  set hops 0
+  set line {}
+  foreach flop $order {
+    set tree [dict get $tree_of [[lindex $flop 0] getName]]
+    if {$tree ne $previous} {
+      if {$previous ne {}} {
+        incr hops
+        if {[dict get $tree_arrival $tree] > [dict get $tree_arrival $previous]} {
+          error "scan chain $chain hops from $previous into the later tree $tree"
+        }
+      }
+      lappend line [list $tree 0]
+      set previous $tree
+    }
+    lset line end 1 [expr {[lindex $line end 1] + 1}]
+  }
+  puts $scan_report "chain $chain: [llength $order] flops, [llength $line] trees, $hops hops between trees"
+  foreach entry $line {
+    lassign $entry tree count
+    puts $scan_report [format "  %-48s %5d %7.3f" $tree $count [dict get $tree_arrival $tree]]
+  }
+}
+close $scan_report
+estimate_parasitics -placement
+elapsed scan_order
 
 # the fanout limit on every clock net, trims and chains included
 foreach net [clock_nets] {

@@ -1,6 +1,7 @@
 source flow/common/common.tcl
 source flow/top/libraries.tcl
 source flow/top/names.tcl
+source flow/top/htree.tcl
 set build $::env(TOP_BUILD)
 set start [clock seconds]
 proc elapsed {step} {
@@ -12,6 +13,9 @@ read_db $build/6_final.odb
 set ::clock_tree_built 1
 read_strict_sdc $::env(TOP_SDC)
 check_constraints
+
+# the H-tree's wiring as special wiring again while the router works, so that it stays as drawn
+htree::draw_special
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2}]
 source $platform/setRC.tcl
 read_spef build/signoff/top_final/parasitics/slow_1p08V_125C.spef
@@ -134,6 +138,10 @@ check_placement -verbose
 global_connect
 check_supply_connections
 rename_clashing_instances
+
+# the H-tree's wiring as the nets' own routing again, for extraction and sign-off
+htree::to_signal
+htree::report
 
 save_stage $build/6_1_eco.odb
 write_def $build/6_1_eco.def

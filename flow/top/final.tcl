@@ -1,6 +1,7 @@
 source flow/common/common.tcl
 source flow/top/libraries.tcl
 source flow/top/names.tcl
+source flow/top/htree.tcl
 set build $::env(TOP_BUILD)
 read_db $build/5_2_detail_route.odb
 set ::clock_tree_built 1
@@ -16,6 +17,11 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 rename_clashing_instances
+
+# the H-tree's pre-routes, special wiring while the routers worked, become the nets' own routing,
+# which extraction and sign-off read
+htree::to_signal
+htree::report
 
 # database, DEF and netlist before extraction, which drops the router's patches
 save_stage $build/6_final.odb

@@ -1,5 +1,6 @@
 source flow/common/common.tcl
 source flow/top/libraries.tcl
+source flow/top/htree.tcl
 source flow/top/rebuffer_chains.tcl
 set build $::env(TOP_BUILD)
 set start [clock seconds]
@@ -11,6 +12,7 @@ proc elapsed {step} {
 read_db $build/4_3_hold.odb
 set ::clock_tree_built 1
 read_strict_sdc $::env(TOP_SDC)
+htree::annotate
 source $platform/setRC.tcl
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2}]
 

@@ -7,10 +7,14 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# top grid: Metal1 rails, TopMetal1 straps in the band and channel, TopMetal2 straps across the die
+# top grid: Metal1 rails, TopMetal1 straps in the band and channel, TopMetal2 straps across the die.
+# Each TopMetal1 pair stands about a centre line at the channel's pitch; the pair's 20 um gap in the
+# channel holds the H-tree's trunk runs (1.15 and 10.85 um from the trunk buffers' west edge, 1.64 um
+# wide) with 3.28 um to either strap, and every pair in the band stays 17 um or more from the tap
+# runs under the lane clock pins (specification, Clock tree and Power grid)
 set strap_pitch 75.60
 set strap_width 2.20
-set strap_spacing 4.00
+set strap_spacing 20.00
 set pair_start [expr {$channel_centre - $strap_width - $strap_spacing / 2}]
 set strap_offset [expr {fmod($pair_start, $strap_pitch)}]
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2

@@ -1,5 +1,6 @@
 source flow/common/common.tcl
 source flow/top/libraries.tcl
+source flow/top/htree.tcl
 source flow/top/rebuffer_chains.tcl
 set build $::env(TOP_BUILD)
 set step $::env(TOP_REPAIR)
@@ -9,6 +10,7 @@ lassign [dict get {setup {4_1_cts 4_2_setup} hold {4_2_setup 4_3_hold}} $step] s
 read_db $build/$source.odb
 set ::clock_tree_built 1
 read_strict_sdc $::env(TOP_SDC)
+htree::annotate
 source $platform/setRC.tcl
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2}]
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1

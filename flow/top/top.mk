@@ -40,7 +40,7 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) $(call stamp,flow/top/libraries.tcl
 
 top-place: $(TOP_BUILD)/3_place.odb
 
-$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb $(call stamp,flow/top/libraries.tcl flow/top/place.tcl flow/top/scan_stitch.tcl $(TOP_SDC))
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb $(call stamp,flow/top/libraries.tcl flow/top/place.tcl flow/top/scan_stitch.tcl flow/top/scan_chains.tcl $(TOP_SDC))
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/3_place.log flow/top/place.tcl
 
 top-clean:
@@ -48,26 +48,26 @@ top-clean:
 
 top-cts: $(TOP_BUILD)/4_1_cts.odb
 
-$(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/3_place.odb $(LANE_LATENCY) $(call stamp,flow/common/common.tcl flow/top/libraries.tcl flow/top/cts.tcl $(TOP_SDC))
+$(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/3_place.odb $(LANE_LATENCY) $(call stamp,flow/common/common.tcl flow/top/libraries.tcl flow/top/cts.tcl flow/top/htree.tcl flow/top/scan_chains.tcl $(TOP_SDC))
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/4_1_cts.log flow/top/cts.tcl
 
-$(TOP_BUILD)/4_2_setup.odb: $(TOP_BUILD)/4_1_cts.odb $(call stamp,flow/common/common.tcl flow/top/libraries.tcl flow/top/repair.tcl $(TOP_SDC))
+$(TOP_BUILD)/4_2_setup.odb: $(TOP_BUILD)/4_1_cts.odb $(call stamp,flow/common/common.tcl flow/top/libraries.tcl flow/top/repair.tcl flow/top/htree.tcl $(TOP_SDC))
 	$(TOP_ENV) TOP_CORNERS=slow TOP_REPAIR=setup $(TOP_OPENROAD) -log $(TOP_BUILD)/4_2_setup.log flow/top/repair.tcl
 
-$(TOP_BUILD)/4_3_hold.odb: $(TOP_BUILD)/4_2_setup.odb $(call stamp,flow/common/common.tcl flow/top/libraries.tcl flow/top/repair.tcl $(TOP_SDC))
+$(TOP_BUILD)/4_3_hold.odb: $(TOP_BUILD)/4_2_setup.odb $(call stamp,flow/common/common.tcl flow/top/libraries.tcl flow/top/repair.tcl flow/top/htree.tcl $(TOP_SDC))
 	$(TOP_ENV) TOP_CORNERS=fast TOP_REPAIR=hold $(TOP_OPENROAD) -log $(TOP_BUILD)/4_3_hold.log flow/top/repair.tcl
 
 top-repair: $(TOP_BUILD)/4_3_hold.odb
 
 TOP_OPENROAD_ROUTE = openroad -exit -no_init -threads 8
 
-$(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/4_3_hold.odb $(call stamp,flow/common/common.tcl flow/top/libraries.tcl flow/top/global_route.tcl $(TOP_SDC))
+$(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/4_3_hold.odb $(call stamp,flow/common/common.tcl flow/top/libraries.tcl flow/top/global_route.tcl flow/top/htree.tcl $(TOP_SDC))
 	$(TOP_ENV) TOP_CORNERS=slow $(TOP_OPENROAD_ROUTE) -log $(TOP_BUILD)/5_1_global_route.log flow/top/global_route.tcl
 
 $(TOP_BUILD)/5_2_detail_route.odb: $(TOP_BUILD)/5_1_global_route.odb $(call stamp,flow/common/common.tcl flow/top/libraries.tcl flow/top/detail_route.tcl $(TOP_SDC))
 	$(TOP_ENV) $(TOP_OPENROAD_ROUTE) -log $(TOP_BUILD)/5_2_detail_route.log flow/top/detail_route.tcl
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_2_detail_route.odb $(call stamp,flow/common/common.tcl flow/top/libraries.tcl flow/top/names.tcl flow/top/final.tcl $(TOP_SDC))
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_2_detail_route.odb $(call stamp,flow/common/common.tcl flow/top/libraries.tcl flow/top/names.tcl flow/top/final.tcl flow/top/htree.tcl $(TOP_SDC))
 	$(TOP_ENV) $(TOP_OPENROAD_ROUTE) -log $(TOP_BUILD)/6_final.log flow/top/final.tcl
 
 top-global-route: $(TOP_BUILD)/5_1_global_route.odb
@@ -107,7 +107,7 @@ TOP_ECO_PARASITICS = build/signoff/top_final/parasitics/slow_1p08V_125C.spef
 $(TOP_ECO_PARASITICS): $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
 	signoff run signoff/bbfb_top.toml -D stage=6_final -j 8 --only parasitics --out build/signoff/top_final
 
-$(TOP_BUILD)/6_1_eco.odb: $(TOP_BUILD)/6_final.odb $(TOP_ECO_PARASITICS) $(call stamp,flow/common/common.tcl flow/top/libraries.tcl flow/top/names.tcl flow/top/eco.tcl $(TOP_SDC))
+$(TOP_BUILD)/6_1_eco.odb: $(TOP_BUILD)/6_final.odb $(TOP_ECO_PARASITICS) $(call stamp,flow/common/common.tcl flow/top/libraries.tcl flow/top/names.tcl flow/top/eco.tcl flow/top/htree.tcl $(TOP_SDC))
 	$(TOP_ENV) TOP_CORNERS=slow $(TOP_OPENROAD_ROUTE) -log $(TOP_BUILD)/6_1_eco.log flow/top/eco.tcl
 
 top-eco: $(TOP_BUILD)/6_1_eco.gds
