@@ -42,8 +42,10 @@ $(MEASURE_STANDIN): build/top/3_place.odb
 	mkdir -p $(@D)
 	DATABASE=$< NETLIST=$@ $(MEASURE_OPENROAD) scripts/scan_shift/write_netlist.tcl > $(@D)/write_netlist.log
 
+# The placed top has no H-tree wiring yet, so measure-taps, which reads it, is left out there.
 measure-placed: $(MEASURE_STANDIN)
 	$(MAKE) measure MEASURE_BUILD=$(MEASURE_BUILD)/placed MEASURE_TOP_NETLIST=$(MEASURE_STANDIN) \
+	  MEASURE_STEPS="$(filter-out measure-taps,$(MEASURE_STEPS))" \
 	  MEASURE_TOP_PARASITICS=--no-top-parasitics MEASURE_TOP_DB=build/top/3_place.odb \
 	  MEASURE_NOTE="placed top without clock tree or parasitics, for development only"
 
@@ -112,8 +114,11 @@ measure-channels: $(MEASURE_TOP_DB) $(call stamp,$(MEASURE_SCRIPTS) tests/cases/
 .PHONY: measure-taps
 MEASURE_STEPS += measure-taps
 
-# H-tree tap report; the last lane's clock pin behind a delay cell first, which must break the tap spread
-measure-taps: $(MEASURE_TOP_NETLIST) $(call stamp,$(MEASURE_SCRIPTS) tests/cases/measure_lane_clock_delayed.py)
+# H-tree tap report and wiring. First the last lane's clock pin behind a delay cell, which must break
+# the tap spread, then a copy of the top with the trunk and tap runs on Metal4, where all five nets
+# must fail the layer check.
+measure-taps: $(MEASURE_TOP_NETLIST) $(MEASURE_TOP_DB) \
+  $(call stamp,$(MEASURE_SCRIPTS) tests/cases/measure_lane_clock_delayed.py tests/cases/measure_htree_on_metal4.tcl)
 	mkdir -p $(MEASURE_CASES)
 	$(PYTHON) tests/cases/measure_lane_clock_delayed.py $< $(MEASURE_CASES)/tap_clock_delayed.v
 	! $(PYTHON) scripts/measure/tap_report.py --top bbfb_top \
@@ -122,7 +127,14 @@ measure-taps: $(MEASURE_TOP_NETLIST) $(call stamp,$(MEASURE_SCRIPTS) tests/cases
 	  --work $(MEASURE_CASES)/tap_clock_delayed --report $(MEASURE_CASES)/tap_clock_delayed.rpt \
 	  --csv $(MEASURE_CASES)/tap_clock_delayed.csv > $(MEASURE_CASES)/tap_clock_delayed.result
 	grep -E "^tap_arrival_spread_slow_ps .* FAIL$$" $(MEASURE_CASES)/tap_clock_delayed.result
-	$(PYTHON) scripts/measure/tap_report.py $(MEASURE_FLAT) $(MEASURE_TOP_PARASITICS) \
+	PLACED=$(MEASURE_TOP_DB) CASE=$(MEASURE_CASES)/htree_on_metal4.odb \
+	  $(MEASURE_OPENROAD) tests/cases/measure_htree_on_metal4.tcl > $(MEASURE_CASES)/htree_on_metal4.log
+	! $(PYTHON) scripts/measure/htree_wiring.py --database $(MEASURE_CASES)/htree_on_metal4.odb \
+	  --work $(MEASURE_CASES)/htree_on_metal4 --report $(MEASURE_CASES)/htree_on_metal4.rpt \
+	  --csv $(MEASURE_CASES)/htree_on_metal4.csv > $(MEASURE_CASES)/htree_on_metal4.result
+	test "$$(grep -cE '^clk_htree_(trunk_[123]|tap_west|tap_east)_off_layer_shapes .* FAIL$$' \
+	  $(MEASURE_CASES)/htree_on_metal4.result)" -eq 5
+	$(PYTHON) scripts/measure/tap_report.py $(MEASURE_FLAT) $(MEASURE_TOP_PARASITICS) --database $(MEASURE_TOP_DB) \
 	  --work $(MEASURE_BUILD)/tap_arrival --report $(MEASURE_BUILD)/tap_arrival.rpt \
 	  --csv $(MEASURE_BUILD)/tap_arrival.csv --note "$(MEASURE_NOTE)"
 

@@ -40,7 +40,9 @@ styles = {
     "blocks": (0xdbe7f3, 0x1f4e79, 3),
     "block_srams": (0x7fa7cf, 0x1f4e79, 1),
     "srams": (0xf2c27b, 0x8a5a00, 2),
-    "clock": (0xd00000, 0xd00000, 4),
+    "clock_metal5": (0x2c7bb6, 0x2c7bb6, 4),
+    "clock_topmetal1": (0xd00000, 0xd00000, 4),
+    "clock_lower": (0x000000, 0x000000, 4),
     "clock_buffers": (0x700000, 0x700000, 2),
     "outline": (0xffffff, 0x000000, 2),
     "labels": (0x000000, 0x000000, 1),
@@ -77,15 +79,18 @@ for inst in top.each_inst():
     else:
         draw("cells", box)
 
-# clock wires, widened so that they stay visible at the picture's scale
+# clock wires by layer, widened so that they stay visible at the picture's scale: TopMetal1 red,
+# Metal5 blue, anything lower black
+clock_layers = {"TopMetal1": "clock_topmetal1", "Metal5": "clock_metal5"}
 if clock:
     for info in design.layer_infos():
         if info.datatype != 0:
             continue
+        style = clock_layers.get(info.name, "clock_lower")
         for shape in top.shapes(design.layer(info)).each():
             net = shape.property("net")
             if net is not None and clock.match(str(net)):
-                draw("clock", shape.dbbox().enlarged(3, 3))
+                draw(style, shape.dbbox().enlarged(3, 3))
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")

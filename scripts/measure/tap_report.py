@@ -3,6 +3,7 @@ import argparse
 from pathlib import Path
 from statistics import mean
 
+import htree_wiring
 import results
 from clock import read_arrivals
 from flat_timing import HERE, session_env, check_design
@@ -26,6 +27,7 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"], choices=list(results.CORNERS))
     parser.add_argument("--insertion-limit", type=float, default=5.1)
     parser.add_argument("--tap-limit", type=float, default=100.0, help="ps")
+    parser.add_argument("--database", type=Path, help="the routed top, whose H-tree wiring is measured too")
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--report", type=Path, required=True)
     parser.add_argument("--csv", type=Path, required=True)
@@ -37,6 +39,8 @@ def main():
               f"a tap is the first cell on the clock pin of each {arguments.block}")
     if arguments.no_top_parasitics:
         header += f"; no parasitics for {arguments.top}"
+    if arguments.database:
+        header += f"; H-tree wiring from {arguments.database}"
     if arguments.note:
         header += f"; {arguments.note}"
     figures = results.Figures("tap_arrival", arguments.csv, header)
@@ -103,6 +107,9 @@ def main():
                 figures.note(f"branch_skew_{path}_{role}_ns", latest[0] - earliest[0],
                              f"{table}: {earliest[1]} to {latest[1]}")
             lines.append("")
+
+        if arguments.database:
+            htree_wiring.measure(figures, lines, arguments.database, arguments.work / "htree_wiring")
 
     def measured():
         try:
