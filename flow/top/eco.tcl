@@ -14,8 +14,10 @@ set ::clock_tree_built 1
 read_strict_sdc $::env(TOP_SDC)
 check_constraints
 
-# the H-tree's wiring as special wiring again while the router works, so that it stays as drawn
+# the H-tree's wiring as special wiring again, with its blockages, while the router works, so that
+# it stays as drawn
 htree::draw_special
+htree::block_runs
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2}]
 source $platform/setRC.tcl
 read_spef build/signoff/top_final/parasitics/slow_1p08V_125C.spef
@@ -140,6 +142,7 @@ check_supply_connections
 rename_clashing_instances
 
 # the H-tree's wiring as the nets' own routing again, for extraction and sign-off
+htree::unblock_runs
 htree::to_signal
 htree::report
 

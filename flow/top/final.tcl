@@ -20,6 +20,7 @@ rename_clashing_instances
 
 # the H-tree's pre-routes, special wiring while the routers worked, become the nets' own routing,
 # which extraction and sign-off read
+htree::unblock_runs
 htree::to_signal
 htree::report
 

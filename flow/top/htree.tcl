@@ -48,7 +48,8 @@ proc htree::make_via {name lower cut upper rows columns lower_enclosure upper_en
     return $via
   }
   set cut_layer [layer $cut]
-  set size [$cut_layer getWidth]
+  # the cut size of every via layer up to Via4 (Via1 has no WIDTH in the technology LEF)
+  set size [dbu 0.19]
   set params [odb::dbViaParams]
   $params setBottomLayer [layer $lower]
   $params setCutLayer $cut_layer
@@ -428,6 +429,37 @@ proc htree::block_runs {} {
     incr count
   }
   puts "H-tree: $count routing blockages beside its runs"
+}
+
+# the blockages go before the wiring becomes the nets' own routing, since a check of the routed
+# database reads a net's shape inside a blockage as a short
+proc htree::unblock_runs {} {
+  variable spacing
+  variable least_spacing
+  set block [ord::get_db_block]
+  set boxes {}
+  dict for {name paths} [paths] {
+    walk $paths [list htree::collect_run boxes] {list}
+  }
+  set wanted [dict create]
+  foreach box $boxes {
+    lassign $box name a b c d
+    set margin [dbu [expr {[dict get $spacing $name] - [dict get $least_spacing $name]}]]
+    dict set wanted [list $name [expr {$a - $margin}] [expr {$b - $margin}] [expr {$c + $margin}] [expr {$d + $margin}]] 1
+  }
+  set removed 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set key [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[dict exists $wanted $key]} {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+    }
+  }
+  if {$removed != [dict size $wanted]} {
+    error "H-tree: removed $removed of [dict size $wanted] blockages beside its runs"
+  }
+  puts "H-tree: $removed routing blockages removed"
 }
 
 proc htree::collect_run {var layer x1 y1 x2 y2} {

@@ -38,6 +38,33 @@ proc chain_order {flops} {
   return [concat [lsort -real -decreasing -index 1 $upper] [lsort -real -increasing -index 1 $lower]]
 }
 
+# Once the ports are buffered, a chain starts at its input port's buffer and ends at its output
+# port's buffer: the net behind the one buffer that the input port drives, and the input of the one
+# buffer that drives the output port (NULL while the ports are not buffered).
+proc chain_start_net {port} {
+  set net [$port getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm X] getNet]
+    }
+  }
+  return $net
+}
+
+proc chain_end_input {port} {
+  set net [$port getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1} {
+    set inst [[lindex $iterms 0] getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [[lindex $iterms 0] isOutputSignal]} {
+      return [$inst findITerm A]
+    }
+  }
+  return NULL
+}
+
 # tree_of: flop name to its clock tree; arrival: tree to its mean arrival in ns. Without them the
 # chains follow location alone.
 proc stitch_top_chains {{tree_of {}} {arrival {}}} {
@@ -70,7 +97,7 @@ proc stitch_top_chains {{tree_of {}} {arrival {}}} {
     dict set orders $chain $order
   }
   dict for {chain order} $orders {
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set previous [chain_start_net [$block findBTerm "scan_in\[$chain\]"]]
     foreach flop $order {
       set inst [lindex $flop 0]
       # the scan enable once, at placement; by the second stitch it is a buffered tree
@@ -93,8 +120,19 @@ proc stitch_top_chains {{tree_of {}} {arrival {}}} {
       }
     }
 
-    # the RTL ties the chain's output low until it is stitched
+    # the chain's end: the output port's buffer once the ports are buffered
     set port [$block findBTerm "scan_out\[$chain\]"]
+    set end [chain_end_input $port]
+    if {$end ne "NULL"} {
+      if {[$end getNet] ne $previous} {
+        $end disconnect
+        $end connect $previous
+      }
+      puts "scan chain $chain: [llength $order] flops"
+      continue
+    }
+
+    # the RTL ties the chain's output low until it is stitched
     set tied [$port getNet]
     if {$tied ne $previous} {
       $port disconnect
