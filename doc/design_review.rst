@@ -7,7 +7,9 @@ with a concrete failing case, and the specification carries its fix. Cases A1 to
 second review, row L1 records an inconsistency in the plan's latency rule, and row I1 a fault found
 when the top was integrated. Rows C1 to C6 come from the review of three later architecture
 changes: the lane outline at 52%, the removal of the early clock branch and the distributed core
-reset. Their timing cases were estimated from the routed top of top-signoff-3, shifted by the clock
+reset. Rows H1 to H8 come from the review of the H-tree's pre-routes on Metal5 and
+TopMetal1, the power-grid gaps they need and the scan chains ordered by clock tree, by a reviewer
+who got only the requirements and the specification. Their timing cases were estimated from the routed top of top-signoff-3, shifted by the clock
 moves that each change makes. A fault stays open until the test or run named for it passes, and a
 check marked planned is not written yet. Bench runs are named by their ``+test`` argument.
 
@@ -189,4 +191,65 @@ check marked planned is not written yet. Bench runs are named by their ``+test``
      - None beyond placement by the global placer, which pulls each register toward its loads. The
        kick merge itself spans that area, so one register serves it.
      - Top sign-off slack check on the reset paths
-
+   * - H1
+     - The top's register and gate trees branch off at the last trunk run, above the centre buffer,
+       so a lane-to-top path shares the tree only down to that run's driver: about 2.4 ns of
+       unshared path at the slow corner, 0.24 ns of 5% OCV at slow and 0.13 ns at fast, with routes
+       of only tens of um between a lane's port and its band register.
+     - moderate
+     - None to the tree: the band and gate taps sit on the trunk so that the centre net stays a
+       mirrored two-load net. The flow repairs hold at the fast corner, and the specification names
+       the shared point for each hop.
+     - Top sign-off slack check (hold at the fast corner); ``make measure`` port groups
+   * - H2
+     - Ordering the chains by each tree's mean arrival leaves single hops whose capture flop is
+       later than its launch flop when two trees' means lie within a few ps, and the order can
+       differ between the corners; the order is set on the placement estimate.
+     - moderate
+     - None beyond the order: every hop's hold is timed by sign-off in the shift mode at both
+       corners on the extracted top, and the clock tree stage stops if a hop runs into a tree with
+       a later mean. Ending each tree on its latest flop, or lockup latches where the margin is thin,
+       are not done.
+     - Top sign-off slack check (shift mode, both corners); reports/4_1_scan_order.rpt
+   * - H3
+     - A repair or legalisation that moved a branch buffer by one site would leave its stack off the
+       output finger and break the mirror, while the wiring measurement accepts a via within 6 um of
+       the pin.
+     - moderate
+     - The H-tree buffers are placed LOCKED and, with their nets, marked don't-touch, as the
+       specification now states. The measurement still accepts a stack within 6 um of its pin.
+     - ``make measure-taps`` (wiring table); top sign-off LVS
+   * - H4
+     - If the ECO stage reroutes without the blockages beside the runs, new wires may come within
+       the least spacing of the runs rather than the rule's.
+     - minor
+     - The ECO stage puts the blockages back while it reroutes and removes them before it saves, as
+       the final stage does; the ECO times on sign-off's extraction.
+     - Top ECO stage (6_1_eco); ``make measure-taps``
+   * - H5
+     - A clock net's current flows both ways: the branch buffer's output carries about 0.8 mA RMS at
+       a 50 ps edge, equal to the average limit of two Via1 cuts.
+     - minor
+     - Four Via1 cuts on the output finger. The technology LEF gives only average limits, so RMS and
+       peak current are not checked.
+     - Not covered: no RMS or peak limit is available in the kit's views
+   * - H6
+     - The specification said that every via stack stands on a pin, but the lane-pin stacks stand
+       3.0 um outside the lane and the centre net has a TopVia1 on the centre line.
+     - minor
+     - The Clock tree section names each stack and where it stands.
+     - This specification
+   * - H7
+     - Figures in the specification were stale: the sum-hop table kept a 120-row band (453.60 um
+       across it), the capture macros' edge distances were rounded, the arm's delay left out its
+       capacitance through the driver, and the AXI ready rule was still open.
+     - minor
+     - The figures are recomputed from the floorplan log and the text updated.
+     - Top floorplan log against this specification
+   * - H8
+     - The specification gave no width for the top's straps, so the 17 um clearance of the tap runs
+       could not be checked, and the 2% top share of IR drop is not derived.
+     - minor
+     - The strap widths (2.20 um on TopMetal1, 6.00 um on TopMetal2) and pitch are stated. The 2%
+       share stays as the requirements split it, measured at the top with the lanes as loads.
+     - Top sign-off IR check

@@ -666,6 +666,19 @@ the top's own flops. The lane does not register ``clk``, ``scan_en``, ``test_mod
 since a registered scan enable would itself shift. The SRAM wrappers tie off the BIST pins, set
 A_DLY and B_DLY to 1 and the bit masks to all ones.
 
+The top's own chains, 8 (east half) and 9 (west half), are stitched by location after placement and
+stitched again once the clock trees are built (flow/top/scan_chains.tcl). The second time each clock
+tree's flops stay together, the band tree's and each gated tree's, and the trees follow one another
+in the order of their mean clock arrival at the fast corner, latest first. A hop from one tree into
+another therefore always runs from a later tree into an earlier one, so the capture clock is not the
+later one and the hop's skew adds to its hold margin; within one tree a hop runs between neighbours
+on the same branches. This order was chosen in place of lockup latches, which would add latches to
+the netlist and their own timing in the shift mode. The clock tree stage writes the order with each
+tree's flops and mean arrival (reports/4_1_scan_order.rpt) and stops if a hop runs into a later
+tree. Release 1.0, stitched by location alone, had its least hold margin (+0.036 ns) on such a hop,
+from ``u_nco/phase[22]`` on the band tree into ``u_axi_slave/s_axi_rdata[25]`` behind the AXI clock
+gate, whose clock arrived 0.18 ns later.
+
 Size
 ====
 
@@ -779,8 +792,8 @@ capture 1  MY           (2,214.66, 1,213.38)  east end of the band, pins facing 
 =========  ===========  ====================  ================================================
 
 The band spans y = 941.22 to 1,413.72 um. The capture macros lie flat against its north edge, 9.00
-um below the lanes and 60 um in from the die edges, with 272.16 um of open band in front of their
-pins, and end 35.06 um short of the H-tree branches at x = 879.84 and 2,179.20 um. The strips beside
+um below the lanes and 60.42 um (west) and 59.90 um (east) in from the die edges, with 272.16 um of open band in front of their
+pins, and end 34.94 um (west) and 35.46 um (east) short of the H-tree tap runs at x = 879.84 and 2,179.20 um. The strips beside
 them carry the band-edge pins, which run the whole height of the band. With the 209 east pins below
 capture 1 alone, global routing overflowed at the east edge. The SRAM outputs go straight into
 registers that are placed under their pins (6.4 ns clock-to-output at the slow corner). The lanes'
@@ -808,14 +821,86 @@ Static IR drop is at most 3% per rail, split 1% inside a lane and 2% at the top,
 Clock tree
 ----------
 
-``clk`` enters at the north centre. A scripted H-tree runs down the channel on TopMetal1 to the band
-centre (y = 1,069.74 um), east and west along the band on Metal5 to x = 810.24 and 2,109.76 um, and
-up and down on TopMetal1 to the four lane clock pins, with the same buffers at mirrored places. The
-taps must arrive within 100 ps of each other. The top's own registers and SRAMs hang on a separate
-tree from the band centre, balanced to the lanes' registers. The clock gates hang on a third tree from
-the band centre, which starts ahead of the register tree's delay, so that the registers behind each
-gate and its own tree arrive with the others. A delay ahead of each gate makes up the difference
-between the gated trees. Every clock net drives at most 8 pins, the cells' fanout limit.
+``clk`` enters at the north centre. A scripted H-tree (flow/top/cts.tcl places its buffers,
+flow/top/htree.tcl draws its wires) runs down the channel on TopMetal1 to the band centre (y =
+1,177.47 um), east and west along the band's middle row on Metal5 to x = 879.84 and 2,179.20 um, and
+up and down on TopMetal1 to the four lane clock pins, with the same buffer (sg13g2_buf_16) at mirrored
+places. The taps must arrive within 100 ps of each other. The top's own registers and SRAMs hang on a
+separate tree, balanced to the lanes' registers, and the clock gates on a third one, which starts
+ahead of the register tree's delay, so that the registers behind each gate and its own tree arrive
+with the others. A delay ahead of each gate makes up the difference between the gated trees. Both
+trees take the clock from the last trunk run, from two buffers just above the centre buffer. Every
+clock net drives at most 8 pins, the cells' fanout limit.
+
+==========================  ==============================  =====================================
+net                         from, to                        wiring
+==========================  ==============================  =====================================
+``clk_htree_trunk_1`` to    root (2 rows below the north    TopMetal1 down the channel, 378 to
+``_3``                      pin), two trunk buffers, the    393 um each, at 1.15 or 10.85 um from
+                            centre buffer and the two       the trunk buffers' west edge; the
+                            tree buffers                    trunk buffers face alternate ways, so
+                                                            consecutive runs lie side by side
+``clk_htree_centre``        centre buffer to the two arm    TopMetal1 down one row at the die's
+                            buffers                         centre line, Metal5 14.3 um along the
+                                                            middle row
+``clk_htree_west``,         arm buffer to branch buffer     Metal5 622.9 um along the middle row
+``clk_htree_east``
+``clk_htree_tap_west``,     branch buffer to the clock      TopMetal1 233.25 um up and 233.25 um
+``clk_htree_tap_east``      pins of the lanes above and     down at the pins' x; a stack down to
+                            below                           Metal2 3.0 um outside each lane edge
+                                                            and a 3.5 um Metal2 piece into the pin
+==========================  ==============================  =====================================
+
+Via stacks stand only where a run meets a pin. On a buffer they stand on the pin itself: two Via1
+cuts on the input pin, or four up one finger of the output pin, then 2 x 2 arrays of Via2 to Via4
+and one TopVia1 where the run is on TopMetal1. At a lane pin the stack stands 3.0 um outside the
+lane's edge, clear of the lane's TopMetal1 obstruction by the layer's spacing, and a Metal2 piece
+runs from it into the pin. The only other TopVia1 joins the centre net's TopMetal1 drop to its
+Metal5 run on the die's centre line. The wiring is drawn from the buffers' and pins' places, found by
+query, so the west and east halves are mirror images, and so are the runs up and down to each pair
+of lanes. The H-tree buffers are placed LOCKED, and the buffers and nets are marked don't-touch, so
+no repair resizes, moves or buffers them. From clock tree synthesis to detailed routing the H-tree
+nets are special wiring, which the global and detailed routers do not change, with routing blockages
+beside each run that hold the signal router to the rule's spacing. The parasitics
+estimate of those stages leaves special wiring out, so each net carries its drawn wire capacitance
+as a load (its resistance is left out there: at most about 5 ps a stage on a Metal5 arm). The final
+stage removes the blockages, since a check of the routed database reads a wire inside a blockage as
+a short, and turns the wiring into the nets' own routing, which extraction and sign-off read; the
+ECO stage times on sign-off's extraction, turns the wiring back into special wiring with its
+blockages while it reroutes, and removes them and turns it into routing again before it saves.
+
+The wiring follows the non-default rule HTREE. Its widths come from the wires' RC against the
+buffer: sg13g2_buf_16 drives with about 270 ohm at the slow corner (the slope of its delay table
+between 0.37 and 1.04 pF). A 623 um Metal5 arm at the least width of 0.20 um would have 320 ohm (0.103
+ohm per square), more than its driver; at 0.80 um it has 80 ohm and 58 fF. Its resistance then adds
+about 4 ps to its stage (80 ohm times half its own capacitance and the 16 fF input it drives), and
+its capacitance about 16 ps through the driver. TopMetal1 at its least width of 1.64 um has 0.013 ohm per um, 5 ohm on a trunk run, so wider
+wire would only add capacitance. The spacings, 0.80 um on Metal5 (the least is 0.21 um) and 3.28 um on
+TopMetal1 (twice the least), keep the coupling to signal wires small against the wires' own
+capacitance. Current does not bind: the largest H-tree net, a tap with 52 fF of wire and two 95 fF
+lane pins, draws 39 uA on average at the fast corner (C V f at 1.32 V and 119 MHz), against 1.6 mA for
+a 0.80 um Metal5 wire, 25 mA for TopMetal1, 0.4 mA for a Metal2 piece and 0.8 mA or more for each via
+array (the technology LEF's DCCURRENTDENSITY AVERAGE). A clock net's current flows both ways, so its
+root-mean-square value is larger: at a 50 ps edge the branch buffer's output carries about 0.8 mA
+RMS, which is why its output pin gets four Via1 cuts (1.6 mA at the average limit). The technology
+LEF gives no RMS or peak limits, so the H-tree is not checked against them.
+
+The power grid leaves room for the tree. The TopMetal1 straps, 2.20 um wide, stand in pairs about
+centre lines 75.60 um apart, one of them on the die's centre line, with 20 um between the two straps
+of a pair; the TopMetal2 straps are 6.00 um wide at the same pitch. In
+the channel the pair's gap holds the trunk runs, 4.3 um from either strap, and every pair in the band
+stays at least 17 um from the tap runs. The trunk buffers' and the arm buffers' via stacks lie clear
+of the straps' stacks.
+
+``make measure-taps`` also reads the H-tree's wiring from the routed top. It finds the nets named
+``clk_htree_*`` and reports the wire length of each net on every routing layer and its vias on every
+cut layer, from regular and special wiring alike. A shape on Metal1 to Metal4, or a via, is pin
+access when its bounding box lies inside the box of one of the net's pins grown by 6 um. Every other
+shape is part of the run and must be on Metal5 or TopMetal1, and a via between those two layers must
+join a Metal5 run to a TopMetal1 run. The measurement fails when fewer than the eight H-tree nets are
+found, when one of them has no wiring, or when any run shape lies on another layer. The routed top of
+release 1.0, whose trunk and tap branches run on Metal4, fails it with 377 to 470 um of Metal4 on
+each of those nets.
 
 The budget is about 1.8 ns to the taps and 1.5 ns inside a lane, 3.3 ns against the 5.1 ns limit on
 insertion delay. Flat skew is at most 0.8 ns and hold buffers stay under 10% of the cell area. Lane
@@ -839,8 +924,8 @@ outputs. A ready gated by a ``clk`` register would start at a ``clk`` edge one p
 capturing ``axi_clk`` edge against a budget that leaves no time for it, and no clock placement meets
 both setup at the slow corner and output hold at the fast corner for such a path. The readies
 therefore fall at the first ``axi_clk`` edge that sees the stretched core reset, and a transfer taken
-at that edge is refused with SLVERR (interface specification, AXI4-Lite slave section). The rule stays
-open until the top's clock tree is built and timed.
+at that edge is refused with SLVERR (interface specification, AXI4-Lite slave section). The readies'
+output budgets are timed at both corners by sign-off's slack check on the routed top.
 
 Lane port budgets
 -----------------
@@ -911,7 +996,7 @@ other across the channel on the band's north edge, lanes 3 and 2 on its south ed
 2 face each other across the band. A pin at x in the lane's own frame lies at x in lanes 0 and 3
 and at 3,059.04 - x in lanes 1 and 2, since both of those are mirrored in x. A hop along one edge
 is therefore 3,059.04 - x_out - x_in long (Manhattan, pin to pin), and the hop across the band
-453.60 + abs(x_out - x_in), where the port region bounds x to 909.60 to 1,500.00 um. The pin placer
+472.50 + abs(x_out - x_in), where the port region bounds x to 909.60 to 1,500.00 um. The pin placer
 put the sum pins within 110 um of the region's west end in the first outline. The last column gives
 the lengths for that pin order.
 
@@ -929,26 +1014,26 @@ the lengths for that pin order.
      - length at the first pin order (um)
    * - 0
      - R0
-     - (0, 1,394.82)
-     - x = 909.60 to 1,500.00, y = 1,394.82
+     - (0, 1,413.72)
+     - x = 909.60 to 1,500.00, y = 1,413.72
      - to lane 1, across the channel
-     - to the band centre
+     - to the centre buffer's output
      - 59.04 to 1,239.84
      - 1,037 to 1,238
    * - 1
      - MY
-     - (1,549.44, 1,394.82)
-     - x = 1,559.04 to 2,149.44, y = 1,394.82
+     - (1,549.44, 1,413.72)
+     - x = 1,559.04 to 2,149.44, y = 1,413.72
      - to lane 2, across the band
      - to the east branch
-     - 453.60 to 1,044.00
-     - 455 to 553
+     - 472.50 to 1,062.90
+     - 474 to 572
    * - 2
      - R180
      - (1,549.44, 0)
      - x = 1,559.04 to 2,149.44, y = 941.22
      - to lane 3, across the channel
-     - to the band centre
+     - to the centre buffer's output
      - 59.04 to 1,239.84
      - 1,037 to 1,238
    * - 3
@@ -956,7 +1041,7 @@ the lengths for that pin order.
      - (0, 0)
      - x = 909.60 to 1,500.00, y = 941.22
      - to the tracker in the band
-     - to the band centre
+     - to the last trunk run's driver, where the top's trees branch off
      - set by the placement of the tracker's input register
      -
 
@@ -970,7 +1055,7 @@ The reset, the sample, the per-turn controls, the configuration writes and the r
 registered at the lane's port, so the lane needs only its input buffers within 3.11 ns. Apart from
 each lane's own sample byte, ``cfg_valid`` and ``readout_req``, each of these nets is driven by one
 register in the band and reaches all four port regions, which span 1,239.84 um along the band and
-453.60 um across it. The top therefore keeps 60% for its register and that route.
+472.50 um across it. The top therefore keeps 60% for its register and that route.
 
 The kick and capture outputs leave L7, the status outputs their own registers and the readout reply
 the register behind L11. Each is captured by one register in the band (T8, the capture's byte
