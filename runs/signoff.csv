@@ -17,15 +17,15 @@ bbfb_lane,wire_length_um,916080
 bbfb_top,bench_kick_latency_cycles,12
 bbfb_top,bench_samples_per_cycle,4
 bbfb_top,bench_xbus_latency_cycles,2
-bbfb_top,cell_area_um2,486990
+bbfb_top,cell_area_um2,486550
 bbfb_top,core_area_um2,7.20386e+06
 bbfb_top,die_area_um2,7.20386e+06
 bbfb_top,excepted_endpoints,0
 bbfb_top,exceptions,1
-bbfb_top,hold_slack_ns,0.079614
+bbfb_top,hold_slack_ns,0.104171
 bbfb_top,period_ns,8.4
-bbfb_top,power_mw,250.236
-bbfb_top,setup_slack_ns,0.112064
+bbfb_top,power_mw,250.068
+bbfb_top,setup_slack_ns,0.173163
 bbfb_top,synth_cells,22084
 bbfb_top,timed_endpoints,13506
-bbfb_top,wire_length_um,2.84274e+06
+bbfb_top,wire_length_um,2.85278e+06
