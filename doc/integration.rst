@@ -78,8 +78,9 @@ The top's floorplan keeps the following areas free of cells.
   south pins are removed.
 - Every capture SRAM has a placement keep-out of 10 um around it, and no rows lie under the macros
   or in slivers narrower than 20 um beside them.
-- The H-tree branch points at the band centre (y = 1,168.02 um) under the lanes' clock pins and at
-  the die centre are kept clear for 12 um on every side.
+- The H-tree's buffers stand at the band centre (y = 1,177.47 um) and under the lanes' clock pins
+  (x = 879.84 and 2,179.20 um), placed LOCKED; its runs lie on TopMetal1 down the channel and up
+  and down the band under the lane pins, and on Metal5 along the band's middle row.
 
 The top routes signals on every layer up to TopMetal1 and supply on TopMetal2 across its whole die,
 so chip wiring must not cross the block. The crossing bus of the vertical-plane processor enters on
@@ -166,11 +167,11 @@ edge at the ``clk`` pin early by the block's insertion delay, that is, time the 
 block's clock latency as its timing views give it at each corner. The block's registers then see
 the edge when the chip's registers do, and the budgets hold as written.
 
-The specification's limit on insertion delay is 5.1 ns. In the routed top of release 1.0 (the
-``make signoff`` run release-4) the mean arrival over every register of both levels is 2.34 ns at
-the slow corner and 1.07 ns at the fast corner, from 2.09 to 2.59 ns and from 0.94 to 1.24 ns
-(``make measure-taps`` on the extraction of that run). The lane clock pins see 0.98 to 1.04 ns and
-0.46 to 0.49 ns.
+The specification's limit on insertion delay is 5.1 ns. In the routed top of release 1.1 (the
+``make signoff`` run release-5) the mean arrival over every register of both levels is 2.14 ns at
+the slow corner and 0.95 ns at the fast corner, from 1.83 to 2.40 ns and from 0.81 to 1.11 ns
+(``make measure-taps`` on the extraction of that run). The lane clock pins see 0.85 to 0.86 ns and
+0.370 to 0.374 ns.
 
 =======  ======================  ===============================================================
 clock    period                  source

@@ -103,10 +103,10 @@ damping with their time constant of 16 turns.
 Run
 ===
 
-The table, the CSV file and the plot were written by ``make grow-damp-netlist`` at commit c08be08
+The table, the CSV file and the plot were written by ``make grow-damp-netlist`` at commit e747405
 from the RTL run of the bench in build/grow_damp/signoff/bench/run.test=grow_damp.log, made by
 ``signoff run`` with the bench reduced to this case (bench check PASS). The simulation of 152,000
-cycles took 1.3 s in Verilator. The run ends with these lines.
+cycles took 1.5 s in Verilator. The run ends with these lines.
 
 .. code-block:: text
 

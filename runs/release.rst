@@ -116,3 +116,53 @@ lane files were no longer the ones that the lane's sign-off had passed. It was s
 runs/signoff.csv keeps the rows of lane-signoff-10 and top-signoff-5.
 
 Release 1.0 is declared at c08be08 with these verdicts.
+
+release-5 (e747405)
+===================
+
+``make signoff SIGNOFF_JOBS=8`` at e747405 in a new clone with an empty build folder, from 03:37 to
+05:04 (86 minutes). The flow at e747405 is the flow of 6b6e1db with the H-tree pre-routed on Metal5
+and TopMetal1 (`H-tree pre-routed on its layers <htree-preroute.rst>`_); the commit after it changes
+runs/signoff.csv and the picture only. The run ended::
+
+    7 passed, 0 failed
+
+- lane-built: the lane from synthesis to its ECO stage, GDS, views and latency file.
+- levels-signoff::
+
+      SIGNOFF PASS bbfb_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+      SIGNOFF PASS bbfb_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+  The lane repeated lane-signoff-10 to the last digit (setup +0.278 ns, hold +0.081 ns). The top
+  repeated top-signoff-7 to the last digit: setup +0.173 ns at the slow corner, hold +0.104 ns at
+  the fast corner (on a scan hop inside the band tree, shift mode), 486,550 um2 of cells, 250.07 mW.
+  Its ECO upsized 30 drive-1 cells under its margin and then met it (``worst slack max -0.26``
+  before, ``0.31`` on its own extraction after). The top's DRC took 1,418 s. The record check passed
+  at both levels against runs/signoff.csv. Mutants: lane 30 of 30 and 20 of 20 control, top with the
+  same three survivors as release-4.
+- check-scan-final: each damaged copy failed first; then the routed lane flushed 2 chains through
+  1,782 scan flops and the routed top 10 chains through 9,988, the top's two chains in their new
+  order by clock tree.
+- check-four-state: 1,036 cycles checked, 0 with an unknown control output, after the bad input
+  failed.
+- measure: all seven measurements passed (runs/measure/, copied from this run's build/measure; the
+  tap-arrival excerpt is the first 53 lines of its report, the arrivals and the H-tree's wire
+  lengths by layer). The H-tree wiring check failed first on the copy with its runs on Metal4, on
+  the five nets moved there, and then passed on the routed top.
+- views: both levels' hand-off views.
+- grow-damp-netlist: the grow-damp case on the RTL and the netlists after its bad input failed
+  (runs/grow-damp.rst, written by this run).
+
+``signoff run --release`` (``-j 5`` for the lane, ``-j 6`` for the top) then ran on the same
+databases, each with its own output folder::
+
+    SIGNOFF PASS bbfb_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults   (lane-release-3)
+    SIGNOFF PASS bbfb_top: 31 passed; not applicable: frozen, rebuilt, faults            (top-release-3)
+
+The top's rows of runs/signoff.csv were recorded by top-signoff-7 in the development build, at the
+flow of 6b6e1db, and release-5 and top-release-3 repeated its figures to the last digit. The lane's
+rows were renewed by lane-signoff-11, ``signoff run --record`` of the lane in release-5's build
+folder: SIGNOFF PASS, 29 checks and the record written (not compared in a --record run); its 15
+figures equal the rows already committed, which came from lane-signoff-10, to the last digit.
+
+Release 1.1 is declared at e747405 with these verdicts.

@@ -56,9 +56,16 @@ release-4 lane           c08be08      sign-off   +0.278    0           +0.081   
 release-4 top            c08be08      sign-off   +0.122    0           +0.036     0         0     SIGNOFF PASS, 31 checks
 lane-release-2           c08be08      --release  +0.278    0           +0.081     0         0     SIGNOFF PASS, 30 checks
 top-release-2            c08be08      --release  +0.122    0           +0.036     0         0     SIGNOFF PASS, 31 checks
+top-signoff-6            c9f93d0      sign-off   +0.180    0           +0.109     0         16    FAIL lvs, routing, drc, structure
+top-signoff-7            6b6e1db      sign-off   +0.173    0           +0.104     0         0     SIGNOFF PASS, --record
+release-5 lane           e747405      sign-off   +0.278    0           +0.081     0         0     SIGNOFF PASS, 30 checks
+release-5 top            e747405      sign-off   +0.173    0           +0.104     0         0     SIGNOFF PASS, 31 checks
+lane-release-3           e747405      --release  +0.278    0           +0.081     0         0     SIGNOFF PASS, 30 checks
+top-release-3            e747405      --release  +0.173    0           +0.104     0         0     SIGNOFF PASS, 31 checks
+lane-signoff-11          e747405      sign-off   +0.278    0           +0.081     0         0     SIGNOFF PASS, --record, same DB
 =======================  ===========  =========  ========  ==========  =========  ========  ====  ===============================
 
-Records: `release runs <release.rst>`_, `random AXI stress case <stress.rst>`_, `lane first synthesis and TAPS <lane-first-synthesis.rst>`_,
+Records: `release runs <release.rst>`_, `H-tree pre-routed on its layers <htree-preroute.rst>`_, `random AXI stress case <stress.rst>`_, `lane first synthesis and TAPS <lane-first-synthesis.rst>`_,
 `lane placement <lane-placement.rst>`_, `top first placement <top-first-placement.rst>`_,
 `capture packer and the mutant baseline <capture-packer.rst>`_,
 `top timing at placement <top-placement-timing.rst>`_,

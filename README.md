@@ -9,25 +9,32 @@ with two coefficient sets, a complex demodulator, a log-magnitude stage and a pe
 
 ![Routed top](runs/top_routed.png)
 
-The routed top (3,059.04 x 2,354.94 um): the four lanes in the corners as hardened blocks, each with
-its four SRAMs, the 39.84 um channel between them, the band across the middle with the two capture
-SRAMs, and the H-tree in red from the north pin down the channel to one tap under each pair of lane
-clock pins. The lane is 1,509.60 x 941.22 um at 52% utilization; its placement is in
+The routed top (3,059.04 x 2,354.94 um) of release-5: the four lanes in the corners as hardened
+blocks, each with its four SRAMs, the 39.84 um channel between them, the band across the middle with
+the two capture SRAMs, and the H-tree by layer: from the north pin down the channel on TopMetal1
+(red) to the band centre, east and west along the band's middle row on Metal5 (blue), and up and
+down on TopMetal1 to the clock pins of each pair of lanes, with the via stacks at pins in black. The
+lane is 1,509.60 x 941.22 um at 52% utilization; its placement is in
 [runs/lane_placed.png](runs/lane_placed.png).
 
-**Release 1.0 is declared at commit c08be08.** One `make signoff` from a clean clone of that commit
-with an empty build folder (release-4, runs/release.rst) ended with every step passed ("7 passed, 0
-failed", 80 minutes): both levels rebuilt from the committed files to GDS, SIGNOFF PASS at both
-levels in whole runs (lane 30 checks, top 31 checks), the scan flush of every chain on the routed
-databases, the four-state run, the project's own measurements, the hand-off views and the
-grow-damp case on the RTL and the netlists. `signoff run --release` then passed at both levels on
-that run's databases (lane-release-2, 30 checks; top-release-2, 31 checks). The figures in the
-table below come from release-4 unless a row names another run.
+**Release 1.1 is declared at commit e747405.** One `make signoff` from a clean clone of that commit
+with an empty build folder (release-5, runs/release.rst) ended with every step passed ("7 passed, 0
+failed", 86 minutes): both levels rebuilt from the committed files to GDS, SIGNOFF PASS at both
+levels in whole runs (lane 30 checks, top 31 checks, the record check passing at both against
+runs/signoff.csv), the scan flush of every chain on the routed databases, the four-state run, the
+project's own measurements, the hand-off views and the grow-damp case on the RTL and the netlists.
+`signoff run --release` then passed at both levels on that run's databases (lane-release-3, 30
+checks; top-release-3, 31 checks). The top's rows of runs/signoff.csv come from top-signoff-7, whose
+figures release-5 repeated to the last digit, and the lane's from lane-signoff-11, a `--record` run
+on release-5's lane. The figures in the table below come from release-5 unless a row names another
+run.
 
-Commits after c08be08 add the random AXI stress case and correct the reference model's answer to a
-capture-window read of a record in collection (runs/stress.rst). They add the `make stress` target
-and its CI step, change no RTL, constraint, layout stage or step of `make signoff`, and the expectations of the twelve bench cases that sign-off runs are unchanged by them,
-byte for byte.
+Release 1.1 differs from release 1.0 (c08be08, release-4) in the top's clock tree. Release 1.0's
+H-tree did not lie on the layers that the specification gives it: its trunk and tap branches ran on
+Metal4 (377 to 470 um a net) and its east arm on Metal3 to TopMetal1, since the signal router wired
+it. In release 1.1 every H-tree net is a scripted, mirrored pre-route on Metal5 and TopMetal1
+(specification, Clock tree; runs/htree-preroute.rst), and the top's own scan chains are ordered by
+clock tree (specification, Clocking, scan and clock gating).
 
 ## RTL freeze
 
@@ -42,41 +49,42 @@ is removed.
 
 ## Status
 
-Figures are from release-4, the `make signoff` run of release 1.0 at c08be08, unless a row names
+Figures are from release-5, the `make signoff` run of release 1.1 at e747405, unless a row names
 another run; runs/runs.rst lists every run. Timing is at the slow corner for setup and the fast
 corner for hold, with 5% OCV and 0.25 ns setup uncertainty, on sign-off's extraction.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| `make signoff` from a clean checkout | every step passes | 7 of 7 steps passed, 80 minutes | release-4, c08be08 |
-| lane sign-off (whole run, both modes) | SIGNOFF PASS | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 30 checks | release-4, lane-release-2, c08be08 |
-| top sign-off (whole run, both modes) | SIGNOFF PASS | SIGNOFF PASS, 31 checks; `--release` SIGNOFF PASS, 31 checks | release-4, top-release-2, c08be08 |
-| bench runs pass at both levels | all 12 | 12 of 12 | release-4 |
-| samples per cycle (workload) | at least 4.0 | 4.000 | release-4 |
-| sample-to-kick latency | at most 12, constant | 12 in every run | release-4 |
-| crossing-bus latency | exactly 2 | 2 in every run | release-4 |
-| coverage | 90% lines and branches | pass at both levels | release-4; CI |
-| mutants caught | 26 of 30, 14 of 20 control | lane 30 of 30 and 20 of 20; top 29 of 30 and 18 of 20 (survivors in Known weaknesses) | release-4 |
-| lane setup and hold | 0 or better | +0.278 ns, +0.081 ns | release-4 |
-| lane utilization and aspect | 52% within 1.5 points, 1.6:1 | 52.09%, 1.604 | make measure-lane-area, release-4 |
-| lane die area (goal) | 1,365,000 to 1,465,000 um2 | 1,420,866 um2 | release-4 |
-| top setup and hold | 0 or better | +0.122 ns, +0.036 ns | release-4 |
-| top electrical, DRC, LVS, antenna | clean | pass | release-4 |
-| top die area (goal) | 6,930,000 to 7,430,000 um2 | 7,203,858 um2 | release-4 |
-| top static IR drop and power | at most 2% (top share) | pass; 250 mW | release-4 |
-| flat timing, both levels, both modes | met | setup +0.134 ns, hold +0.036 ns | make measure-flat-timing, release-4 |
-| clock insertion delay (flat) | at most 5.1 ns | 2.592 ns slow, 1.239 ns fast | make measure-clock, release-4 |
-| tap-arrival spread | within 100 ps | 54 ps slow, 33 ps fast | make measure-taps, release-4 |
-| flat clock skew | at most 0.8 ns | 0.498 ns slow, 0.297 ns fast | make measure-clock, release-4 |
-| hold-buffer share | under 10% of cell area | lane 1.65%, top 0.39%, die 1.31% | make measure-hold-share, release-4 |
-| plain channel width | at most 40 um | 39.84 um, both channels | make measure-channels, release-4 |
-| lane port groups, four placements | met | worst setup +0.288 ns (lane 0 kick), worst hold +0.175 ns (lane 0 capture, fast); all groups met | make measure-port-groups, release-4 |
-| scan shift flush | every chain | routed lane 2 chains, 1,782 flops; routed top 10 chains, 9,988 flops; pass | make check-scan-final, release-4 |
-| four-state reset simulation | no control output unknown | 0 of 1,036 cycles | make check-four-state, release-4 |
-| hand-off views, both levels | from the ECO databases | GDS, LEF, Liberty slow/typ/fast (one corner a session), netlist, SPEF, SDC of both modes written | make views, release-4 |
-| grow-damp capture and fit | measured against model and exact fit | table in runs/grow-damp.rst; 8 gate-level runs read the same 268 words as the RTL | make grow-damp-netlist, release-4 |
+| `make signoff` from a clean checkout | every step passes | 7 of 7 steps passed, 86 minutes | release-5, e747405 |
+| lane sign-off (whole run, both modes) | SIGNOFF PASS | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 30 checks | release-5, lane-release-3, e747405 |
+| top sign-off (whole run, both modes) | SIGNOFF PASS | SIGNOFF PASS, 31 checks; `--release` SIGNOFF PASS, 31 checks | release-5, top-release-3, e747405 |
+| bench runs pass at both levels | all 12 | 12 of 12 | release-5 |
+| samples per cycle (workload) | at least 4.0 | 4.000 | release-5 |
+| sample-to-kick latency | at most 12, constant | 12 in every run | release-5 |
+| crossing-bus latency | exactly 2 | 2 in every run | release-5 |
+| coverage | 90% lines and branches | pass at both levels | release-5; CI |
+| mutants caught | 26 of 30, 14 of 20 control | lane 30 of 30 and 20 of 20; top 29 of 30 and 18 of 20 (survivors in Known weaknesses) | release-5 |
+| lane setup and hold | 0 or better | +0.278 ns, +0.081 ns | release-5 |
+| lane utilization and aspect | 52% within 1.5 points, 1.6:1 | 52.09%, 1.604 | make measure-lane-area, release-5 |
+| lane die area (goal) | 1,365,000 to 1,465,000 um2 | 1,420,866 um2 | release-5 |
+| top setup and hold | 0 or better | +0.173 ns, +0.104 ns | release-5 |
+| top electrical, DRC, LVS, antenna | clean | pass | release-5 |
+| top die area (goal) | 6,930,000 to 7,430,000 um2 | 7,203,858 um2 | release-5 |
+| top static IR drop and power | at most 2% (top share) | pass; 250 mW | release-5 |
+| flat timing, both levels, both modes | met | setup +0.103 ns, hold +0.084 ns | make measure-flat-timing, release-5 |
+| clock insertion delay (flat) | at most 5.1 ns | 2.405 ns slow, 1.110 ns fast | make measure-clock, release-5 |
+| H-tree on Metal5 and TopMetal1 | every run on those layers | all eight nets; TopMetal1 378 to 467 um a trunk or tap net, Metal5 623 um an arm, 7 um of Metal2 a tap net into the lane pins | make measure-taps, release-5 |
+| tap-arrival spread | within 100 ps | 9.8 ps slow, 3.8 ps fast | make measure-taps, release-5 |
+| flat clock skew | at most 0.8 ns | 0.575 ns slow, 0.300 ns fast | make measure-clock, release-5 |
+| hold-buffer share | under 10% of cell area | lane 1.65%, top 0.29%, die 1.28% | make measure-hold-share, release-5 |
+| plain channel width | at most 40 um | 39.84 um, both channels | make measure-channels, release-5 |
+| lane port groups, four placements | met | worst setup +1.106 ns (lane 0 kick), worst hold +0.238 ns (lane 3 sum hop into the top, fast); all groups met | make measure-port-groups, release-5 |
+| scan shift flush | every chain | routed lane 2 chains, 1,782 flops; routed top 10 chains, 9,988 flops; pass | make check-scan-final, release-5 |
+| four-state reset simulation | no control output unknown | 0 of 1,036 cycles | make check-four-state, release-5 |
+| hand-off views, both levels | from the ECO databases | GDS, LEF, Liberty slow/typ/fast (one corner a session), netlist, SPEF, SDC of both modes written | make views, release-5 |
+| grow-damp capture and fit | measured against model and exact fit | table in runs/grow-damp.rst; gate-level runs read the same 268 words as the RTL | make grow-damp-netlist, release-5 |
 | random AXI stress case | bench passes | seeds 1 to 6 pass; the bench fails first on two faulty models | make stress, 4dd257d |
-| CI on a clean clone, empty HOME | pass | 4 passed, 0 failed, 10 minutes | .ci/run, 3a89b9c and 0885b20 |
+| CI on a clean clone, empty HOME | pass | 4 passed, 0 failed | .ci/run, e747405 |
 
 The CSV files of the project's own measurements are in runs/measure/, copied from build/measure/ as
 the measure targets wrote them, with an excerpt of the tap-arrival report. The grow-damp capture and
@@ -172,13 +180,20 @@ SPEF and the SDC of both modes) under build/views. Other targets: `make lane-pla
   linear within each octave and the mode grows by only 0.37 of an octave in GROW
   (runs/grow-damp.rst). The specification (Log magnitude) gives the bound: a rate fitted over part
   of an octave is scaled by -31% to +39%.
-- The H-tree's east taps arrive 54 ps after the west taps at the slow corner in release-4 (limit
-  100 ps; 60 ps in the databases of 6588c86). In the 6588c86 databases the cause was the router
-  taking the east branch net on a detour with more vias (runs/top-closure.rst); the routes of
-  release-4 were not examined for it. The tree is not routed ahead of the signal nets.
-- The top's hold margin in release-4 is +0.036 ns at the fast corner, against +0.080 ns in the
-  databases of 6588c86. The path is the scan hop from `u_nco/phase[22]` (clk, band tree, 0.97 ns)
-  straight into the scan input of `u_axi_slave/s_axi_rdata[25]` (axi_clk, through the AXI clock
-  gate, 1.16 ns): the capture clock is 0.18 ns late and the hop has no delay cell (sign-off's
-  fast-corner hold report of release-4). The top's chain order follows its placement, which
-  differs from that of the 6588c86 databases, where the worst hold path was another.
+- The H-tree's east taps arrive 9.8 ps after the west ones at the slow corner in release-5 (3.8 ps
+  at the fast corner; limit 100 ps). The wiring is mirrored; the extraction gives the east arm and
+  tap run 7 and 12 fF more than the west ones, from coupling to signal wires that are not mirrored
+  (runs/htree-preroute.rst).
+- The top's own trees take the clock from the last trunk run, above the centre buffer, so a
+  lane-to-top path shares the clock tree only down to that run's driver (design review H1). Flat hold
+  at the fast corner is +0.084 ns in release-5 and the worst port group +0.238 ns.
+- The top's scan chains keep each clock tree's flops together, latest tree first by its mean arrival
+  at the fast corner; a single hop between trees can still see a capture flop later than its launch
+  flop, and no lockup latch guards it (design review H2). Sign-off times every hop's hold at both
+  corners: +0.104 ns at the fast corner, on a hop inside the band tree.
+- The H-tree's RMS and peak currents are not checked, since the technology LEF gives only average
+  current limits (design review H5); the branch buffers' outputs carry about 0.8 mA RMS on four Via1
+  cuts.
+- The H-tree wiring check takes a via or a Metal1 to Metal4 shape within 6 um of a pin as pin access,
+  so it would not see a stack moved off its pin by a few um (design review H3); the buffers are
+  placed LOCKED and marked don't-touch, and LVS checks the connections.
