@@ -84,7 +84,7 @@ corner for hold, with 5% OCV and 0.25 ns setup uncertainty, on sign-off's extrac
 | hand-off views, both levels | from the ECO databases | GDS, LEF, Liberty slow/typ/fast (one corner a session), netlist, SPEF, SDC of both modes written | make views, release-5 |
 | grow-damp capture and fit | measured against model and exact fit | table in runs/grow-damp.rst; gate-level runs read the same 268 words as the RTL | make grow-damp-netlist, release-5 |
 | random AXI stress case | bench passes | seeds 1 to 6 pass; the bench fails first on two faulty models | make stress, 4dd257d |
-| CI on a clean clone, empty HOME | pass | 4 passed, 0 failed | .ci/run, e747405 |
+| CI on a clean clone, empty HOME | pass | 4 passed, 0 failed, 10 minutes | .ci/run, e747405 and c26a573 |
 
 The CSV files of the project's own measurements are in runs/measure/, copied from build/measure/ as
 the measure targets wrote them, with an excerpt of the tap-arrival report. The grow-damp capture and
