@@ -3,7 +3,7 @@ PYTHON ?= python3
 PYTHON_EXE ?= /opt/eda/bin/python3
 export TMPDIR := /tmp
 
-.PHONY: all cases model-study ci ci-function ci-lane ci-early signoff lane-signoff top-signoff lane-built levels-signoff \
+.PHONY: all cases model-study ci ci-function ci-lane ci-early ci-eco signoff lane-signoff top-signoff lane-built levels-signoff \
   check-scan-final clean FORCE
 
 all: ci
@@ -23,6 +23,9 @@ include flow/measure.mk
 include flow/grow_damp.mk
 include flow/stress.mk
 include flow/views.mk
+include flow/eco.mk
+include flow/eco_function.mk
+include flow/eco_grow_damp.mk
 
 # bench vectors from the reference model
 cases:
@@ -48,8 +51,16 @@ ci-early: lane-place top-synth
 	signoff run signoff/bbfb_lane.toml -j 4 --early build/lane/3_4_detail_place.odb --out build/signoff/lane_early
 	signoff run signoff/bbfb_top.toml -j 4 --early $(TOP_NETLIST) --out build/signoff/top_early
 
+# the log-magnitude ECO on its patched copy: the model's targets, the unit testbench, then bench,
+# coverage and mutants of both ECO configurations
+ci-eco: eco-designs eco-cases eco-model-check eco-unit
+	signoff run signoff/bbfb_lane_eco.toml -j 4 --only lock,design,bench,coverage --out build/signoff/lane_eco_function
+	signoff run signoff/bbfb_top_eco.toml -j 4 --only lock,design,bench,coverage --out build/signoff/top_eco_function
+	signoff run signoff/bbfb_lane_eco.toml -j 8 --only mutants --out build/signoff/lane_eco_mutants
+	signoff run signoff/bbfb_top_eco.toml -j 8 --only mutants --out build/signoff/top_eco_mutants
+
 # every step runs; any failure fails ci
-CI_STEPS = ci-function ci-lane ci-early stress
+CI_STEPS = ci-function ci-lane ci-early stress ci-eco
 
 ci:
 	@passed=0; failed=0; \
@@ -64,7 +75,8 @@ ci:
 # hand-off views and the grow-damp case on the netlists; every step runs, and the verdicts stand in
 # build/signoff, build/checks, build/measure, build/views and runs/grow-damp.rst
 SIGNOFF_JOBS ?= 12
-SIGNOFF_STEPS = lane-built levels-signoff check-scan-final check-four-state measure views grow-damp-netlist
+SIGNOFF_STEPS = lane-built levels-signoff check-scan-final check-four-state measure views grow-damp-netlist \
+  eco-built eco-signoff eco-checks
 
 # the lane to its views first, so that the top's make finds them when it starts; then the lane's
 # sign-off runs beside the top's flow and sign-off

@@ -311,3 +311,26 @@ a lane change                                    the lane's own sign-off against
 the top's floorplan (band, lane placements)      the sum hops and the lane-to-top groups at the
                                                  four placements, and the tap arrivals
 ===============================================  ===============================================
+
+Release 1.2
+===========
+
+Release 1.2 corrects the lane's log magnitude (specification, Log magnitude). It is an ECO of
+release 1.1's routed lane, and the top's database is release 1.1's, unchanged.
+
+=====================================  ==========================================================
+item                                   change from release 1.1
+=====================================  ==========================================================
+ports, pins, pin order, outline        none, at both levels
+port budgets and the lane's abstract   none; the lane's LEF is equal to release 1.1's
+top database                           none; the top's GDS holds the patched lane
+lane GDS, netlist, SPEF, Liberty       new; ``bbfb_lane`` holds the log-magnitude table
+fit words and capture bytes            the log magnitude m gains c(f), so the growth fit and
+                                       the captured log magnitude read from 0 to 22 LSBs of m
+                                       higher than release 1.1 for the same I and Q
+=====================================  ==========================================================
+
+The databases of release 1.2 are build/eco/lane/7_2_eco.odb and build/eco/top/7_1_eco.odb, and
+``make eco-views`` writes their views to build/eco/views/. A chip that holds release 1.1 takes the
+new GDS and views of both levels and times again as for new views of either level. Release 1.1
+stays buildable, and ``make`` writes both releases.

@@ -166,12 +166,103 @@ From ai = abs(I') and aq = abs(Q') (17-bit unsigned, abs(-32768) = 32768):
 
   mag = max + floor(min / 4) + floor(min / 8).
 
-If mag is 0, m = 0. Otherwise p is the position of the leading one, f is the 8 bits below it
-(zero-filled where fewer exist) and m = 256 p + f. m is unsigned Q5.8 in 13 bits (0 to 16.996 log2
-units). Since mag is at most 45,056, p is at most 15 and m at most 15.375. The capture byte of the
-log magnitude is min(255, floor(m / 16)) (Q4.4), which reaches at most 246.
+mag reaches every value from 0 to 45,056 except 45,055. If mag is 0, m = 0. Otherwise p is the
+position of the leading one, f is the 8 bits below it (zero-filled where fewer exist) and
 
-m is linear in mag within each octave, so it lies at most 0.09 log2 units below log2(mag) (0.086
+  m = 256 p + f + c(f),
+
+where c is a table of 256 unsigned 5-bit entries indexed by f, close to 256 log2(1 + f/256) - f (0 to
+22.03). The hardware table holds the 9-bit sum f + c(f), so that only its ninth bit is added to p, and
+the table is followed by a 4-bit increment instead of a 12-bit addition. Only f = 255 carries
+(c(255) = 1), which gives the same m as the first value of the next octave. m has
+an LSB of 2^-8 log2 units and is carried in 12 bits (Q4.8). The largest mag, 45,056, has p = 15 and
+f = 96, so m is at most 3,958 (15.461, against log2(45,056) = 15.459). The capture byte of the log
+magnitude is min(255, floor(m / 16)) (Q4.4), which reaches at most 247, so the clamp never acts.
+
+The table is the one that follows. Entry 0 is 0, so that mag 0 and mag 1 both give m = 0. The other
+entries start at the nearest integer to 256 log2(1 + f/256) - f + 1/4. A descent then visits f = 1 to
+255 in turn and tries each entry one LSB up, then one LSB down. A move is kept when it lowers the
+largest rate error of target 2 over its whole sweep, keeps the entry within 0 to 31, keeps
+m - 256 log2(mag) within 1.75 LSB for every mag up to 45,056 and keeps m non-decreasing in mag
+(c(f+1) >= c(f) - 1 and c(255) <= c(0) + 1). Passes repeat until one keeps no move.
+``correction_table()`` of the reference model carries out this rule, and the RTL holds its result.
+
+::
+
+  f      +0  +1  +2  +3  +4  +5  +6  +7  +8  +9 +10 +11 +12 +13 +14 +15
+    0     0   1   1   2   2   2   3   3   4   4   4   5   5   6   6   6
+   16     7   7   7   8   8   8   9   9   9  10  10  10  11  11  11  11
+   32    12  12  12  13  13  13  13  14  14  14  14  15  15  15  15  16
+   48    15  16  16  16  17  17  17  17  17  18  18  18  19  18  18  18
+   64    19  19  19  19  19  19  20  20  20  20  20  20  20  20  21  21
+   80    21  21  21  21  21  22  21  21  21  22  21  21  22  21  22  22
+   96    22  22  22  22  22  22  22  22  22  22  23  23  22  23  22  22
+  112    22  22  23  22  22  22  22  22  23  22  22  22  22  22  22  22
+  128    22  22  22  22  22  22  22  22  22  22  21  21  21  21  21  21
+  144    21  21  21  21  21  21  21  20  20  20  20  20  20  20  20  20
+  160    20  19  19  19  19  19  19  19  19  18  18  18  18  18  18  18
+  176    18  17  17  16  17  16  17  16  16  16  16  16  16  15  15  15
+  192    15  15  15  14  14  14  14  14  13  13  13  12  13  12  12  12
+  208    12  12  11  11  11  11  10  10  10  10   9  10   9   9   9   9
+  224     8   8   8   8   7   7   7   7   7   6   6   5   5   5   4   4
+  240     5   4   3   4   3   3   3   3   2   1   2   2   1   1   1   1
+
+Two terms make up the error m - 256 log2(mag). For p above 8, dropping the bits of mag below f
+lowers m by less than 256 log2(1 + 1/(256 + f)), which is 1.440 LSB at f = 0 and 0.722 at f = 255.
+For p of 8 and below, f is exact. The table's rounding, c(f) - (256 log2(1 + f/256) - f), lies
+between -0.916 (f = 249) and +1.232 (f = 60). Together they give the measured range of target 1. The
+mean loss from truncation grows with the number of dropped bits towards 185 / (256 + f) LSB, so
+for large p it steps from 0.36 to 0.72 LSB at every octave boundary. With one dropped bit (p = 9) it
+is half that. The nearest-integer table (256 log2(1 + f/256) - f rounded) keeps
+target 1 at -1.863 to +0.499 LSB, but that step, with its rounding pattern, biases a rate fitted
+over 1/8 octave by up to -2.18%. The descent shapes the rounding so that this bias stays within
+target 2.
+
+A rate is compared over stretches of exponential growth sampled at 256 equal steps:
+mag_k = floor(x0 2^(S k / 255)) for k = 0 to 255, in double precision. The start x0 = 2^(8 + j/256)
+runs over j = 0 to 2,047, every 1/256 octave from 256 to 2^16, and the span S is 1/8, 1/4, 1/2 and 1
+octave. The rate error of a stretch is the least-squares slope of m against k divided by the slope of
+256 log2(mag_k) against k, minus 1. Stretches that end above 45,056 take m from the same rule (p up
+to 16), so that every octave is swept whole.
+
+.. list-table:: Log magnitude targets (``make eco-model-check``, ``make eco-unit``)
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+   * - 1: m - 256 log2(mag) for every mag from 1 to 45,056
+     - within 2 LSB
+     - -1.673 (mag 39,039) to +1.232 (mag 316)
+   * - 2: rate error over 1/8 octave
+     - within 2%
+     - -0.78% to +0.81%
+   * - 2: rate error over 1/4 octave
+     - within 2%
+     - -0.46% to +0.50%
+   * - 2: rate error over 1/2 octave
+     - within 2%
+     - -0.34% to +0.27%
+   * - 2: rate error over 1 octave
+     - within 2%
+     - -0.17% to +0.11%
+
+Target 2 holds from mag = 256 up, which is an oscillation of about 2 ADC LSB at the lane's input.
+Below 256, f has fewer than 8 significant bits and a stretch of 1/8 octave holds fewer than 24
+values of mag, so rates fitted there are coarser (-2.6% over 1/8 octave from mag 79). The capture
+byte has a step of 1/16 log2 unit and is not meant for rate fits over less than about one octave.
+The figures of target 2 come from the start points that the table was chosen on. Between them the
+rate error over 1/8 octave reaches about 1.2%.
+
+``make eco-model-check`` measures both targets on the reference model. ``make eco-unit`` drives the
+log magnitude module with one I and Q pair for each of the 45,056 reachable values of mag and
+requires ``log_magnitude`` and ``log_byte`` to equal the model's values in every one.
+
+The correction c(f) is the functional change of release 1.2, and release 1.1 lacks it. Its m is
+256 p + f, at most 15.375 log2 units, and its capture byte reaches at most 246. The rest of this
+section describes release 1.1's m.
+
+In release 1.1, m is linear in mag within each octave, so it lies at most 0.09 log2 units below log2(mag) (0.086
 from the octave's chord and 2^-8 from dropping the bits below f), and its slope against log2(mag) is
 (1 + f/256) ln 2, which runs from 0.69 at the bottom of an octave to 1.39 at its top. A growth or
 damping rate fitted to m is therefore exact only on average over whole octaves. Over part of an
@@ -526,8 +617,8 @@ lane's ``warmup`` status is the warm flag of the sample in L2.
 Fit formats
 ===========
 
-The formats follow from the longest fit, 65,535 turns (n = 0 to 65,534). The log magnitude m is
-Q5.8 (LSB 2^-8, 0 to 17 log2 units). The intercept a has LSB 2^-10 in 16 bits, a range of plus or minus
+The formats follow from the longest fit, 65,535 turns (n = 0 to 65,534). The log magnitude m has
+an LSB of 2^-8 and stays below 16 log2 units (Q4.8 in 12 bits). The intercept a has LSB 2^-10 in 16 bits, a range of plus or minus
 32 log2 units, with two bits below m's LSB. The slope b has LSB 2^-20 log2 units per turn, a range of
 plus or minus 0.03125 per turn, which is an e-folding growth time of 46 turns at the limit. One LSB of
 b over the longest fit moves a + b n by 0.0625. The product b n is 32-bit signed with LSB 2^-20. The

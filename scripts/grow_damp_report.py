@@ -7,13 +7,25 @@ import re
 import struct
 import subprocess
 import sys
+import tempfile
 import textwrap
 import zlib
 
 import numpy as np
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-sys.path.insert(0, str(ROOT / "model"))
+
+
+# the model and case generator of a patched copy (--copy) take the place of the project's
+def source_root():
+    parser = argparse.ArgumentParser(add_help=False)
+    parser.add_argument("--copy", type=pathlib.Path)
+    known, _ = parser.parse_known_args()
+    return known.copy.resolve() if known.copy is not None else ROOT
+
+
+SOURCE = source_root()
+sys.path.insert(0, str(SOURCE / "model"))
 
 import bbfb_model as model  # noqa: E402
 import cases  # noqa: E402
@@ -22,12 +34,15 @@ import mode_study  # noqa: E402
 import timing  # noqa: E402
 from scenario import DAMP_TAPS, GROW_TAPS, TURN  # noqa: E402
 
-CASE = ROOT / "tests" / "cases" / "grow_damp.py"
+CASE = SOURCE / "tests" / "cases" / "grow_damp.py"
 READ_LINE = re.compile(r"^read op (\d+) 0x([0-9a-f]{4}) ([0-9a-f]{8}) (\d+)$")
+FIGURE_LINE = re.compile(r"^FIGURE growth_rate_error_pct (\S+)$")
 WALLTIME = re.compile(r"walltime ([0-9.]+) s")
 
 # the demodulator follows a change of rate with a time constant of 16 turns
 SETTLE = 32
+# the log-magnitude ECO: each fit within 2% of the exact fit of the floating-point log2
+ECO_LIMIT_PCT = 2.0
 LN2 = math.log(2.0)
 
 
@@ -152,10 +167,12 @@ def measure(case, result, reads):
             "exact_a": exact_a * 1024, "exact_b": exact_b * 2 ** 20,
             "spread_a": spread_a[entry], "spread_b": spread_b[entry],
             "fit": signed16(word >> 16) * 2.0 ** -20 * LN2, "exact": exact_b * LN2,
+            "true_fit": least_squares(np.arange(len(grow_turns)), true_log[grow_turns, entry])[1] * LN2,
         }
         for phase in ("grow", "damp"):
             turns = captured[phase]
             row["capture_" + phase] = least_squares(turns, records[(turns - case.grow) // every, entry] / 16.0)[1] * LN2
+            row["true_capture_" + phase] = least_squares(turns, true_log[turns, entry])[1] * LN2
             turns = settled[phase]
             row["settled_" + phase] = least_squares(turns, magnitude[turns, entry] / 256.0)[1] * LN2
             row["true_" + phase] = least_squares(turns, true_log[turns, entry])[1] * LN2
@@ -332,12 +349,12 @@ def fill(text):
     return "\n\n".join(blocks)
 
 
-def netlist_paragraph(netlist_logs, reads):
+def netlist_paragraph(netlist_logs, reads, target=None):
     """The gate-level runs of the same case, each of which must pass and read what the RTL read."""
     if not netlist_logs:
         return ("The case is not among the twelve runs of design.json, the most that the bench check allows, so "
-                "the coverage, mutant and gate-level checks of the sign-off runs leave it out, and ``make "
-                "grow-damp`` runs it on the RTL only.")
+                "the coverage, mutant and gate-level checks of the sign-off runs leave it out, and ``%s`` "
+                "runs it on the RTL only." % (target or "make grow-damp"))
     for path in netlist_logs:
         netlist_reads = read_log(path)[0]
         if netlist_reads != reads:
@@ -348,16 +365,16 @@ def netlist_paragraph(netlist_logs, reads):
     folders = sorted({str(path.parent.parent.resolve().relative_to(ROOT.resolve())) if path.is_absolute()
                       else str(path.parent.parent) for path in netlist_logs})
     return ("The case is not among the twelve runs of design.json, the most that the bench check allows, so "
-            "the coverage and mutant checks of the sign-off runs leave it out. ``make grow-damp-netlist`` "
+            "the coverage and mutant checks of the sign-off runs leave it out. ``%s`` "
             "also runs it through sign-off's zero-delay gate-level check on the synthesis netlist and the "
             "final netlist of the top with the lanes' netlists, from three random starts and from all ones: "
             "%d runs, each of which passed and read the same %d AXI words as the RTL run, so the table and "
             "the plot hold for them too (logs under %s)."
-            % (len(netlist_logs), len(reads), ", ".join(folders)))
+            % (target or "make grow-damp-netlist", len(netlist_logs), len(reads), ", ".join(folders)))
 
 
 def write_outputs(case, data, out, log, verdict, walltime, summary, kicks_compared, study, netlist="",
-                  netlist_run=False):
+                  netlist_run=False, target=None):
     rows = data["rows"]
     out.mkdir(parents=True, exist_ok=True)
     columns = ["bunch", "lane", "slot", "a", "b", "exact a", "exact b", "b - exact b", "dither std of b",
@@ -497,7 +514,8 @@ Not checked
 
 {netlist} The mode study's second mode is not excited, and the grow set's damping of other modes
 is not measured.
-""".format(netlist=netlist, target="make grow-damp-netlist" if netlist_run else "make grow-damp",
+""".format(netlist=netlist,
+        target=target or ("make grow-damp-netlist" if netlist_run else "make grow-damp"),
         records=model.RECORDS, mode=case_module.MODE, tune=case_module.TUNE, growth=mode_study.NATURAL_GROWTH,
         amplitude=case_module.AMPLITUDE, gain=mode_study.KICK_GAIN, compared=kicks_compared,
         damp1=case_module.DAMP1, grow=case_module.GROW, damp2=case_module.DAMP2, every=every,
@@ -513,6 +531,223 @@ is not measured.
     (out / "grow-damp.rst").write_text(fill(text))
 
 
+def bench_verdict(run):
+    if not run.is_file():
+        raise Failure("no signoff report %s" % run)
+    verdict = json.loads(run.read_text())["checks"]["bench"]["status"].upper()
+    if verdict != "PASS":
+        raise Failure("the bench check of %s is %s" % (run, verdict))
+    return verdict
+
+
+def goal_status(run):
+    """Status of the goal on the bench's growth-rate figure, where the run judged its goals."""
+    if run is None:
+        return "was not judged"
+    goals = json.loads(run.read_text())["checks"].get("goals")
+    items = [item for item in goals["items"] if item["name"].startswith("bench_growth_rate_error_pct")] if goals else []
+    if not items:
+        return "was not judged"
+    return "passed" if all(item["status"] == "pass" for item in items) else "failed"
+
+
+def bench_figure(log):
+    figures = [match.group(1) for match in map(FIGURE_LINE.match, log.read_text().splitlines()) if match]
+    return float(figures[-1]) if figures else None
+
+
+def relative(path):
+    return path.resolve().relative_to(ROOT.resolve()) if path.is_absolute() else path
+
+
+def percent(value, exact):
+    return 100.0 * (value / exact - 1.0)
+
+
+def eco_figures(release, eco):
+    """Each fit against the exact fit of the floating-point log2 on its own turns."""
+    for old, new in zip(release, eco):
+        for key in ("true_fit", "true_capture_grow", "true_capture_damp"):
+            if old["bunch"] != new["bunch"] or not math.isclose(old[key], new[key], rel_tol=1e-9):
+                raise Failure("the exact fits differ between the release 1.1 and the ECO runs (bunch %d, %s), "
+                              "so the two runs do not hold the same case" % (new["bunch"], key))
+
+    def mean(rows, key):
+        return float(np.mean([row[key] for row in rows]))
+
+    figures = {}
+    for name, rows in (("release", release), ("eco", eco)):
+        lane = [percent(row["fit"], row["true_fit"]) for row in rows]
+        worst = max(range(len(rows)), key=lambda index: abs(lane[index]))
+        figures[name] = {
+            "lane": lane, "worst": lane[worst], "worst_bunch": rows[worst]["bunch"],
+            "lane_mean": percent(mean(rows, "fit"), mean(rows, "true_fit")),
+            "capture_grow": percent(mean(rows, "capture_grow"), mean(rows, "true_capture_grow")),
+            "capture_damp": percent(mean(rows, "capture_damp"), mean(rows, "true_capture_damp")),
+            "capture_grow_bunches": [percent(row["capture_grow"], row["true_capture_grow"]) for row in rows],
+            "capture_damp_bunches": [percent(row["capture_damp"], row["true_capture_damp"]) for row in rows],
+        }
+    return figures
+
+
+def eco_misses(figures):
+    eco = figures["eco"]
+    misses = []
+    if abs(eco["worst"]) > ECO_LIMIT_PCT:
+        misses.append("the lane fit of GROW of bunch %d is %+.2f%% from the exact fit" % (eco["worst_bunch"], eco["worst"]))
+    for key, name in (("capture_grow", "GROW"), ("capture_damp", "DAMP2")):
+        if abs(eco[key]) > ECO_LIMIT_PCT:
+            misses.append("the mean capture fit of %s is %+.2f%% from the exact fit" % (name, eco[key]))
+    return misses
+
+
+def eco_section(case, release, eco, figures, misses, runs):
+    every = case_module.EVERY
+    after = "every %dth turn from %d turns after the switch" % (every, SETTLE)
+    table = ["   * - fit", "     - turns", "     - exact", "     - release 1.1", "     - error", "     - ECO",
+             "     - error"]
+    for name, turns, key, exact, errors in (
+            ("lane fit of GROW", "every turn of GROW", "fit", "true_fit", "lane_mean"),
+            ("capture fit of GROW", after, "capture_grow", "true_capture_grow", "capture_grow"),
+            ("capture fit of DAMP2", after, "capture_damp", "true_capture_damp", "capture_damp")):
+        table += ["   * - " + name, "     - " + turns,
+                  "     - " + number(np.mean([row[exact] for row in eco])),
+                  "     - " + number(np.mean([row[key] for row in release])),
+                  "     - %+.2f%%" % figures["release"][errors],
+                  "     - " + number(np.mean([row[key] for row in eco])),
+                  "     - %+.2f%%" % figures["eco"][errors]]
+    bunches = ["   * - bunch", "     - exact b", "     - release 1.1 b", "     - error", "     - ECO b",
+               "     - error"]
+    for index, (old, new) in enumerate(zip(release, eco)):
+        bunches += ["   * - %d" % new["bunch"], "     - %.1f" % (new["true_fit"] / LN2 * 2 ** 20),
+                    "     - %d" % old["b"], "     - %+.2f%%" % figures["release"]["lane"][index],
+                    "     - %d" % new["b"], "     - %+.2f%%" % figures["eco"]["lane"][index]]
+    spread = {key: (min(figures["eco"][key + "_bunches"]), max(figures["eco"][key + "_bunches"]))
+              for key in ("capture_grow", "capture_damp")}
+    outcome = ("The ECO meets all three limits." if not misses
+               else "The ECO misses the limit: %s." % "; ".join(misses))
+    fit_equal = sum(row["a"] == row["model_a"] and row["b"] == row["model_b"] for row in eco)
+    text = """Log-magnitude ECO
+=================
+
+The ECO corrects the log magnitude m within each octave (specification, Log magnitude). The bench
+runs this case on the patched RTL with the vectors of the patched model, and on the RTL of release
+1.1 with the vectors of its own model. Both runs use the patched bench, which compares the lane fit's
+b of every selected bunch with the exact least-squares slope of the floating-point log2 of the
+magnitude of I and Q over the same turns, written by the case generator, and prints the error of the
+worst bunch as ``FIGURE growth_rate_error_pct``. The ECO leaves I and Q as they were, and the exact
+fits of both runs are equal.
+
+Each fit must lie within {limit:.0f}% of the exact fit on its own turns: the lane fit of GROW for every
+bunch, as the sign-off goal on the bench figure holds it, and the capture fits of GROW and DAMP2 as
+the mean over the {count} bunches. A capture byte has a step of 1/16 log2 units, so the capture fit of
+one bunch also depends on where its turns cross the steps. On the ECO these fits lie {grow_low:+.2f}% to
+{grow_high:+.2f}% (GROW) and {damp_low:+.2f}% to {damp_high:+.2f}% (DAMP2) from the exact fits.
+
+.. list-table:: Rates against the exact fits, 1e-3 per turn (means over the {count} bunches)
+   :header-rows: 1
+
+{table}
+
+.. list-table:: Lane fit of each bunch over GROW, b in LSBs of 2^-20 log2 units per turn
+   :header-rows: 1
+
+{bunches}
+
+{outcome} The bench figure is {release_figure} on release 1.1 (bunch {release_bunch}) and
+{eco_figure} on the ECO (bunch {eco_bunch}). The sign-off goal of -2.0 to 2.0 on it {release_goal} in
+the release 1.1 run and {eco_goal} in the ECO run. The ECO RTL reproduces the patched model bit for bit:
+its a and b equal the model's for {fit_equal} of {count} bunches and its capture bytes for {bytes_equal:,} of
+{byte_count:,}.
+
+The release 1.1 figures of this section and of the sections above come from the run in
+{release_log} (bench check {release_verdict}), the ECO figures from the run in {eco_log} (bench check
+{eco_verdict}). Both were made by ``{target}`` with ``signoff run`` and the bench reduced to this case.
+The exact fits are computed from the patched model's I and Q. {netlist}
+""".format(limit=ECO_LIMIT_PCT, count=len(eco), grow_low=spread["capture_grow"][0],
+           grow_high=spread["capture_grow"][1], damp_low=spread["capture_damp"][0],
+           damp_high=spread["capture_damp"][1], table="\n".join(table), bunches="\n".join(bunches),
+           outcome=outcome, release_figure=runs["release_figure"], release_bunch=figures["release"]["worst_bunch"],
+           eco_figure=runs["eco_figure"], eco_bunch=figures["eco"]["worst_bunch"],
+           release_goal=runs["release_goal"], eco_goal=runs["eco_goal"], fit_equal=fit_equal,
+           bytes_equal=runs["bytes_equal"], byte_count=runs["byte_count"], release_log=runs["release_log"],
+           release_verdict=runs["release_verdict"], eco_log=runs["eco_log"], eco_verdict=runs["eco_verdict"],
+           target=runs["target"], netlist=runs["netlist"])
+    return fill(text)
+
+
+def release_measurement(arguments):
+    """The release 1.1 run, measured with the project's own model and case generator in a process of
+    its own, which also writes the release 1.1 document, table and plot."""
+    with tempfile.TemporaryDirectory() as folder:
+        rows = pathlib.Path(folder) / "rows.json"
+        command = [sys.executable, str(pathlib.Path(__file__).resolve()), "--log", str(arguments.release_log),
+                   "--cases", str(arguments.release_cases), "--out", str(arguments.out), "--rows", str(rows)]
+        if arguments.release_run is not None:
+            command += ["--run", str(arguments.release_run)]
+        if arguments.target is not None:
+            command += ["--target", arguments.target]
+        done = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
+        if done.returncode != 0:
+            raise Failure("release 1.1 run: %s%s" % (done.stdout.strip().replace("GROW DAMP FAIL: ", ""),
+                                                      done.stderr.strip()[-400:]))
+        return json.loads(rows.read_text())
+
+
+def write_rows(path, rows):
+    def plain(value):
+        return value.item() if isinstance(value, np.generic) else value
+
+    path.write_text(json.dumps([{key: plain(value) for key, value in row.items()} for row in rows]))
+
+
+def eco_report(arguments):
+    """The ECO run beside the release 1.1 run of the same case, checked against the exact fits."""
+    arguments.target = arguments.target or "make eco-grow-damp"
+    reads = read_log(arguments.log)[0]
+    eco_verdict = bench_verdict(arguments.run) if arguments.run is not None else "not given"
+    release_verdict = bench_verdict(arguments.release_run) if arguments.release_run is not None else "not given"
+    case = case_module.build()
+    result = model.simulate(case.stimulus, case.operations)
+    check_case_files(case, arguments.cases / case.name)
+    rates = arguments.cases / case.name / case_module.RATE_FILE
+    if not rates.is_file() or rates.read_text().splitlines() != case_module.rate_lines(case, result):
+        raise Failure("%s is not the case generator's present output" % rates)
+    beam_check(case, result)
+    data = measure(case, result, reads)
+    netlist = netlist_paragraph(arguments.netlist_log, reads, arguments.target) if arguments.netlist_log else ""
+    release = release_measurement(arguments)
+    figures = eco_figures(release, data["rows"])
+
+    # the bench's own figure must be the one computed here
+    for name, log in (("release", arguments.release_log), ("eco", arguments.log)):
+        figure = bench_figure(log)
+        if figure is None:
+            raise Failure("%s prints no FIGURE growth_rate_error_pct" % log)
+        if abs(figure - figures[name]["worst"]) > 0.006:
+            raise Failure("%s prints growth_rate_error_pct %.2f, the exact fits give %.2f"
+                          % (log, figure, figures[name]["worst"]))
+
+    misses = eco_misses(figures)
+    runs = {
+        "release_figure": "%+.2f%%" % figures["release"]["worst"], "eco_figure": "%+.2f%%" % figures["eco"]["worst"],
+        "release_goal": goal_status(arguments.release_run), "eco_goal": goal_status(arguments.run),
+        "bytes_equal": int((data["records"] == data["model_records"]).sum()), "byte_count": data["records"].size,
+        "release_log": relative(arguments.release_log), "eco_log": relative(arguments.log),
+        "release_verdict": release_verdict, "eco_verdict": eco_verdict,
+        "target": arguments.target, "netlist": netlist,
+    }
+    document = arguments.out / "grow-damp.rst"
+    text = document.read_text()
+    heading = "\nRun\n===\n"
+    if heading not in text:
+        raise Failure("%s has no Run section" % document)
+    section = eco_section(case, release, data["rows"], figures, misses, runs)
+    document.write_text(text.replace(heading, "\n" + section + "\n" + heading, 1))
+    if misses:
+        raise Failure("ECO: %s" % "; ".join(misses))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--log", required=True, type=pathlib.Path)
@@ -521,27 +756,33 @@ def main():
     parser.add_argument("--out", required=True, type=pathlib.Path)
     parser.add_argument("--netlist-log", nargs="*", default=[], type=pathlib.Path,
                         help="gate-level runs of the same case, which must read what the RTL read")
+    parser.add_argument("--copy", type=pathlib.Path,
+                        help="patched copy whose model and case generator made the run in --log")
+    parser.add_argument("--release-log", type=pathlib.Path,
+                        help="release 1.1 run of the same case, set beside the ECO run in --log")
+    parser.add_argument("--release-run", type=pathlib.Path, help="report.json of the release 1.1 run")
+    parser.add_argument("--release-cases", default=ROOT / "build" / "cases", type=pathlib.Path)
+    parser.add_argument("--target", help="make target named in the document")
+    parser.add_argument("--rows", type=pathlib.Path, help="also writes the measurement of each bunch here")
     arguments = parser.parse_args()
 
     try:
-        reads, walltime, summary = read_log(arguments.log)
-        verdict = "not given"
-        if arguments.run is not None:
-            if not arguments.run.is_file():
-                raise Failure("no signoff report %s" % arguments.run)
-            verdict = json.loads(arguments.run.read_text())["checks"]["bench"]["status"].upper()
-            if verdict != "PASS":
-                raise Failure("the bench check of %s is %s" % (arguments.run, verdict))
-        case = case_module.build()
-        result = model.simulate(case.stimulus, case.operations)
-        check_case_files(case, arguments.cases / case.name)
-        kicks_compared = beam_check(case, result)
-        data = measure(case, result, reads)
-        study = [mode_study.growth_rates(mode_study.run(np.array(taps)))[1] for taps in (DAMP_TAPS, GROW_TAPS)]
-        netlist = netlist_paragraph(arguments.netlist_log, reads)
-        log = arguments.log.resolve().relative_to(ROOT.resolve()) if arguments.log.is_absolute() else arguments.log
-        write_outputs(case, data, arguments.out, log, verdict, walltime, summary, kicks_compared, study,
-                      netlist, bool(arguments.netlist_log))
+        if arguments.release_log is not None:
+            eco_report(arguments)
+        else:
+            reads, walltime, summary = read_log(arguments.log)
+            verdict = bench_verdict(arguments.run) if arguments.run is not None else "not given"
+            case = case_module.build()
+            result = model.simulate(case.stimulus, case.operations)
+            check_case_files(case, arguments.cases / case.name)
+            kicks_compared = beam_check(case, result)
+            data = measure(case, result, reads)
+            study = [mode_study.growth_rates(mode_study.run(np.array(taps)))[1] for taps in (DAMP_TAPS, GROW_TAPS)]
+            netlist = netlist_paragraph(arguments.netlist_log, reads, arguments.target)
+            write_outputs(case, data, arguments.out, relative(arguments.log), verdict, walltime, summary,
+                          kicks_compared, study, netlist, bool(arguments.netlist_log), arguments.target)
+            if arguments.rows is not None:
+                write_rows(arguments.rows, data["rows"])
     except Failure as failure:
         print("GROW DAMP FAIL: %s" % failure)
         return 1

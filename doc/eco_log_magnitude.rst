@@ -1,0 +1,96 @@
+Log-magnitude ECO
+=================
+
+Release 1.2 is release 1.1 with one functional change in the lane: the log magnitude m gains the
+correction c(f) of its fraction (specification, Log magnitude). The change is made as an ECO on
+release 1.1's routed lane, so that every other cell, wire and view of both levels stays as signed
+off. Release 1.1's RTL, model, bench and flow scripts stay unchanged, and ``make`` still rebuilds its
+databases.
+
+Change
+------
+
+Only ``bbfb_log_magnitude`` changes. The 256-entry table gives f + c(f) as a 9-bit value, so the
+cycle that ends in the L7 register holds the leading-one search, the normalising shift, the table
+and a 4-bit increment of the exponent by the table's carry, where release 1.1 had the search and the
+shift alone. No register is added or removed, and ports, formats, latency and the stage table are
+unchanged. The registers whose next state changes are ``log_magnitude[11:0]`` (L7), and the only
+output whose function changes is ``log_byte[7:0]``, which the lane registers as ``capture_data`` in
+L7.
+
+Patches
+-------
+
+Every change to a frozen source is a patch in ``eco/``. ``make eco-copy`` copies the sources to
+``build/eco/repo`` and applies the patches in name order.
+
+==============================  ==============================================================
+patch                           content
+==============================  ==============================================================
+10-log-magnitude-rtl            the table and the increment in ``bbfb_log_magnitude``
+20-log-magnitude-model          the same table in the reference model, and the model's check
+                                of the error and rate targets
+30-log-magnitude-bench          a unit testbench of the module over every reachable mag
+40-grow-damp-figure             the grow-damp run prints the lane fit's rate error against
+                                the exact fit that the case generator writes
+==============================  ==============================================================
+
+Lane
+----
+
+The ECO runs as scripted stages on the lane, each redone when the content of its inputs changes.
+
+#. Synthesis of the patched RTL from the copy's root with the lane's synthesis settings. The
+   resulting netlist (``build/eco/lane/1_2_yosys.v``) takes the new ``bbfb_log_magnitude`` module
+   and keeps release 1.1's synthesis of every other module. Synthesis of the whole patched design
+   restructures the filter and the sum hop, whose RTL is unchanged, because the gates are numbered
+   in elaboration order. Release 1.1's netlist of those modules is the same RTL synthesised with
+   the same settings.
+#. ``scripts/eco_cones.py`` compares the module in both netlists, endpoint by endpoint. It takes
+   the fan-in cones of ``log_magnitude[*]`` and ``log_byte[*]`` from the new netlist, back to the
+   ``magnitude`` registers, with the layout's names for registers and output nets, and it stops
+   if a register was added or removed. Register names match, and gate and net names do not.
+#. ``flow/eco/lane_patch.tcl`` (stage 7_1_patch) reads release 1.1's routed lane. It disconnects
+   the endpoints from their old cones, creates the new cells, and sweeps the old gates that drive
+   nothing, with their antenna diodes. New cells start at the centre of the cells they connect to,
+   and every other cell is held while the new cones are sized on the placement estimate. Detailed
+   placement then moves only new cells, with every other cell locked. Wires are destroyed only on
+   nets whose pins changed, and incremental global routing, detailed routing, antenna repair and
+   fill follow. The removed and added cells and the rerouted nets are listed in the stage's folder.
+#. Sign-off's extraction of stage 7_1_patch, and ``flow/eco/lane_repair.tcl`` (stage 7_2_eco), a
+   round of sizing and hold repair on those parasitics. The round runs only where setup slack is
+   below 0.1 ns or hold slack below 0.03 ns. Otherwise the database is saved unchanged.
+#. GDS, then the views that the top reads (LEF and Liberty at the slow, typical and fast corners,
+   one corner a session) by ``flow/eco/lane_views.tcl``.
+
+Top
+---
+
+The patched lane keeps its pins, pin order, outline and abstract, and its ports keep their timing
+budgets. The top's database is therefore release 1.1's routed top, unchanged. Its GDS is merged
+again with the patched lane's layout. ``make eco-top`` stops if the patched lane's LEF differs from
+release 1.1's. A repair at the top would be a further scripted round, and would be named with its
+reason in the run record.
+
+Sign-off
+--------
+
+Each level has its own configuration with the level's locked limits:
+
+=================================  ===============================================================
+configuration                      start of ``[frozen]`` and what it keeps
+=================================  ===============================================================
+``bbfb_lane_eco``                  release 1.1's routed lane: ports, pins, pin order, outline,
+                                   placement and clock tree, except the removed gates
+                                   (``signoff/bbfb_lane_eco_removed.toml``)
+``bbfb_top_eco``                   release 1.1's routed top: ports, netlist, placement, clock
+                                   tree, pins, pin order, outline and the wiring on every layer
+``bbfb_top_eco_grow_damp``         the top's ECO configuration with the grow-damp run as its
+                                   bench, and the growth-rate goal
+=================================  ===============================================================
+
+``files.synth`` of the lane is the netlist of step 1, and the bench, coverage and mutants run on
+the patched copy. The own checks of release 1.1 run again on the ECO databases: flat timing in both
+modes, flat skew, insertion, tap arrivals and the H-tree wiring, the lane port groups in all four
+placements, the hold-buffer share, the scan flush of every chain, the four-state run, and the
+grow-damp case on the RTL and on both netlists.
