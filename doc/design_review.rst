@@ -9,7 +9,8 @@ when the top was integrated. Rows C1 to C6 come from the review of three later a
 changes: the lane outline at 52%, the removal of the early clock branch and the distributed core
 reset. Rows H1 to H8 come from the review of the H-tree's pre-routes on Metal5 and
 TopMetal1, the power-grid gaps they need and the scan chains ordered by clock tree, by a reviewer
-who got only the requirements and the specification. Their timing cases were estimated from the routed top of top-signoff-3, shifted by the clock
+who got only the requirements and the specification. Rows E1 to E14 come from the review of the
+log-magnitude ECO by a reviewer who got only the requirements, the specification and the ECO plan. Their timing cases were estimated from the routed top of top-signoff-3, shifted by the clock
 moves that each change makes. A fault stays open until the test or run named for it passes, and a
 check marked planned is not written yet. Bench runs are named by their ``+test`` argument.
 
@@ -253,3 +254,94 @@ check marked planned is not written yet. Bench runs are named by their ``+test``
      - The strap widths (2.20 um on TopMetal1, 6.00 um on TopMetal2) and pitch are stated. The 2%
        share stays as the requirements split it, measured at the top with the lanes as loads.
      - Top sign-off IR check
+   * - E1
+     - Target 2 fails below mag = 256, where f has fewer than 8 significant bits: over 1/8 octave a
+       rate reads -2.03% from mag 218.7 and -2.63% from mag 79, and the sweep starts at 256.
+     - moderate
+     - The specification states that target 2 holds from mag = 256 up (about 2 ADC LSB) and gives
+       the figure below it.
+     - This specification; the grow-damp case runs above mag = 256
+   * - E2
+     - The figures of target 2 come from the start points that the table was chosen on. Between
+       them the error over 1/8 octave reaches -1.13% and +1.17%.
+     - minor
+     - The specification gives the figure between the start points. No second sweep is written.
+     - Not covered by a check
+   * - E3
+     - A wrong table entry shared by the model and the RTL passes the unit testbench, and 383 of the
+       510 single-entry errors of one LSB still meet both targets.
+     - moderate
+     - The model check fails where the model's table differs from its generator, and the unit
+       testbench fails where the RTL's table differs from the model's.
+     - ``make eco-model-check``; faults table_entry_up and carry_dropped of ``bbfb_lane_eco``
+   * - E4
+     - The ECO plan said that no carry chain follows the table, but a 4-bit increment of the
+       exponent does.
+     - minor
+     - The specification and the plan state the increment.
+     - This specification
+   * - E5
+     - The cycle that ends in L7 had no timing figure, with a table and an increment added after
+       the leading-one search and the shift.
+     - moderate
+     - On sign-off's parasitics, release 1.1 had 4.16 ns of setup slack at ``log_magnitude`` and
+       3.58 ns at ``capture_data``, and the patched lane (stage 7_1_patch) has 3.15 and 2.43 ns.
+     - Stage 7_2_eco report; ``bbfb_lane_eco`` slack check
+   * - E6
+     - The repair round was triggered by the whole lane's slack, so a path that the ECO never
+       touched (+0.072 ns at a port budget) would start a round that resizes cells outside the
+       cones and breaks the frozen placement.
+     - moderate
+     - The round looks only at the registers that the new cones feed, and only the patched
+       module's new cells may change in it.
+     - Stage 7_2_eco log (no repair needed)
+   * - E7
+     - The list of removed cells that the frozen check allows comes from the stage itself, so a
+       sweep that strays would be allowed too.
+     - moderate
+     - The patch stage stops if the sweep removes a cell outside the patched module, other than an
+       antenna diode on a swept net, and the committed list must equal the one just written.
+     - ``make eco-removed``; stage 7_1_patch
+   * - E8
+     - A buffer that release 1.1 put on ``log_byte`` would be swept or kept without a rule.
+     - minor
+     - None needed: the routed lane has no buffer on ``log_byte``, and the sweep check of E7 holds
+       the removed cells to the module.
+     - Stage 7_1_patch (removed.txt)
+   * - E9
+     - Fill covers every free site of the routed lane, and unchanged wires could short new cells.
+     - minor
+     - The fill is removed before placement and placed again after routing. Detailed routing
+       ended with no violation, and sign-off's routing and DRC checks read the result.
+     - ``bbfb_lane_eco`` routing and DRC checks
+   * - E10
+     - The top's checks could not tell a stale lane layout in the top's GDS from the patched one.
+     - moderate
+     - ``make eco-top-lane`` compares the lane cell inside the top's GDS with the patched lane's
+       GDS, after it finds release 1.1's lane different.
+     - ``make eco-top-lane``
+   * - E11
+     - The top's frozen table keeps its netlist and wiring, yet the plan allowed a repair there.
+     - minor
+     - A repair at the top would start a new frozen baseline, named in the run record with its
+       reason. None was needed.
+     - ``bbfb_top_eco`` frozen check
+   * - E12
+     - The plan did not say what equivalence compares.
+     - minor
+     - Sign-off's equiv compares the routed lane with the spliced netlist, and its rtl check the
+       routed lane with the patched RTL.
+     - ``bbfb_lane_eco`` equiv and rtl checks
+   * - E13
+     - The capture byte's step of 1/16 log2 unit gives rate errors of -25.5% to +14.8% over 1/8
+       octave, so a capture fit per bunch cannot hold 2%.
+     - minor
+     - The specification says that the byte is not meant for rate fits under about one octave.
+       The grow-damp record judges capture fits on the mean over the bunches.
+     - Grow-damp record
+   * - E14
+     - The fit formats still gave m as Q5.8 up to 17, the release 1.1 paragraph read as current,
+       and the truncation loss was stated for large p only.
+     - minor
+     - The text is corrected.
+     - This specification

@@ -10,7 +10,8 @@ databases.
 Change
 ------
 
-Only ``bbfb_log_magnitude`` changes. The 256-entry table gives f + c(f) as a 9-bit value, so the
+Only ``bbfb_log_magnitude`` changes. The 256-entry table, a case statement so that the four-state
+run in Icarus reads it, gives f + c(f) as a 9-bit value, so the
 cycle that ends in the L7 register holds the leading-one search, the normalising shift, the table
 and a 4-bit increment of the exponent by the table's carry, where release 1.1 had the search and the
 shift alone. No register is added or removed, and ports, formats, latency and the stage table are
@@ -52,14 +53,19 @@ The ECO runs as scripted stages on the lane, each redone when the content of its
    if a register was added or removed. Register names match, and gate and net names do not.
 #. ``flow/eco/lane_patch.tcl`` (stage 7_1_patch) reads release 1.1's routed lane. It disconnects
    the endpoints from their old cones, creates the new cells, and sweeps the old gates that drive
-   nothing, with their antenna diodes. New cells start at the centre of the cells they connect to,
-   and every other cell is held while the new cones are sized on the placement estimate. Detailed
-   placement then moves only new cells, with every other cell locked. Wires are destroyed only on
-   nets whose pins changed, and incremental global routing, detailed routing, antenna repair and
-   fill follow. The removed and added cells and the rerouted nets are listed in the stage's folder.
+   nothing, with their antenna diodes. It stops if the sweep removes a cell outside the patched
+   module. Loads beyond the library's fanout limit of 8 go to buffers of their own. New cells start
+   at the centre of the cells they connect to and are spread by global placement with every other
+   cell fixed, then sized on the placement estimate with every other cell held. Detailed placement
+   moves only new cells, with every other cell locked. Wires are destroyed only on nets whose pins
+   changed, and incremental global routing, detailed routing, antenna repair and fill follow. The
+   removed cells and the rerouted nets are listed in the stage's folder, and ``make eco-removed``
+   requires the removed cells to equal the list that the lane's ``[frozen]`` table allows.
 #. Sign-off's extraction of stage 7_1_patch, and ``flow/eco/lane_repair.tcl`` (stage 7_2_eco), a
-   round of sizing and hold repair on those parasitics. The round runs only where setup slack is
-   below 0.1 ns or hold slack below 0.03 ns. Otherwise the database is saved unchanged.
+   round of sizing, buffering and hold repair on those parasitics. The round runs only where setup
+   slack at the registers that the new cones feed (``log_magnitude`` and ``capture_data``) is below
+   0.1 ns or hold slack below 0.03 ns, and only the new cells may change in it. Otherwise the
+   database is saved unchanged.
 #. GDS, then the views that the top reads (LEF and Liberty at the slow, typical and fast corners,
    one corner a session) by ``flow/eco/lane_views.tcl``.
 
@@ -69,7 +75,9 @@ Top
 The patched lane keeps its pins, pin order, outline and abstract, and its ports keep their timing
 budgets. The top's database is therefore release 1.1's routed top, unchanged. Its GDS is merged
 again with the patched lane's layout. ``make eco-top`` stops if the patched lane's LEF differs from
-release 1.1's. A repair at the top would be a further scripted round, and would be named with its
+release 1.1's, and ``make eco-top-lane`` compares the lane cell inside the top's GDS with the patched
+lane's GDS, after it finds release 1.1's lane different. The top's ``[frozen]`` table starts from
+release 1.1's DEF, since sign-off refuses a start file that is the final database itself. A repair at the top would be a further scripted round, and would be named with its
 reason in the run record.
 
 Sign-off

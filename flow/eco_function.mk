@@ -23,7 +23,8 @@ eco-unit: eco-copy
 	$(ECO_LOG_BENCH) -Mdir $(ECO_FUNCTION)/release_bench $(ECO_REPO)/tb/bbfb_log_magnitude_tb.sv \
 	  rtl/lane/bbfb_log_magnitude.sv > $(ECO_FUNCTION)/release_bench.build.log 2>&1
 	$(ECO_FUNCTION)/release_bench/Vbbfb_log_magnitude_tb +vectors=$(ECO_FUNCTION)/vectors/log_magnitude.hex > $(ECO_FUNCTION)/release_bench.log
-	grep "LOG MAGNITUDE BENCH FAIL: [0-9]* mismatches in 45056 vectors" $(ECO_FUNCTION)/release_bench.log
+	@# quiet, because the faults of bbfb_lane_eco look for the failure line in the output
+	@grep -q "LOG MAGNITUDE BENCH FAIL: [0-9]* mismatches in 45056 vectors" $(ECO_FUNCTION)/release_bench.log
 	$(ECO_LOG_BENCH) -Mdir $(ECO_FUNCTION)/bench $(ECO_REPO)/tb/bbfb_log_magnitude_tb.sv \
 	  $(ECO_REPO)/rtl/lane/bbfb_log_magnitude.sv > $(ECO_FUNCTION)/bench.build.log 2>&1
 	set -o pipefail; $(ECO_FUNCTION)/bench/Vbbfb_log_magnitude_tb +vectors=$(ECO_FUNCTION)/vectors/log_magnitude.hex | tee $(ECO_FUNCTION)/bench.log

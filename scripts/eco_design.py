@@ -17,15 +17,14 @@ def moved(path):
     return str(copy / path)
 
 
-# sources, bench, specification, model and flow from the patched copy
+# sources, bench, specification and model from the patched copy; the flow and its constraints are
+# release 1.1's, which the ECO leaves unchanged
 design["files"] = [moved(path) for path in design["files"]]
 design["inc"] = [moved(path) for path in design["inc"]]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
 design["bench"]["inc"] = [moved(path) for path in design["bench"]["inc"]]
 design["spec"] = moved(design["spec"])
 design["model"] = moved(design["model"])
-design["flow"]["config"] = moved(design["flow"]["config"])
-design["flow"]["sdc"] = [moved(path) for path in design["flow"]["sdc"]]
 
 # the bench reads the patched model's vectors
 if design["bench"]["data"] != ["build/cases"]:

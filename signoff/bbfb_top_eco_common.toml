@@ -110,8 +110,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis"
 
-# release 1.1's routed top: its netlist, placement, clock tree with the H-tree, pins and wiring
+# release 1.1's routed top, from its DEF: its netlist, placement, clock tree with the H-tree, pins and
+# wiring
 [frozen]
-start = "build/top/6_1_eco.odb"
+start = "build/top/6_1_eco.def"
 keep = ["ports", "netlist", "placement", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2", "via"]

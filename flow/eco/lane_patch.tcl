@@ -197,6 +197,63 @@ set listing [open $out/removed.txt w]
 puts $listing [join $removed "\n"]
 close $listing
 
+# Synthesis leaves up to 10 loads on a gate and the library allows 8, so the
+# loads beyond that go to buffers of their own, the new cones' loads first.
+set max_fanout 8
+set fanout_buffers 0
+foreach net [lsort -unique $touched] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set driver NULL
+  set old_sinks {}
+  set new_sinks {}
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[$term isOutputSignal]} {
+      set driver $inst
+    } elseif {[$term isInputSignal] && ![string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+      if {[string match ${prefix}eco_* [$inst getName]]} {
+        lappend new_sinks $term
+      } else {
+        lappend old_sinks $term
+      }
+    }
+  }
+  set sinks [concat $old_sinks $new_sinks]
+  if {[llength $sinks] <= $max_fanout} continue
+  if {$driver eq "NULL"} {
+    error "[$net getName] has [llength $sinks] loads and no driving cell"
+  }
+  while {[llength $sinks] > $max_fanout} {
+    set count [expr {min($max_fanout, [llength $sinks] - $max_fanout + 1)}]
+    set moved [lrange $sinks end-[expr {$count - 1}] end]
+    set sinks [lrange $sinks 0 end-$count]
+    set pins {}
+    foreach term $moved {
+      lappend pins [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+    }
+    lassign [$driver getLocation] x y
+    set buffer ${prefix}eco_fanout_$fanout_buffers
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer -net_name ${buffer}_net
+    set inst NULL
+    foreach term [[[lindex $moved 0] getNet] getITerms] {
+      if {[$term isOutputSignal]} {
+        set inst [$term getInst]
+      }
+    }
+    puts "[$inst getName] takes [llength $moved] loads of [$net getName]"
+    lappend new_cells $inst
+    foreach term [$inst getITerms] {
+      if {[$term getNet] ne "NULL"} {
+        lappend touched [$term getNet]
+      }
+    }
+    lappend sinks [$inst findITerm A]
+    incr fanout_buffers
+  }
+}
+puts "$fanout_buffers buffers for fanout"
+
 # new cells start at the centre of the placed cells they connect to
 foreach round {1 2 3 4} {
   foreach inst $new_cells {

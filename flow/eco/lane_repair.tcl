@@ -28,7 +28,8 @@ proc worst {kind endpoints} {
 set setup [worst max $endpoints]
 set hold [worst min $endpoints]
 puts "before the round, at the patched registers: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns"
-puts "whole lane: setup [format %.3f [sta::worst_slack_cmd max]] ns, hold [format %.3f [sta::worst_slack_cmd min]] ns"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 report_checks -path_delay max -corner slow -to $endpoints -digits 3 > $reports/7_2_eco_patched_setup.rpt
 report_checks -path_delay min -corner fast -to $endpoints -digits 3 > $reports/7_2_eco_patched_hold.rpt
 set block [ord::get_db_block]
