@@ -200,8 +200,12 @@ eco-checks:
 	echo "eco checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the lane inside the top's GDS is the patched one: release 1.1's lane must differ from it first
+# the lane inside the top's GDS is the patched one: release 1.1's lane must differ from it first;
+# the top's database is release 1.1's routed top byte for byte, which its stage before the ECO
+# (6_final) must fail first
 eco-top-lane: eco-top
+	! cmp -s $(ECO_RELEASE_TOP)/6_final.odb $(ECO_TOP)/7_1_eco.odb
+	cmp $(ECO_RELEASE_TOP)/6_1_eco.odb $(ECO_TOP)/7_1_eco.odb
 	! $(PYTHON_EXE) scripts/eco_lane_in_top.py $(ECO_TOP)/7_1_eco.gds $(ECO_RELEASE_LANE)/6_1_eco.gds bbfb_lane \
 	  > $(ECO_TOP)/lane_in_top_release.result 2>&1
 	grep "LANE IN TOP FAIL: " $(ECO_TOP)/lane_in_top_release.result

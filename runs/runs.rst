@@ -63,9 +63,24 @@ release-5 top            e747405      sign-off   +0.173    0           +0.104   
 lane-release-3           e747405      --release  +0.278    0           +0.081     0         0     SIGNOFF PASS, 30 checks
 top-release-3            e747405      --release  +0.173    0           +0.104     0         0     SIGNOFF PASS, 31 checks
 lane-signoff-11          e747405      sign-off   +0.278    0           +0.081     0         0     SIGNOFF PASS, --record, same DB
+lane-patch-1             before       ECO        -5.243    n/a         n/a        0         0     new cells legalized from one point
+                         ba3dc2d
+lane-patch-2             before       ECO        +0.24     0           +0.05      0         0     global placement of new cells
+                         ba3dc2d
+lane-eco-signoff-1       before       sign-off   +0.277    0           +0.081     0         0     FAIL electrical (fanout), faults
+                         ba3dc2d
+lane-eco-signoff-2       before       sign-off   +0.277    0           +0.081     0         0     SIGNOFF PASS, 31; array table
+                         ba3dc2d
+top-eco-signoff-1        before       sign-off   n/a       n/a         n/a        0         n/a   ERROR frozen: start is the final
+                         ba3dc2d
+lane-patch-4             ba3dc2d      ECO        +0.103    0           +0.053     0         0     550 added, 121 removed
+lane-eco-signoff-3       ba3dc2d      sign-off   +0.276    0           +0.081     0         0     SIGNOFF PASS, 31, --record
+lane-eco-release-1       ba3dc2d      --release  +0.276    0           +0.081     0         0     SIGNOFF PASS, 32 checks
+top-eco-signoff-2        ba3dc2d      sign-off   +0.173    0           +0.104     0         n/a   FAIL frozen; lane run not ended
+top-eco-signoff-3        ba3dc2d      sign-off   +0.173    0           +0.104     0         0     30 passed; frozen outline (tool)
 =======================  ===========  =========  ========  ==========  =========  ========  ====  ===============================
 
-Records: `release runs <release.rst>`_, `H-tree pre-routed on its layers <htree-preroute.rst>`_, `random AXI stress case <stress.rst>`_, `lane first synthesis and TAPS <lane-first-synthesis.rst>`_,
+Records: `release runs <release.rst>`_, `log-magnitude ECO <log-magnitude-eco.rst>`_, `H-tree pre-routed on its layers <htree-preroute.rst>`_, `random AXI stress case <stress.rst>`_, `lane first synthesis and TAPS <lane-first-synthesis.rst>`_,
 `lane placement <lane-placement.rst>`_, `top first placement <top-first-placement.rst>`_,
 `capture packer and the mutant baseline <capture-packer.rst>`_,
 `top timing at placement <top-placement-timing.rst>`_,

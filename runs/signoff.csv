@@ -14,6 +14,21 @@ bbfb_lane,setup_slack_ns,0.27804
 bbfb_lane,synth_cells,18121
 bbfb_lane,timed_endpoints,7792
 bbfb_lane,wire_length_um,916080
+bbfb_lane_eco,bench_kick_latency_cycles,12
+bbfb_lane_eco,bench_samples_per_cycle,4
+bbfb_lane_eco,bench_xbus_latency_cycles,2
+bbfb_lane_eco,cell_area_um2,331912
+bbfb_lane_eco,core_area_um2,1.36899e+06
+bbfb_lane_eco,die_area_um2,1.42087e+06
+bbfb_lane_eco,excepted_endpoints,0
+bbfb_lane_eco,exceptions,1
+bbfb_lane_eco,hold_slack_ns,0.080606
+bbfb_lane_eco,period_ns,8.4
+bbfb_lane_eco,power_mw,54.6826
+bbfb_lane_eco,setup_slack_ns,0.276314
+bbfb_lane_eco,synth_cells,18363
+bbfb_lane_eco,timed_endpoints,7792
+bbfb_lane_eco,wire_length_um,930966
 bbfb_top,bench_kick_latency_cycles,12
 bbfb_top,bench_samples_per_cycle,4
 bbfb_top,bench_xbus_latency_cycles,2
@@ -29,3 +44,18 @@ bbfb_top,setup_slack_ns,0.173163
 bbfb_top,synth_cells,22084
 bbfb_top,timed_endpoints,13506
 bbfb_top,wire_length_um,2.85278e+06
+bbfb_top_eco,bench_kick_latency_cycles,12
+bbfb_top_eco,bench_samples_per_cycle,4
+bbfb_top_eco,bench_xbus_latency_cycles,2
+bbfb_top_eco,cell_area_um2,486550
+bbfb_top_eco,core_area_um2,7.20386e+06
+bbfb_top_eco,die_area_um2,7.20386e+06
+bbfb_top_eco,excepted_endpoints,0
+bbfb_top_eco,exceptions,1
+bbfb_top_eco,hold_slack_ns,0.104171
+bbfb_top_eco,period_ns,8.4
+bbfb_top_eco,power_mw,251.339
+bbfb_top_eco,setup_slack_ns,0.173163
+bbfb_top_eco,synth_cells,22084
+bbfb_top_eco,timed_endpoints,13506
+bbfb_top_eco,wire_length_um,2.85278e+06

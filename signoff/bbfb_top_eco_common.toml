@@ -115,4 +115,5 @@ reason = "scan flops and chains are inserted after synthesis"
 [frozen]
 start = "build/top/6_1_eco.def"
 keep = ["ports", "netlist", "placement", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2", "via"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1",
+  "TopVia2", "TopMetal2"]

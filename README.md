@@ -36,6 +36,17 @@ it. In release 1.1 every H-tree net is a scripted, mirrored pre-route on Metal5 
 (specification, Clock tree; runs/htree-preroute.rst), and the top's own scan chains are ordered by
 clock tree (specification, Clocking, scan and clock gating).
 
+**Release 1.2 is not declared yet.** It corrects the lane's log magnitude (specification, Log
+magnitude) by an ECO on release 1.1's routed lane: the patches in eco/ are applied to a copy, the
+changed cones are copied into the routed lane, and the top keeps release 1.1's database with the
+patched lane's GDS (doc/eco_log_magnitude.rst, runs/log-magnitude-eco.rst). In the development
+build at ba3dc2d the patched lane gives SIGNOFF PASS in a whole run (lane-eco-signoff-3, 31 checks)
+and with `--release` (lane-eco-release-1, 32 checks). The ECO top passes 30 checks and its frozen
+outline stays open as a fault of the command (signoff/pending, row starting 'tool:'). Two items keep
+the release open: the grow-damp lane fit misses its 2% target in one bunch (-3.78%, against +12.83%
+in release 1.1; runs/grow-damp.rst), and one `make signoff` from a clean checkout that rebuilds both
+releases has not been run.
+
 ## RTL freeze
 
 The RTL was frozen at commit b048bee, which made the AXI readies `axi_clk` registers after the top's
@@ -84,7 +95,16 @@ corner for hold, with 5% OCV and 0.25 ns setup uncertainty, on sign-off's extrac
 | hand-off views, both levels | from the ECO databases | GDS, LEF, Liberty slow/typ/fast (one corner a session), netlist, SPEF, SDC of both modes written | make views, release-5 |
 | grow-damp capture and fit | measured against model and exact fit | table in runs/grow-damp.rst; gate-level runs read the same 268 words as the RTL | make grow-damp-netlist, release-5 |
 | random AXI stress case | bench passes | seeds 1 to 6 pass; the bench fails first on two faulty models | make stress, 4dd257d |
-| CI on a clean clone, empty HOME | pass | 4 passed, 0 failed, 10 minutes | .ci/run, e747405 and c26a573 |
+| ECO: log magnitude against 256 log2(mag), every mag 1 to 45,056 | within 2 LSB | -1.673 to +1.232 LSB | make eco-model-check, eco-unit, ba3dc2d |
+| ECO: rate fitted to m over 1/8 octave (mag from 256) | within 2% | -0.78% to +0.81% | make eco-model-check, ba3dc2d |
+| ECO: grow-damp lane fit of GROW, worst bunch (`growth_rate_error_pct`) | -2% to 2% | -3.78% (bunch 6), mean -0.04%; release 1.1 +12.83%, mean +8.70% | make eco-grow-damp, ba3dc2d; open, signoff/pending |
+| ECO: grow-damp capture fits, mean over bunches | within 2% | GROW +1.49% (release 1.1 +11.72%), DAMP2 +0.04% (-1.09%) | make eco-grow-damp, ba3dc2d |
+| ECO lane sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 31 checks, setup +0.276 ns, hold +0.081 ns; `--release` PASS, 32 checks | lane-eco-signoff-3, lane-eco-release-1, ba3dc2d |
+| ECO frozen lane | only the patched cones | 550 cells added, 121 removed, 0 resized, 0 moved, 775 nets rerouted | lane-eco-signoff-3 |
+| ECO top sign-off (whole run) | SIGNOFF PASS | 30 passed; frozen outline open (tool row); setup +0.173 ns, hold +0.104 ns, 251.34 mW | top-eco-signoff-3, ba3dc2d |
+| ECO own checks | pass | scan flush, four-state, 7 of 7 measurements (flat setup/hold +0.098/+0.084 ns, skew 0.582 ns, taps 9.9 ps, port groups +1.099/+0.240 ns), views, lane in top's GDS; grow-damp netlists 8 runs gatesim PASS, report fails on the miss | make eco-checks steps, ba3dc2d |
+| `make signoff` with the ECO from a clean checkout | every step passes | not run | open |
+| CI on a clean clone, empty HOME | pass | 5 passed, 0 failed, 12 minutes (with the ECO steps) | .ci/run, ba3dc2d |
 
 The CSV files of the project's own measurements are in runs/measure/, copied from build/measure/ as
 the measure targets wrote them, with an excerpt of the tap-arrival report. The grow-damp capture and
@@ -122,7 +142,11 @@ and the mutant check at both levels, takes the lane through placement and holds 
 and scan targets (`make lane-check`, and `make lane-check-cases`, which must see that check fail on a
 flipped macro), flushes the lane's scan chains (`make check-scan-lane`), runs the four-state reset
 simulation (`make check-four-state`), synthesises the top, runs `signoff run --early` at both
-levels and runs the random AXI stress case (`make stress`, below). Each of the project's own checks first runs on its bad input from tests/cases and must fail
+levels and runs the random AXI stress case (`make stress`, below). For the log-magnitude ECO it also
+applies the patches of eco/ to a copy (`make eco-copy`), checks the model's error and rate targets
+(`make eco-model-check`), runs the unit testbench of the log magnitude over every reachable mag
+(`make eco-unit`), and runs bench, coverage and mutants of both ECO configurations (`make ci-eco`).
+Each of the project's own checks first runs on its bad input from tests/cases and must fail
 there.
 
     make signoff
@@ -131,8 +155,10 @@ rebuilds every level from the committed files to GDS (lane to its ECO stage and 
 the top through its H-tree, repair, routing and ECO stages), runs each level's whole sign-off, the
 scan flush of every chain of both levels on the routed databases (`make check-scan-final`), the
 four-state run, the project's own measurements (`make measure`), the hand-off views (`make views`)
-and the grow-damp case on the RTL and the netlists (`make grow-damp-netlist`), and reports how many
-of these steps passed. It takes several hours. A stage is redone when the content of its committed inputs
+and the grow-damp case on the RTL and the netlists (`make grow-damp-netlist`). It then builds the ECO
+(`make eco-built`: synthesis of the patched RTL, the patch and repair stages of the lane, its GDS and
+views, the top's GDS), runs both ECO configurations whole (`make eco-signoff`) and the same own
+checks on the ECO databases (`make eco-checks`), and reports how many of these steps passed. It takes several hours. A stage is redone when the content of its committed inputs
 changes: each input has a checksum file under build/stamps.
 
 `make stress` generates a random AXI case of 100,000 cycles from the model (tests/cases/stress.py,
