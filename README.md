@@ -104,7 +104,7 @@ corner for hold, with 5% OCV and 0.25 ns setup uncertainty, on sign-off's extrac
 | ECO top sign-off (whole run) | SIGNOFF PASS | 30 passed; frozen outline open (tool row); setup +0.173 ns, hold +0.104 ns, 251.34 mW | top-eco-signoff-3, ba3dc2d |
 | ECO own checks | pass | scan flush, four-state, 7 of 7 measurements (flat setup/hold +0.098/+0.084 ns, skew 0.582 ns, taps 9.9 ps, port groups +1.099/+0.240 ns), views, lane in top's GDS; grow-damp netlists 8 runs gatesim PASS, report fails on the miss | make eco-checks steps, ba3dc2d |
 | `make signoff` with the ECO from a clean checkout | every step passes | not run | open |
-| CI on a clean clone, empty HOME | pass | 5 passed, 0 failed, 12 minutes (with the ECO steps) | .ci/run, ba3dc2d |
+| CI on a clean clone, empty HOME | pass | 5 passed, 0 failed, 12 to 14 minutes (with the ECO steps) | .ci/run, ba3dc2d and 13a19e9 |
 
 The CSV files of the project's own measurements are in runs/measure/, copied from build/measure/ as
 the measure targets wrote them, with an excerpt of the tap-arrival report. The grow-damp capture and
