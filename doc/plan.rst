@@ -731,6 +731,15 @@ treated as out of range. The fit should start after the demodulator has settled,
 follow a change with a time constant of 16 turns. A fit in GROW therefore needs at least 16 turns of
 DAMP1 before it.
 
+Over a short fit the dither noise is a sizeable part of the rate. In the grow-damp run the lane fits
+each selected bunch over the 256 turns of GROW, at a rate of about 1,600 LSBs of b. Replayed with
+independent random dither sequences, b scatters there with a standard deviation of 1.8% of the rate
+in every bunch, so one bunch lies outside 2% of the exact least-squares slope in about 28% of
+sequences, and the worst of the 8 bunches lies within 2% in 7.5% of them. The log magnitude of release
+1.2 and the fit's recursion in real arithmetic, on the same turns, lie within -0.17% to +0.53% of it
+(``make eco-grow-damp-study``, runs/grow-damp-study.rst). A rate of one bunch within 2% needs a
+longer fit or the mean over several bunches; the fit word and its formats are unchanged.
+
 The lane's a and b are compared exactly with the bit-accurate model in the testbench's fit run.
 
 Clocking, scan and clock gating

@@ -82,3 +82,31 @@ eco-grow-damp-netlist: eco-grow-damp-design eco-grow-damp-release
 	  $(ECO_GROW_DAMP_BUILD)/read_flipped.result
 	$(ECO_GROW_DAMP_REPORT) --log $(ECO_GROW_DAMP_LOG) --run $(ECO_GROW_DAMP_RUN)/report.json \
 	  --netlist-log $(ECO_GROW_DAMP_GATESIM) --target "make eco-grow-damp-netlist" --out runs
+
+# where the lane fit's error comes from (runs/grow-damp-study.rst): the fit replayed from the
+# specification's equations against the model, then least squares of the magnitude and of m, the
+# recursion in real arithmetic, rounded to nearest and dithered, for release 1.1 and for the ECO;
+# the replay must first refuse a copy whose lane swaps the two halves of the dither
+ECO_STUDY_BUILD = $(ECO_GROW_DAMP_BUILD)/study
+ECO_STUDY = $(PYTHON) scripts/grow_damp_study.py
+
+.PHONY: eco-grow-damp-study
+
+eco-grow-damp-study: eco-copy
+	$(MAKE) eco-copy ECO_BUILD=$(ECO_RELEASE_BUILD) ECO_PATCHES=$(ECO_GROW_DAMP_PATCH)
+	rm -rf $(ECO_STUDY_BUILD); mkdir -p $(ECO_STUDY_BUILD)/swapped
+	cp -r $(ECO_REPO)/model $(ECO_REPO)/tests $(ECO_STUDY_BUILD)/swapped/
+	sed -i -f tests/cases/grow_damp_study_dither_swapped.sed $(ECO_STUDY_BUILD)/swapped/model/lane.py
+	grep -q 'dither_a = (dither >> 16)' $(ECO_STUDY_BUILD)/swapped/model/lane.py
+	! $(ECO_STUDY) --copy $(ECO_STUDY_BUILD)/swapped --cases $(ECO_STUDY_BUILD)/swapped/cases --label swapped \
+	  --out $(ECO_STUDY_BUILD)/swapped.rst > $(ECO_STUDY_BUILD)/swapped.result
+	grep "GROW DAMP STUDY FAIL: bunch [0-9]* turn [0-9]*: the replay gives" $(ECO_STUDY_BUILD)/swapped.result
+	$(ECO_STUDY) --copy $(ECO_RELEASE_BUILD)/repo --cases $(ECO_STUDY_BUILD)/release_1_1 --label "release 1.1" \
+	  --out $(ECO_STUDY_BUILD)/release_1_1.rst
+	$(ECO_STUDY) --copy $(ECO_REPO) --cases $(ECO_STUDY_BUILD)/eco --label "release 1.2 (ECO)" \
+	  --out $(ECO_STUDY_BUILD)/eco.rst
+	{ printf '%s\n' 'Grow-damp lane fit: sources of error' '====================================' '' \
+	  'Written by make eco-grow-damp-study (scripts/grow_damp_study.py, whose docstring defines each' \
+	  'column) from the grow-damp case of each tree. Errors are against the least-squares slope of' \
+	  'the floating-point log2 of sqrt(I^2 + Q^2) on the 256 turns of GROW.' ''; \
+	  cat $(ECO_STUDY_BUILD)/release_1_1.rst; echo; cat $(ECO_STUDY_BUILD)/eco.rst; } > runs/grow-damp-study.rst
