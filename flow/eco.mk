@@ -80,10 +80,11 @@ eco-lane-patch: eco-lane-synth
 	    $(ECO_OPENROAD) $(ECO_LANE)/lane_patch.tcl > $(ECO_LANE)/7_1_patch.log 2>&1 \
 	    || { tail -20 $(ECO_LANE)/7_1_patch.log; exit 1; })
 
-# timing and hold repair on sign-off's extraction of the patched lane, a round only where needed
+# timing and hold repair on sign-off's extraction of the patched lane, a round only where needed;
+# sign-off reads the ECO design description even for its extraction alone
 ECO_LANE_PARASITICS = build/signoff/lane_eco_patch/parasitics
 
-eco-lane-repair: eco-lane-patch
+eco-lane-repair: eco-lane-patch eco-designs
 	$(call eco_step,$(ECO_LANE)/7_2_eco.odb,$(ECO_LANE)/7_1_patch.odb flow/eco/lane_repair.tcl flow/common/common.tcl $(LANE_SDC),\
 	  signoff run signoff/bbfb_lane_eco.toml -D stage=7_1_patch -j 8 --only parasitics --out build/signoff/lane_eco_patch \
 	    > $(ECO_LANE)/7_1_parasitics.log 2>&1 || { tail -20 $(ECO_LANE)/7_1_parasitics.log; exit 1; }; \
