@@ -108,5 +108,7 @@ eco-grow-damp-study: eco-copy
 	{ printf '%s\n' 'Grow-damp lane fit: sources of error' '====================================' '' \
 	  'Written by make eco-grow-damp-study (scripts/grow_damp_study.py, whose docstring defines each' \
 	  'column) from the grow-damp case of each tree. Errors are against the least-squares slope of' \
-	  'the floating-point log2 of sqrt(I^2 + Q^2) on the 256 turns of GROW.' ''; \
+	  'the floating-point log2 of sqrt(I^2 + Q^2) on the 256 turns of GROW. In each tree the fit,' \
+	  'replayed first from the equations of the specification (Growth fit), equals the model'"'"'s a and' \
+	  'b in every turn of every selected bunch.' ''; \
 	  cat $(ECO_STUDY_BUILD)/release_1_1.rst; echo; cat $(ECO_STUDY_BUILD)/eco.rst; } > runs/grow-damp-study.rst

@@ -213,18 +213,6 @@ figure is +12.83% on release 1.1 (bunch 514) and -3.78% on the ECO (bunch 6). Th
 the patched model bit for bit: its a and b equal the model's for 8 of 8 bunches and its capture
 bytes for 1,024 of 1,024.
 
-The miss comes from the fit's dithered rounding, not from the log magnitude.
-``make eco-grow-damp-study`` (runs/grow-damp-study.rst) replays the fit of every selected bunch
-from the specification's equations, equal to the model's a and b in all 256 turns, and compares
-ways of fitting the same turns with the exact slope. Least squares of m lies -0.17% to +0.53% from
-it on the ECO (release 1.1: +2.89% to +11.38%), the fit's recursion in real arithmetic equals least
-squares of m to 0.01%, and the integer fit with the lane's own dither gives the bench's b (bunch 6:
--3.78%). Over 4,000 random dither sequences each bunch's b has a mean error of -0.28% to +0.60% and a
-standard deviation of 1.80% to 1.90%, and the worst of the 8 bunches lies within 2% in 7.5% of the
-sequences. Rounding to nearest gives -1.04% to -4.08%, since late increments then round to 0. With
-the fit word and its formats unchanged, the goal on the worst bunch is met only by chance; the
-pending list holds it with these figures.
-
 The release 1.1 figures of this section and of the sections above come from the run in
 build/eco/grow_damp/release_1_1/signoff/bench/run.test=grow_damp,cases=cases.log (bench check PASS),
 the ECO figures from the run in build/eco/grow_damp/signoff/bench/run.test=grow_damp,cases=cases.log
@@ -241,10 +229,10 @@ Run
 ===
 
 The table, the CSV file and the plot were written by ``make eco-grow-damp-netlist`` at commit
-ba3dc2d with uncommitted changes from the RTL run of the bench in
+8d65928 with uncommitted changes from the RTL run of the bench in
 build/eco/grow_damp/release_1_1/signoff/bench/run.test=grow_damp,cases=cases.log, made by ``signoff
 run`` with the bench reduced to this case (bench check PASS). The simulation of 152,000 cycles took
-2.3 s in Verilator. The run ends with these lines.
+1.2 s in Verilator. The run ends with these lines.
 
 .. code-block:: text
 

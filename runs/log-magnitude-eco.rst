@@ -90,7 +90,10 @@ nets_rerouted  775
 =============  =====
 
 The stage's own list holds 567 nets, those whose pins changed. The frozen check also counts nets
-whose wiring moved when the router rerouted around them.
+whose wiring moved when the router rerouted around them. In the two clean builds the same check
+counted 789 (release-6) and 792 (release-7) rerouted nets, with the same cells added and removed:
+the ECO's detailed routing does not repeat net for net from one build to the next, and the lane's
+slack moved by less than 1 ps between them.
 
 Setup and hold at the patched registers, on sign-off's extraction of each lane (slow corner for
 setup, fast for hold, data pins only):
@@ -111,9 +114,15 @@ run                 setup    hold       cell area   power     verdict
 ==================  =======  =========  ==========  ========  ==========
 release-5 lane      +0.278   +0.081     328,004     54.37 mW  PASS, 30
 lane-eco-signoff-3  +0.276   +0.081     331,910     54.68 mW  PASS, 31
+release-7 ECO lane  +0.277   +0.081     331,912     54.68 mW  PASS, 32
+lane-eco-release-2  +0.277   +0.081     331,912     54.68 mW  PASS, 32
 release-5 top       +0.173   +0.104     486,550     250.07 mW PASS, 31
 top-eco-signoff-3   +0.173   +0.104     486,550     251.34 mW 30 passed,
                                                               frozen open
+release-7 ECO top   +0.173   +0.104     486,550     251.33 mW OPEN, 31
+                                                              passed
+top-eco-release-1   +0.173   +0.104     486,550     251.33 mW FAIL: frozen
+                                                              (open row)
 ==================  =======  =========  ==========  ========  ==========
 
 The lane's worst paths are release 1.1's (the sum hop from ``sum_in_i``), so its setup and hold
@@ -123,13 +132,20 @@ views equals release 1.1's to the picosecond.
 Not checked
 ===========
 
-Own checks on the ECO databases, all in the development build: ``make eco-scan`` flushed the lane's
+Own checks on the ECO databases, first in the development build: ``make eco-scan`` flushed the lane's
 2 chains (1,782 flops) and the top's 10 chains (9,988 flops) after the damaged copies failed;
 ``make eco-four-state`` passed (0 of 1,036 cycles with an unknown control output); ``make
 eco-measure`` passed 7 of 7 (runs/measure_eco/); ``make eco-views`` wrote both levels' views;
 ``make eco-top-lane`` passed; ``make eco-grow-damp-netlist`` ran the grow-damp case through
 sign-off's gate-level check (8 runs, gatesim PASS) and then failed on the growth-rate miss.
 
-``signoff run --release`` was not run on the top, since the open frozen row fails it by rule. The
-ECO's grow-damp goal is a miss (runs/grow-damp.rst). One ``make signoff`` from a clean checkout,
-which rebuilds release 1.1 and then the ECO, has not been run.
+The same checks then ran in release-7, ``make signoff`` from a clean clone at 8d65928 with an empty
+build folder (runs/release.rst): every one passed again except the two grow-damp steps, which failed
+on the growth-rate goal alone (bunch 6, -3.78%). Its measurements are in runs/measure_eco/ (flat
+setup +0.100 ns and hold +0.084 ns, flat skew 0.579 ns, taps 9.9 ps slow and 3.7 ps fast, port groups
+worst setup +1.101 ns and hold +0.239 ns, hold-buffer share 1.27% of the die).
+
+``signoff run --release`` on release-7's databases gave SIGNOFF PASS for the lane (lane-eco-release-2,
+32 checks) and SIGNOFF FAIL for the top (top-eco-release-1): 31 checks passed, and the frozen outline,
+open on the pending list, fails a release run by rule. The ECO's grow-damp goal is a miss whose cause
+is the fit's dithered rounding (runs/grow-damp-study.rst).

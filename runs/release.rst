@@ -166,3 +166,84 @@ folder: SIGNOFF PASS, 29 checks and the record written (not compared in a --reco
 figures equal the rows already committed, which came from lane-signoff-10, to the last digit.
 
 Release 1.1 is declared at e747405 with these verdicts.
+
+release-6 (8669ba8)
+===================
+
+``make signoff`` (``SIGNOFF_JOBS`` at its default of 12) at 8669ba8 in a new clone with an empty
+build folder, on a machine whose build cache was empty, from 13:06 to 15:06 (119 minutes). The run
+ended::
+
+    8 passed, 2 failed
+
+- The seven steps of release 1.1 passed: SIGNOFF PASS at both levels (lane 30 checks, setup
+  +0.278 ns, hold +0.081 ns; top 31 checks, setup +0.173 ns, hold +0.104 ns, 250.07 mW), equal to
+  release-5 to the last digit, with the scan flushes, the four-state run, the measurements, the
+  views and the grow-damp case on the netlists.
+- eco-built failed: the repair round of the ECO lane runs ``signoff run --only parasitics`` on the
+  ECO configuration, which reads the ECO design description, and nothing had written it yet::
+
+      ERROR parasitics   0 of 1 items passed, 0 s
+              error run: design: there is no file build/eco/designs/bbfb_lane.json
+
+  The development build had the file from the CI steps. The repair round now depends on
+  ``eco-designs`` (8d65928).
+- eco-signoff, which writes the design descriptions first, then built the rest of the ECO lane and
+  ran both ECO configurations whole::
+
+      SIGNOFF PASS bbfb_lane_eco: 32 passed; not applicable: rebuilt, levels
+      SIGNOFF OPEN bbfb_top_eco (not signed off): 31 passed; open: frozen; not applicable: rebuilt, faults
+
+  The ECO lane: setup +0.277 ns, hold +0.081 ns, 54.68 mW, frozen 550 cells added, 121 removed,
+  0 resized, 0 moved, 789 nets rerouted; record passed. The top: setup +0.173 ns, hold +0.104 ns,
+  251.33 mW; its frozen outline is the open item of the pending list (signoff 1.6d).
+- eco-checks: 4 passed, 2 failed. The scan flushes, the four-state run, the measurements and the
+  views passed on the ECO databases; eco-grow-damp and eco-grow-damp-netlist failed on the
+  growth-rate goal alone (bunch 6, -3.78%), after each bad input had failed first, with the bench
+  and the 8 gate-level runs passing.
+
+The runs/grow-damp.rst that this run wrote differs from the committed one only in the commit that it
+names and the simulation time.
+
+release-7 (8d65928)
+===================
+
+``make signoff`` (``SIGNOFF_JOBS`` at its default of 12) at 8d65928 in a new clone with an empty
+build folder, from 14:35 to 17:05 (149 minutes; its first half shared the machine with the end of
+release-6). The run ended::
+
+    9 passed, 1 failed
+
+- The seven steps of release 1.1 passed, as in release-6: SIGNOFF PASS at both levels (lane 30
+  checks, setup +0.278 ns, hold +0.081 ns; top 31 checks, setup +0.173 ns, hold +0.104 ns,
+  250.07 mW), equal to release-5 to the last digit, the record check passing at both.
+- eco-built passed: synthesis of the patched RTL, the patch stage and the repair round of the lane
+  (no repair needed), its GDS and views, the top's GDS with the patched lane, the list of removed
+  cells and the comparison of the lane cell in the top's GDS.
+- eco-signoff::
+
+      SIGNOFF PASS bbfb_lane_eco: 32 passed; not applicable: rebuilt, levels
+      SIGNOFF OPEN bbfb_top_eco (not signed off): 31 passed; open: frozen; not applicable: rebuilt, faults
+
+  The ECO lane: setup +0.277 ns, hold +0.081 ns, 331,912 um2 of cells, 54.68 mW, frozen 550 cells
+  added, 121 removed, 0 resized, 0 moved, 792 nets rerouted, mutants and the two faults caught,
+  record passed. The top: setup +0.173 ns, hold +0.104 ns, 251.33 mW, record passed; its frozen
+  outline is the open item (``tool:`` row of the pending list).
+- eco-checks: 4 passed, 2 failed. The scan flushes, the four-state run, the seven measurements and
+  the views passed on the ECO databases (runs/measure_eco/, copied from this run's
+  build/eco/measure). eco-grow-damp and eco-grow-damp-netlist failed on the growth-rate goal alone
+  (bunch 6, -3.78%), after each bad input had failed first, with the bench and the 8 gate-level runs
+  passing; runs/grow-damp.rst, grow-damp.csv and grow-damp.png are this run's.
+
+``signoff run --release`` then ran on the ECO configurations with this run's databases, each with
+its own output folder::
+
+    SIGNOFF PASS bbfb_lane_eco: 32 passed; not applicable: rebuilt, levels                (lane-eco-release-2, -j 4)
+    SIGNOFF FAIL bbfb_top_eco (not signed off): 31 passed; failed: frozen; ...              (top-eco-release-1, -j 6)
+
+A release run fails an open item by rule. Release 1.2 is not declared: the top's ECO configuration
+is SIGNOFF OPEN on the frozen outline (a fault of the command), and the grow-damp goal fails on the
+fit's dithered rounding (runs/grow-damp-study.rst). Before this run, ``signoff run --only frozen``
+on release-6's ECO top with signoff 1.6d (frozen-retry-1) gave the same outline item, and a scratch
+configuration that named release 1.1's database as the start (frozen-retry-2) was refused again
+with "frozen.start is the final layout itself".

@@ -78,6 +78,18 @@ lane-eco-signoff-3       ba3dc2d      sign-off   +0.276    0           +0.081   
 lane-eco-release-1       ba3dc2d      --release  +0.276    0           +0.081     0         0     SIGNOFF PASS, 32 checks
 top-eco-signoff-2        ba3dc2d      sign-off   +0.173    0           +0.104     0         n/a   FAIL frozen; lane run not ended
 top-eco-signoff-3        ba3dc2d      sign-off   +0.173    0           +0.104     0         0     30 passed; frozen outline (tool)
+release-6 lane           8669ba8      sign-off   +0.278    0           +0.081     0         0     SIGNOFF PASS, 30 checks
+release-6 top            8669ba8      sign-off   +0.173    0           +0.104     0         0     SIGNOFF PASS, 31 checks
+release-6 ECO lane       8669ba8      sign-off   +0.277    0           +0.081     0         0     SIGNOFF PASS, 32; eco-built fail
+release-6 ECO top        8669ba8      sign-off   +0.173    0           +0.104     0         0     OPEN, 31 passed; frozen (tool)
+frozen-retry-1           8669ba8      --only     n/a       n/a         n/a        n/a       n/a   outline open again, 1.6d
+frozen-retry-2           8669ba8      --only     n/a       n/a         n/a        n/a       n/a   ERROR: start is the final layout
+release-7 lane           8d65928      sign-off   +0.278    0           +0.081     0         0     SIGNOFF PASS, 30 checks
+release-7 top            8d65928      sign-off   +0.173    0           +0.104     0         0     SIGNOFF PASS, 31 checks
+release-7 ECO lane       8d65928      sign-off   +0.277    0           +0.081     0         0     SIGNOFF PASS, 32 checks
+release-7 ECO top        8d65928      sign-off   +0.173    0           +0.104     0         0     OPEN, 31 passed; frozen (tool)
+lane-eco-release-2       8d65928      --release  +0.277    0           +0.081     0         0     SIGNOFF PASS, 32 checks
+top-eco-release-1        8d65928      --release  +0.173    0           +0.104     0         0     FAIL frozen (open row)
 =======================  ===========  =========  ========  ==========  =========  ========  ====  ===============================
 
 Records: `release runs <release.rst>`_, `log-magnitude ECO <log-magnitude-eco.rst>`_, `H-tree pre-routed on its layers <htree-preroute.rst>`_, `random AXI stress case <stress.rst>`_, `lane first synthesis and TAPS <lane-first-synthesis.rst>`_,

@@ -203,9 +203,20 @@ def main():
         lines += ["   * - %d" % bunch, "     - %.1f" % exact]
         lines += ["     - %+.2f" % error for error in errors]
         lines += ["     - %+.2f" % mean, "     - %.2f" % deviation, "     - %.1f%%" % (100 * outside)]
-    lines += ["", "Worst bunch within 2%%: %.1f%% of %d random dither sequences (seed %d); median of the "
-              "worst |error| %.2f%%." % (100 * within, arguments.draws, arguments.seed,
-                                         float(np.median(np.abs(worst)))), ""]
+    def span(values):
+        return "%+.2f%% to %+.2f%%" % (min(values), max(values))
+
+    recursion = max(abs(errors[3] - errors[2]) for _, _, errors, _, _, _ in table)
+    lines += ["", "%s: least squares of m lies %s from the exact rate, the recursion with exact gains "
+              "within %.2f points of it, with the fit's gains %s, rounded to nearest %s, and with the "
+              "lane's dither (the bench's b) %s. Over %d random dither sequences (seed %d) each bunch's b "
+              "has a mean error of %s and a standard deviation of %.2f%% to %.2f%%; the worst of the %d "
+              "bunches lies within 2%% in %.1f%% of the sequences (median of its magnitude %.2f%%)."
+              % (arguments.label, span([row[2][2] for row in table]), recursion,
+                 span([row[2][4] for row in table]), span([row[2][5] for row in table]),
+                 span([row[2][6] for row in table]), arguments.draws, arguments.seed,
+                 span([row[3] for row in table]), min(row[4] for row in table), max(row[4] for row in table),
+                 len(table), 100 * within, float(np.median(np.abs(worst)))), ""]
     arguments.out.parent.mkdir(parents=True, exist_ok=True)
     arguments.out.write_text("\n".join(lines))
     print("\n".join(lines))

@@ -36,16 +36,19 @@ it. In release 1.1 every H-tree net is a scripted, mirrored pre-route on Metal5 
 (specification, Clock tree; runs/htree-preroute.rst), and the top's own scan chains are ordered by
 clock tree (specification, Clocking, scan and clock gating).
 
-**Release 1.2 is not declared yet.** It corrects the lane's log magnitude (specification, Log
+**Release 1.2 is not declared.** It corrects the lane's log magnitude (specification, Log
 magnitude) by an ECO on release 1.1's routed lane: the patches in eco/ are applied to a copy, the
 changed cones are copied into the routed lane, and the top keeps release 1.1's database with the
-patched lane's GDS (doc/eco_log_magnitude.rst, runs/log-magnitude-eco.rst). In the development
-build at ba3dc2d the patched lane gives SIGNOFF PASS in a whole run (lane-eco-signoff-3, 31 checks)
-and with `--release` (lane-eco-release-1, 32 checks). The ECO top passes 30 checks and its frozen
-outline stays open as a fault of the command (signoff/pending, row starting 'tool:'). Two items keep
-the release open: the grow-damp lane fit misses its 2% target in one bunch (-3.78%, against +12.83%
-in release 1.1; runs/grow-damp.rst), and one `make signoff` from a clean checkout that rebuilds both
-releases has not been run.
+patched lane's GDS (doc/eco_log_magnitude.rst, runs/log-magnitude-eco.rst). One `make signoff` from a
+clean clone at 8d65928 with an empty build folder (release-7, runs/release.rst) rebuilt both
+releases and ended "9 passed, 1 failed" in 149 minutes: release 1.1 gave SIGNOFF PASS at both levels
+again, the ECO lane SIGNOFF PASS (32 checks, and with `--release`, lane-eco-release-2), the ECO top
+SIGNOFF OPEN (31 checks passed, its frozen outline open as a fault of the command, signoff/pending
+row starting 'tool:', retried with signoff 1.6d), and every own check on the ECO databases passed
+except the grow-damp goal. That goal misses in one bunch (-3.78%, against +12.83% in release 1.1;
+runs/grow-damp.rst), and the miss comes from the growth fit's dithered rounding, not from the log
+magnitude (runs/grow-damp-study.rst): the limit on the worst of 8 bunches is met by only 7.5% of
+dither sequences with the fit's formats unchanged. Release 1.2 stays open on these two items.
 
 ## RTL freeze
 
@@ -97,13 +100,13 @@ corner for hold, with 5% OCV and 0.25 ns setup uncertainty, on sign-off's extrac
 | random AXI stress case | bench passes | seeds 1 to 6 pass; the bench fails first on two faulty models | make stress, 4dd257d |
 | ECO: log magnitude against 256 log2(mag), every mag 1 to 45,056 | within 2 LSB | -1.673 to +1.232 LSB | make eco-model-check, eco-unit, ba3dc2d |
 | ECO: rate fitted to m over 1/8 octave (mag from 256) | within 2% | -0.78% to +0.81% | make eco-model-check, ba3dc2d |
-| ECO: grow-damp lane fit of GROW, worst bunch (`growth_rate_error_pct`) | -2% to 2% | -3.78% (bunch 6), mean -0.04%; release 1.1 +12.83%, mean +8.70% | make eco-grow-damp, ba3dc2d; open, signoff/pending |
-| ECO: grow-damp capture fits, mean over bunches | within 2% | GROW +1.49% (release 1.1 +11.72%), DAMP2 +0.04% (-1.09%) | make eco-grow-damp, ba3dc2d |
-| ECO lane sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 31 checks, setup +0.276 ns, hold +0.081 ns; `--release` PASS, 32 checks | lane-eco-signoff-3, lane-eco-release-1, ba3dc2d |
-| ECO frozen lane | only the patched cones | 550 cells added, 121 removed, 0 resized, 0 moved, 775 nets rerouted | lane-eco-signoff-3 |
-| ECO top sign-off (whole run) | SIGNOFF PASS | 30 passed; frozen outline open (tool row); setup +0.173 ns, hold +0.104 ns, 251.34 mW | top-eco-signoff-3, ba3dc2d |
-| ECO own checks | pass | scan flush, four-state, 7 of 7 measurements (flat setup/hold +0.098/+0.084 ns, skew 0.582 ns, taps 9.9 ps, port groups +1.099/+0.240 ns), views, lane in top's GDS; grow-damp netlists 8 runs gatesim PASS, report fails on the miss | make eco-checks steps, ba3dc2d |
-| `make signoff` with the ECO from a clean checkout | every step passes | not run | open |
+| ECO: grow-damp lane fit of GROW, worst bunch (`growth_rate_error_pct`) | -2% to 2% | -3.78% (bunch 6); release 1.1 +12.83%; cause: the fit's dithered rounding, 1.8% standard deviation a bunch, least squares of m -0.17% to +0.53% (runs/grow-damp-study.rst) | release-7, 8d65928; `make eco-grow-damp-study`; open, signoff/pending |
+| ECO: grow-damp capture fits, mean over bunches | within 2% | GROW +1.49% (release 1.1 +11.72%), DAMP2 +0.04% (-1.09%) | release-7, 8d65928 |
+| ECO lane sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 32 checks, setup +0.277 ns, hold +0.081 ns, 54.68 mW; `--release` PASS, 32 checks | release-7, lane-eco-release-2, 8d65928 |
+| ECO frozen lane | only the patched cones | 550 cells added, 121 removed, 0 resized, 0 moved, 792 nets rerouted (789 in release-6, 775 in lane-eco-signoff-3) | release-7, 8d65928 |
+| ECO top sign-off (whole run) | SIGNOFF PASS | SIGNOFF OPEN, 31 passed; frozen outline open (tool row, signoff 1.6d); setup +0.173 ns, hold +0.104 ns, 251.33 mW; `--release` FAIL on that open item | release-7, top-eco-release-1, 8d65928; open |
+| ECO own checks | pass | scan flush, four-state, 7 of 7 measurements (flat setup/hold +0.100/+0.084 ns, skew 0.579 ns, taps 9.9/3.7 ps, port groups +1.101/+0.239 ns, hold share 1.27%), views, lane in top's GDS; grow-damp on RTL and netlists: 8 gatesim runs PASS, goal fails on the miss | release-7, 8d65928 |
+| `make signoff` with the ECO from a clean checkout | every step passes | 9 of 10 steps passed, 149 minutes; eco-checks fails on the grow-damp goal alone | release-7, 8d65928; open |
 | CI on a clean clone, empty HOME | pass | 5 passed, 0 failed, 12 to 14 minutes (with the ECO steps) | .ci/run, ba3dc2d and 13a19e9 |
 
 The CSV files of the project's own measurements are in runs/measure/, copied from build/measure/ as
@@ -145,7 +148,9 @@ simulation (`make check-four-state`), synthesises the top, runs `signoff run --e
 levels and runs the random AXI stress case (`make stress`, below). For the log-magnitude ECO it also
 applies the patches of eco/ to a copy (`make eco-copy`), checks the model's error and rate targets
 (`make eco-model-check`), runs the unit testbench of the log magnitude over every reachable mag
-(`make eco-unit`), and runs bench, coverage and mutants of both ECO configurations (`make ci-eco`).
+(`make eco-unit`), runs bench, coverage and mutants of both ECO configurations (`make ci-eco`), and
+writes runs/grow-damp-study.rst, the sources of the grow-damp lane fit's error, after its replay of
+the fit fails on a lane model with the dither halves swapped (`make eco-grow-damp-study`).
 Each of the project's own checks first runs on its bad input from tests/cases and must fail
 there.
 
@@ -202,10 +207,15 @@ SPEF and the SDC of both modes) under build/views. Other targets: `make lane-pla
 - `rst_n` stuck at 1 in the per-bunch readout's reset register survives. That unit then enters reset
   one cycle late while every unit around it is already in reset, so no run sees it, and it is
   probably equivalent.
-- The grow-damp run reads the growth rate 12% high from the log magnitude, because the magnitude is
-  linear within each octave and the mode grows by only 0.37 of an octave in GROW
+- In release 1.1 the grow-damp run reads the growth rate 12% high from the log magnitude, because
+  the magnitude is linear within each octave and the mode grows by only 0.37 of an octave in GROW
   (runs/grow-damp.rst). The specification (Log magnitude) gives the bound: a rate fitted over part
-  of an octave is scaled by -31% to +39%.
+  of an octave is scaled by -31% to +39%. Release 1.2's correction removes it.
+- The lane fit of one bunch over a short stretch is noisy: over the 256 turns of GROW its dithered
+  rounding scatters b with a standard deviation of 1.8% of the rate, so the worst of the 8 bunches
+  lies within 2% of the exact fit in only 7.5% of random dither sequences, while least squares of
+  m lies within -0.17% to +0.53% (runs/grow-damp-study.rst). The growth-rate goal on the worst
+  bunch (-3.78%) therefore stays on the pending list; the fit word and its formats are unchanged.
 - The H-tree's east taps arrive 9.8 ps after the west ones at the slow corner in release-5 (3.8 ps
   at the fast corner; limit 100 ps). The wiring is mirrored; the extraction gives the east arm and
   tap run 7 and 12 fF more than the west ones, from coupling to signal wires that are not mirrored
