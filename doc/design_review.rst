@@ -265,8 +265,9 @@ check marked planned is not written yet. Bench runs are named by their ``+test``
      - The figures of target 2 come from the start points that the table was chosen on. Between
        them the error over 1/8 octave reaches -1.13% and +1.17%.
      - minor
-     - The specification gives the figure between the start points. No second sweep is written.
-     - Not covered by a check
+     - The model check also sweeps the start points every 1/32,768 octave over seven spans from
+       1/8 to 1 octave, and the specification gives its figures.
+     - ``make eco-model-check`` (dense sweep; the nearest-integer table fails it at -2.35%)
    * - E3
      - A wrong table entry shared by the model and the RTL passes the unit testbench, and 383 of the
        510 single-entry errors of one LSB still meet both targets.

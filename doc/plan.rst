@@ -251,8 +251,40 @@ Target 2 holds from mag = 256 up, which is an oscillation of about 2 ADC LSB at 
 Below 256, f has fewer than 8 significant bits and a stretch of 1/8 octave holds fewer than 24
 values of mag, so rates fitted there are coarser (-2.6% over 1/8 octave from mag 79). The capture
 byte has a step of 1/16 log2 unit and is not meant for rate fits over less than about one octave.
-The figures of target 2 come from the start points that the table was chosen on. Between them the
-rate error over 1/8 octave reaches about 1.2%.
+The table was chosen on the start points above, so target 2 is also checked between them. The dense
+sweep takes x0 = 2^(8 + (j + i/128)/256) for j = 0 to 2,047 and i = 0 to 127, every 1/32,768
+octave, with spans of 1/8, 3/16, 1/4, 3/8, 1/2, 3/4 and 1 octave:
+
+.. list-table:: Target 2 on the dense sweep (``make eco-model-check``)
+   :header-rows: 1
+
+   * - span
+     - limit
+     - measured
+   * - 1/8 octave
+     - within 2%
+     - -1.13% to +1.17%
+   * - 3/16 octave
+     - within 2%
+     - -0.73% to +0.74%
+   * - 1/4 octave
+     - within 2%
+     - -0.56% to +0.59%
+   * - 3/8 octave
+     - within 2%
+     - -0.41% to +0.45%
+   * - 1/2 octave
+     - within 2%
+     - -0.37% to +0.30%
+   * - 3/4 octave
+     - within 2%
+     - -0.27% to +0.18%
+   * - 1 octave
+     - within 2%
+     - -0.23% to +0.15%
+
+Between the start points the error over 1/8 octave is about 0.35 points wider than on them. The
+nearest-integer table reaches -2.35% there.
 
 ``make eco-model-check`` measures both targets on the reference model. ``make eco-unit`` drives the
 log magnitude module with one I and Q pair for each of the 45,056 reachable values of mag and

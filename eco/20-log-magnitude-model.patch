@@ -1,5 +1,5 @@
---- a/model/fit.py	2026-12-24 05:45:55.000000000 +0000
-+++ b/model/fit.py	2026-12-24 06:17:53.481721070 +0000
+--- a/model/fit.py
++++ b/model/fit.py
 @@ -28,19 +28,45 @@
      return ((shift & 31) << 12) | (mantissa & 0xFFF)
  
@@ -53,8 +53,8 @@
  
  
  def log_byte(m):
---- a/model/log_table.py	1970-01-01 00:00:00.000000000 +0000
-+++ b/model/log_table.py	2026-12-24 06:17:49.993270968 +0000
+--- a/model/log_table.py
++++ b/model/log_table.py
 @@ -0,0 +1,93 @@
 +import numpy as np
 +
@@ -74,8 +74,8 @@
 +    return 256 * np.log2(1 + FRACTIONS / 256) - FRACTIONS
 +
 +
-+def stretches(span):
-+    starts = np.exp2(8 + np.arange(8 * STARTS_PER_OCTAVE) / STARTS_PER_OCTAVE)
++def stretches(span, offset=0.0):
++    starts = np.exp2(8 + (np.arange(8 * STARTS_PER_OCTAVE) + offset) / STARTS_PER_OCTAVE)
 +    growth = np.exp2(span * np.arange(SAMPLES) / (SAMPLES - 1))
 +    return np.floor(starts[:, None] * growth[None, :]).astype(np.int64)
 +
@@ -149,9 +149,9 @@
 +                        break
 +                table[entry] -= step
 +    return table
---- a/model/log_magnitude_check.py	1970-01-01 00:00:00.000000000 +0000
-+++ b/model/log_magnitude_check.py	2026-12-24 06:18:09.687789895 +0000
-@@ -0,0 +1,69 @@
+--- a/model/log_magnitude_check.py
++++ b/model/log_magnitude_check.py
+@@ -0,0 +1,89 @@
 +import argparse
 +import sys
 +
@@ -162,6 +162,8 @@
 +
 +ABSOLUTE_LIMIT = 2.0
 +RATE_LIMIT = 0.02
++DENSE_SPANS = ((1, 8), (3, 16), (1, 4), (3, 8), (1, 2), (3, 4), (1, 1))
++DENSE_STEPS = 128
 +
 +
 +def main():
@@ -211,6 +213,24 @@
 +        if np.abs(rates).max() > RATE_LIMIT:
 +            failures.append("rate error over %s reaches %+.2f%%" % (octave, 100 * rates[np.abs(rates).argmax()]))
 +
++    # target 2 between the start points that the table was chosen on: every 1/32,768 octave, over
++    # those spans and the ones between them
++    for numerator, denominator in DENSE_SPANS:
++        low = (np.inf, 0)
++        high = (-np.inf, 0)
++        for step in range(DENSE_STEPS):
++            magnitudes = log_table.stretches(numerator / denominator, step / DENSE_STEPS)
++            rates = log_table.rate_errors(magnitudes, fit.log_of_magnitude(magnitudes, table))
++            low = min(low, (rates.min(), magnitudes[rates.argmin(), 0]))
++            high = max(high, (rates.max(), magnitudes[rates.argmax(), 0]))
++        octave = "%d/%d octave" % (numerator, denominator) if denominator > 1 else "1 octave"
++        print("target 2, dense sweep: rate error over %s from %+.2f%% (start %d) to %+.2f%% (start %d), "
++              "limit %.0f%%" % (octave, 100 * low[0], low[1], 100 * high[0], high[1], 100 * RATE_LIMIT))
++        worst = low[0] if -low[0] > high[0] else high[0]
++        if abs(worst) > RATE_LIMIT:
++            failures.append("rate error over %s between the start points reaches %+.2f%%"
++                            % (octave, 100 * worst))
++
 +    for failure in failures:
 +        print("LOG MAGNITUDE FAIL: " + failure)
 +    if failures:
@@ -221,8 +241,8 @@
 +
 +if __name__ == "__main__":
 +    sys.exit(main())
---- a/tests/cases/log_correction_entry_off.txt	1970-01-01 00:00:00.000000000 +0000
-+++ b/tests/cases/log_correction_entry_off.txt	2026-12-24 06:18:03.089665698 +0000
+--- a/tests/cases/log_correction_entry_off.txt
++++ b/tests/cases/log_correction_entry_off.txt
 @@ -0,0 +1,16 @@
 +0 1 1 2 2 2 3 3 4 4 4 5 5 6 6 6
 +7 7 7 8 8 8 9 9 9 10 10 10 11 11 11 11
@@ -240,8 +260,8 @@
 +12 12 11 11 11 11 10 10 10 10 9 10 9 9 9 9
 +8 8 8 8 7 7 7 7 7 6 6 5 5 5 4 4
 +5 4 3 4 3 3 3 3 2 1 2 2 1 1 1 1
---- a/tests/cases/log_correction_rounded.txt	1970-01-01 00:00:00.000000000 +0000
-+++ b/tests/cases/log_correction_rounded.txt	2026-12-24 06:18:03.089407114 +0000
+--- a/tests/cases/log_correction_rounded.txt
++++ b/tests/cases/log_correction_rounded.txt
 @@ -0,0 +1,16 @@
 +0 0 1 1 2 2 3 3 3 4 4 5 5 5 6 6
 +6 7 7 7 8 8 8 9 9 9 10 10 10 11 11 11

@@ -4,12 +4,15 @@ ECO_LOG_BENCH = verilator --binary --timing -Wno-fatal -j 4 --top-module bbfb_lo
 
 .PHONY: eco-model-check eco-unit
 
-# targets 1 and 2 of the log magnitude on the patched model; the rounded table must fail the rate
-# target alone and the table with one entry off by 3 the error target, before the model's own table
+# targets 1 and 2 of the log magnitude on the patched model, target 2 on the table's start points and
+# on the dense sweep between them; the rounded table must fail the rate target alone, in both sweeps,
+# and the table with one entry off by 3 the error target, before the model's own table
 eco-model-check: eco-copy
 	mkdir -p $(ECO_FUNCTION)
 	! $(ECO_LOG_CHECK) --table $(ECO_REPO)/tests/cases/log_correction_rounded.txt > $(ECO_FUNCTION)/log_correction_rounded.result
 	grep "LOG MAGNITUDE FAIL: rate error over 1/8 octave reaches -2.18%" $(ECO_FUNCTION)/log_correction_rounded.result
+	grep "LOG MAGNITUDE FAIL: rate error over 1/8 octave between the start points reaches -2.35%" \
+	  $(ECO_FUNCTION)/log_correction_rounded.result
 	! grep "LOG MAGNITUDE FAIL: m - 256 log2(mag)" $(ECO_FUNCTION)/log_correction_rounded.result
 	! $(ECO_LOG_CHECK) --table $(ECO_REPO)/tests/cases/log_correction_entry_off.txt > $(ECO_FUNCTION)/log_correction_entry_off.result
 	grep "LOG MAGNITUDE FAIL: m - 256 log2(mag) reaches +2.966 LSB" $(ECO_FUNCTION)/log_correction_entry_off.result
