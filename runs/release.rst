@@ -246,4 +246,6 @@ is SIGNOFF OPEN on the frozen outline (a fault of the command), and the grow-dam
 fit's dithered rounding (runs/grow-damp-study.rst). Before this run, ``signoff run --only frozen``
 on release-6's ECO top with signoff 1.6d (frozen-retry-1) gave the same outline item, and a scratch
 configuration that named release 1.1's database as the start (frozen-retry-2) was refused again
-with "frozen.start is the final layout itself".
+with "frozen.start is the final layout itself". After it, ``signoff run --only frozen`` on
+release-7's ECO top (frozen-retry-3, signoff 1.6d) gave the same outline item again: core "was 0.0
+3.78 3059.04 2351.16, is 0.0 0.0 3059.04 2354.94", 19 of 20 items passed.

@@ -44,7 +44,7 @@ clean clone at 8d65928 with an empty build folder (release-7, runs/release.rst) 
 releases and ended "9 passed, 1 failed" in 149 minutes: release 1.1 gave SIGNOFF PASS at both levels
 again, the ECO lane SIGNOFF PASS (32 checks, and with `--release`, lane-eco-release-2), the ECO top
 SIGNOFF OPEN (31 checks passed, its frozen outline open as a fault of the command, signoff/pending
-row starting 'tool:', retried with signoff 1.6d), and every own check on the ECO databases passed
+row starting 'tool:', retried with signoff 1.6d on release-6, release-7 and frozen-retry-3), and every own check on the ECO databases passed
 except the grow-damp goal. That goal misses in one bunch (-3.78%, against +12.83% in release 1.1;
 runs/grow-damp.rst), and the miss comes from the growth fit's dithered rounding, not from the log
 magnitude (runs/grow-damp-study.rst): the limit on the worst of 8 bunches is met by only 7.5% of
@@ -100,11 +100,12 @@ corner for hold, with 5% OCV and 0.25 ns setup uncertainty, on sign-off's extrac
 | random AXI stress case | bench passes | seeds 1 to 6 pass; the bench fails first on two faulty models | make stress, 4dd257d |
 | ECO: log magnitude against 256 log2(mag), every mag 1 to 45,056 | within 2 LSB | -1.673 to +1.232 LSB | make eco-model-check, eco-unit, ba3dc2d |
 | ECO: rate fitted to m over 1/8 octave (mag from 256) | within 2% | -0.78% to +0.81% | make eco-model-check, ba3dc2d |
+| ECO: rate fitted to m between the table's start points, every 1/32,768 octave, spans 1/8 to 1 octave | within 2% | -1.13% to +1.17% over 1/8 octave; the nearest-integer table fails at -2.35% | make eco-model-check, 7b02d58 |
 | ECO: grow-damp lane fit of GROW, worst bunch (`growth_rate_error_pct`) | -2% to 2% | -3.78% (bunch 6); release 1.1 +12.83%; cause: the fit's dithered rounding, 1.8% standard deviation a bunch, least squares of m -0.17% to +0.53% (runs/grow-damp-study.rst) | release-7, 8d65928; `make eco-grow-damp-study`; open, signoff/pending |
 | ECO: grow-damp capture fits, mean over bunches | within 2% | GROW +1.49% (release 1.1 +11.72%), DAMP2 +0.04% (-1.09%) | release-7, 8d65928 |
 | ECO lane sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 32 checks, setup +0.277 ns, hold +0.081 ns, 54.68 mW; `--release` PASS, 32 checks | release-7, lane-eco-release-2, 8d65928 |
 | ECO frozen lane | only the patched cones | 550 cells added, 121 removed, 0 resized, 0 moved, 792 nets rerouted (789 in release-6, 775 in lane-eco-signoff-3) | release-7, 8d65928 |
-| ECO top sign-off (whole run) | SIGNOFF PASS | SIGNOFF OPEN, 31 passed; frozen outline open (tool row, signoff 1.6d); setup +0.173 ns, hold +0.104 ns, 251.33 mW; `--release` FAIL on that open item | release-7, top-eco-release-1, 8d65928; open |
+| ECO top sign-off (whole run) | SIGNOFF PASS | SIGNOFF OPEN, 31 passed; frozen outline open (tool row, signoff 1.6d, retried in frozen-retry-3 with the same result); setup +0.173 ns, hold +0.104 ns, 251.33 mW; `--release` FAIL on that open item | release-7, top-eco-release-1, 8d65928; open |
 | ECO own checks | pass | scan flush, four-state, 7 of 7 measurements (flat setup/hold +0.100/+0.084 ns, skew 0.579 ns, taps 9.9/3.7 ps, port groups +1.101/+0.239 ns, hold share 1.27%), views, lane in top's GDS; grow-damp on RTL and netlists: 8 gatesim runs PASS, goal fails on the miss | release-7, 8d65928 |
 | `make signoff` with the ECO from a clean checkout | every step passes | 9 of 10 steps passed, 149 minutes; eco-checks fails on the grow-damp goal alone | release-7, 8d65928; open |
 | CI on a clean clone, empty HOME | pass | 5 passed, 0 failed, 12 minutes (with the ECO steps and the grow-damp study) | .ci/run, a47b246 |
