@@ -769,8 +769,13 @@ independent random dither sequences, b scatters there with a standard deviation 
 in every bunch, so one bunch lies outside 2% of the exact least-squares slope in about 28% of
 sequences, and the worst of the 8 bunches lies within 2% in 7.5% of them. The log magnitude of release
 1.2 and the fit's recursion in real arithmetic, on the same turns, lie within -0.17% to +0.53% of it
-(``make eco-grow-damp-study``, runs/grow-damp-study.rst). A rate of one bunch within 2% needs a
-longer fit or the mean over several bunches; the fit word and its formats are unchanged.
+(``make eco-grow-damp-study``, runs/grow-damp-study.rst). Nearly all of the scatter comes from the
+rounding of a: with a alone dithered it is 1.82% to 1.87%, with b alone 0.11% to 0.13%. Each
+rounding of a to its LSB of 2^-10 moves the intercept, and the later turns take part of that step
+into b. A rate of one bunch within 2% needs a longer fit, the mean over several bunches, or a finer
+a: the same 32-bit word split into an 18-bit a (LSB 2^-12) and a 14-bit b (LSB 2^-18), with the same
+ranges, would scatter b by 0.62% to 0.68% and keep the worst of the 8 bunches within 2% in 95% of
+sequences. The fit word and its formats are unchanged.
 
 The lane's a and b are compared exactly with the bit-accurate model in the testbench's fit run.
 

@@ -215,8 +215,11 @@ SPEF and the SDC of both modes) under build/views. Other targets: `make lane-pla
 - The lane fit of one bunch over a short stretch is noisy: over the 256 turns of GROW its dithered
   rounding scatters b with a standard deviation of 1.8% of the rate, so the worst of the 8 bunches
   lies within 2% of the exact fit in only 7.5% of random dither sequences, while least squares of
-  m lies within -0.17% to +0.53% (runs/grow-damp-study.rst). The growth-rate goal on the worst
-  bunch (-3.78%) therefore stays on the pending list; the fit word and its formats are unchanged.
+  m lies within -0.17% to +0.53% (runs/grow-damp-study.rst). Nearly all of the scatter comes from
+  the rounding of the intercept a (LSB 2^-10): dithering a alone gives 1.82% to 1.87%, b alone 0.11%
+  to 0.13%, and an 18-bit a with a 14-bit b in the same word would give 0.62% to 0.68%. The
+  growth-rate goal on the worst bunch (-3.78%) therefore stays on the pending list; the fit word and
+  its formats are unchanged.
 - The H-tree's east taps arrive 9.8 ps after the west ones at the slow corner in release-5 (3.8 ps
   at the fast corner; limit 100 ps). The wiring is mirrored; the extraction gives the east arm and
   tap run 7 and 12 fF more than the west ones, from coupling to signal wires that are not mirrored
