@@ -248,4 +248,7 @@ on release-6's ECO top with signoff 1.6d (frozen-retry-1) gave the same outline 
 configuration that named release 1.1's database as the start (frozen-retry-2) was refused again
 with "frozen.start is the final layout itself". After it, ``signoff run --only frozen`` on
 release-7's ECO top (frozen-retry-3, signoff 1.6d) gave the same outline item again: core "was 0.0
-3.78 3059.04 2351.16, is 0.0 0.0 3059.04 2354.94", 19 of 20 items passed.
+3.78 3059.04 2351.16, is 0.0 0.0 3059.04 2354.94", 19 of 20 items passed. A scratch configuration
+that named the ECO top's DEF as its layout (frozen-retry-4) read the database still where both were
+named (the same core item), and with the DEF alone was refused with "frozen.start is the final
+layout itself", since the ECO top's DEF is release 1.1's byte for byte.

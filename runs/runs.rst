@@ -91,6 +91,7 @@ release-7 ECO top        8d65928      sign-off   +0.173    0           +0.104   
 lane-eco-release-2       8d65928      --release  +0.277    0           +0.081     0         0     SIGNOFF PASS, 32 checks
 top-eco-release-1        8d65928      --release  +0.173    0           +0.104     0         0     FAIL frozen (open row)
 frozen-retry-3           8d65928      --only     n/a       n/a         n/a        n/a       n/a   outline open again, 1.6d
+frozen-retry-4           8d65928      --only     n/a       n/a         n/a        n/a       n/a   ERROR: DEF layout is the start
 =======================  ===========  =========  ========  ==========  =========  ========  ====  ===============================
 
 Records: `release runs <release.rst>`_, `log-magnitude ECO <log-magnitude-eco.rst>`_, `H-tree pre-routed on its layers <htree-preroute.rst>`_, `random AXI stress case <stress.rst>`_, `lane first synthesis and TAPS <lane-first-synthesis.rst>`_,
