@@ -34,6 +34,9 @@ patch                           content
 30-log-magnitude-bench          a unit testbench of the module over every reachable mag
 40-grow-damp-figure             the grow-damp run prints the lane fit's rate error against
                                 the exact fit that the case generator writes
+50-fit-readout-sweep            the top's fit run reads back every bunch's fit word at its end,
+                                one read every 57 cycles, so that a fault in any lane's fit
+                                rounding reaches the comparison with the model
 ==============================  ==============================================================
 
 Lane
@@ -98,7 +101,9 @@ configuration                      start of ``[frozen]`` and what it keeps
 =================================  ===============================================================
 
 ``files.synth`` of the lane is the netlist of step 1, and the bench, coverage and mutants run on
-the patched copy. The own checks of release 1.1 run again on the ECO databases: flat timing in both
+the patched copy. With the fit run as release 1.1 has it, which reads 13 fit words, the top's ECO
+mutant run left a stuck bit of the dither in lane 0's rounding of b undetected (28 of 30 caught);
+with every bunch read back it is caught by the fit run (29 of 30, top-eco-mutants-sweep). The own checks of release 1.1 run again on the ECO databases: flat timing in both
 modes, flat skew, insertion, tap arrivals and the H-tree wiring, the lane port groups in all four
 placements, the hold-buffer share, the scan flush of every chain, the four-state run, and the
 grow-damp case on the RTL and on both netlists.
