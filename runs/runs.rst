@@ -92,6 +92,7 @@ lane-eco-release-2       8d65928      --release  +0.277    0           +0.081   
 top-eco-release-1        8d65928      --release  +0.173    0           +0.104     0         0     FAIL frozen (open row)
 frozen-retry-3           8d65928      --only     n/a       n/a         n/a        n/a       n/a   outline open again, 1.6d
 frozen-retry-4           8d65928      --only     n/a       n/a         n/a        n/a       n/a   ERROR: DEF layout is the start
+top-eco-mutants-sweep    e55bb7f      mutants    n/a       n/a         n/a        n/a       n/a   ECO top 29 of 30, 18 of 20 control
 =======================  ===========  =========  ========  ==========  =========  ========  ====  ===============================
 
 Records: `release runs <release.rst>`_, `log-magnitude ECO <log-magnitude-eco.rst>`_, `H-tree pre-routed on its layers <htree-preroute.rst>`_, `random AXI stress case <stress.rst>`_, `lane first synthesis and TAPS <lane-first-synthesis.rst>`_,

@@ -78,6 +78,7 @@ corner for hold, with 5% OCV and 0.25 ns setup uncertainty, on sign-off's extrac
 | crossing-bus latency | exactly 2 | 2 in every run | release-5 |
 | coverage | 90% lines and branches | pass at both levels | release-5; CI |
 | mutants caught | 26 of 30, 14 of 20 control | lane 30 of 30 and 20 of 20; top 29 of 30 and 18 of 20 (survivors in Known weaknesses) | release-5 |
+| ECO mutants caught | 26 of 30, 14 of 20 control | ECO lane 30 of 30 and 20 of 20 (CI); ECO top 29 of 30 and 18 of 20, with the fit run reading back every bunch (28 of 30 before: a dither bit of lane 0's b rounding survived; release-7) | top-eco-mutants-sweep, e55bb7f |
 | lane setup and hold | 0 or better | +0.278 ns, +0.081 ns | release-5 |
 | lane utilization and aspect | 52% within 1.5 points, 1.6:1 | 52.09%, 1.604 | make measure-lane-area, release-5 |
 | lane die area (goal) | 1,365,000 to 1,465,000 um2 | 1,420,866 um2 | release-5 |
