@@ -229,10 +229,10 @@ Run
 ===
 
 The table, the CSV file and the plot were written by ``make eco-grow-damp-netlist`` at commit
-8d65928 with uncommitted changes from the RTL run of the bench in
+adcd57f with uncommitted changes from the RTL run of the bench in
 build/eco/grow_damp/release_1_1/signoff/bench/run.test=grow_damp,cases=cases.log, made by ``signoff
 run`` with the bench reduced to this case (bench check PASS). The simulation of 152,000 cycles took
-1.2 s in Verilator. The run ends with these lines.
+1.8 s in Verilator. The run ends with these lines.
 
 .. code-block:: text
 

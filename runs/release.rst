@@ -252,3 +252,38 @@ release-7's ECO top (frozen-retry-3, signoff 1.6d) gave the same outline item ag
 that named the ECO top's DEF as its layout (frozen-retry-4) read the database still where both were
 named (the same core item), and with the DEF alone was refused with "frozen.start is the final
 layout itself", since the ECO top's DEF is release 1.1's byte for byte.
+
+release-9 (adcd57f)
+===================
+
+``make signoff`` (``SIGNOFF_JOBS`` at its default of 12) at adcd57f in a new clone with an empty
+build folder, from 20:07 to 22:37 (149 minutes), with the dense sweep of the log magnitude, the
+split grow-damp study and the fit run that reads back every bunch (patch 50). An earlier clone at
+69dfd90 (release-8) was stopped in the top's sign-off to take patch 50. The run ended::
+
+    9 passed, 1 failed
+
+- The seven steps of release 1.1 passed: SIGNOFF PASS at both levels (lane 30 checks, setup
+  +0.278 ns, hold +0.081 ns, 54.37 mW; top 31 checks, setup +0.173 ns, hold +0.104 ns, 250.07 mW;
+  mutants lane 30 of 30 and 20 of 20, top 29 of 30 and 18 of 20), equal to release-7.
+- eco-built passed.
+- eco-signoff::
+
+      SIGNOFF PASS bbfb_lane_eco: 32 passed; not applicable: rebuilt, levels
+      SIGNOFF OPEN bbfb_top_eco (not signed off): 31 passed; open: frozen; not applicable: rebuilt, faults
+
+  The ECO lane: setup +0.277 ns, hold +0.081 ns, 331,912 um2 of cells, 54.68 mW, frozen 550 cells
+  added, 121 removed, 0 resized, 0 moved, 778 nets rerouted (792 in release-7), mutants 30 of 30
+  and 20 of 20. The ECO top: setup +0.173 ns, hold +0.104 ns, 251.34 mW, mutants 29 of 30 and 18 of
+  20 (28 of 30 in release-7, before patch 50); its frozen outline is the open item (``tool:`` row).
+- eco-checks: 4 passed, 2 failed. The scan flushes, the four-state run, the seven measurements
+  (flat setup +0.0998 ns and hold +0.084 ns, skew 0.579 ns, taps 9.9 and 3.7 ps, port groups
+  +1.101 and +0.239 ns, hold share 1.27%; runs/measure_eco/ is this run's) and the views passed.
+  eco-grow-damp and eco-grow-damp-netlist failed on the growth-rate goal (bunch 6, -3.78%), after
+  each bad input had failed first, with the bench and the 8 gate-level runs passing. These runs
+  check only design, bench, gatesim and goals, so the goal check also reports the top's
+  die_area_um2 goal as unmeasured; make reads only the bench's and the growth goal's lines.
+
+``signoff run --release`` was not run again on this run's databases; the figures of
+lane-eco-release-2 and top-eco-release-1 are release-7's.
+

@@ -93,6 +93,10 @@ top-eco-release-1        8d65928      --release  +0.173    0           +0.104   
 frozen-retry-3           8d65928      --only     n/a       n/a         n/a        n/a       n/a   outline open again, 1.6d
 frozen-retry-4           8d65928      --only     n/a       n/a         n/a        n/a       n/a   ERROR: DEF layout is the start
 top-eco-mutants-sweep    e55bb7f      mutants    n/a       n/a         n/a        n/a       n/a   ECO top 29 of 30, 18 of 20 control
+release-9 lane           adcd57f      sign-off   +0.278    0           +0.081     0         0     SIGNOFF PASS, 30 checks
+release-9 top            adcd57f      sign-off   +0.173    0           +0.104     0         0     SIGNOFF PASS, 31 checks
+release-9 ECO lane       adcd57f      sign-off   +0.277    0           +0.081     0         0     SIGNOFF PASS, 32 checks
+release-9 ECO top        adcd57f      sign-off   +0.173    0           +0.104     0         0     OPEN, 31 passed; frozen (tool)
 =======================  ===========  =========  ========  ==========  =========  ========  ====  ===============================
 
 Records: `release runs <release.rst>`_, `log-magnitude ECO <log-magnitude-eco.rst>`_, `H-tree pre-routed on its layers <htree-preroute.rst>`_, `random AXI stress case <stress.rst>`_, `lane first synthesis and TAPS <lane-first-synthesis.rst>`_,

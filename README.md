@@ -40,15 +40,19 @@ clock tree (specification, Clocking, scan and clock gating).
 magnitude) by an ECO on release 1.1's routed lane: the patches in eco/ are applied to a copy, the
 changed cones are copied into the routed lane, and the top keeps release 1.1's database with the
 patched lane's GDS (doc/eco_log_magnitude.rst, runs/log-magnitude-eco.rst). One `make signoff` from a
-clean clone at 8d65928 with an empty build folder (release-7, runs/release.rst) rebuilt both
-releases and ended "9 passed, 1 failed" in 149 minutes: release 1.1 gave SIGNOFF PASS at both levels
-again, the ECO lane SIGNOFF PASS (32 checks, and with `--release`, lane-eco-release-2), the ECO top
-SIGNOFF OPEN (31 checks passed, its frozen outline open as a fault of the command, signoff/pending
-row starting 'tool:', retried with signoff 1.6d on release-6, release-7 and frozen-retry-3), and every own check on the ECO databases passed
-except the grow-damp goal. That goal misses in one bunch (-3.78%, against +12.83% in release 1.1;
-runs/grow-damp.rst), and the miss comes from the growth fit's dithered rounding, not from the log
-magnitude (runs/grow-damp-study.rst): the limit on the worst of 8 bunches is met by only 7.5% of
-dither sequences with the fit's formats unchanged. Release 1.2 stays open on these two items.
+clean clone at adcd57f with an empty build folder (release-9, runs/release.rst) rebuilt both
+releases and ended "9 passed, 1 failed" in 149 minutes, as release-7 at 8d65928 did: release 1.1
+gave SIGNOFF PASS at both levels again, the ECO lane SIGNOFF PASS (32 checks; with `--release` on
+release-7's databases, lane-eco-release-2), the ECO top SIGNOFF OPEN (31 checks passed, its frozen
+outline open as a fault of the command, signoff/pending row starting 'tool:', retried with signoff
+1.6d on release-6, release-7, frozen-retry-3 and frozen-retry-4), and every own check on the ECO
+databases passed except the grow-damp goal. That goal misses in one bunch (-3.78%, against +12.83%
+in release 1.1; runs/grow-damp.rst), and the miss comes from the growth fit's dithered rounding of
+the intercept a, not from the log magnitude (runs/grow-damp-study.rst): the limit on the worst of 8
+bunches is met by only 7.5% of dither sequences with the fit's formats unchanged. Release 1.2 stays
+open on these two items. The grow-damp configuration (bbfb_top_eco_grow_damp) is run only for its
+design, bench, gate-level and goal checks, so its goal check also reports the top's die-area goal
+as unmeasured; no whole run of it has been made.
 
 ## RTL freeze
 
@@ -78,7 +82,7 @@ corner for hold, with 5% OCV and 0.25 ns setup uncertainty, on sign-off's extrac
 | crossing-bus latency | exactly 2 | 2 in every run | release-5 |
 | coverage | 90% lines and branches | pass at both levels | release-5; CI |
 | mutants caught | 26 of 30, 14 of 20 control | lane 30 of 30 and 20 of 20; top 29 of 30 and 18 of 20 (survivors in Known weaknesses) | release-5 |
-| ECO mutants caught | 26 of 30, 14 of 20 control | ECO lane 30 of 30 and 20 of 20 (CI); ECO top 29 of 30 and 18 of 20, with the fit run reading back every bunch (28 of 30 before: a dither bit of lane 0's b rounding survived; release-7) | top-eco-mutants-sweep, e55bb7f |
+| ECO mutants caught | 26 of 30, 14 of 20 control | ECO lane 30 of 30 and 20 of 20 (CI); ECO top 29 of 30 and 18 of 20, with the fit run reading back every bunch (28 of 30 before: a dither bit of lane 0's b rounding survived; release-7) | top-eco-mutants-sweep, e55bb7f; release-9, adcd57f |
 | lane setup and hold | 0 or better | +0.278 ns, +0.081 ns | release-5 |
 | lane utilization and aspect | 52% within 1.5 points, 1.6:1 | 52.09%, 1.604 | make measure-lane-area, release-5 |
 | lane die area (goal) | 1,365,000 to 1,465,000 um2 | 1,420,866 um2 | release-5 |
@@ -102,13 +106,13 @@ corner for hold, with 5% OCV and 0.25 ns setup uncertainty, on sign-off's extrac
 | ECO: log magnitude against 256 log2(mag), every mag 1 to 45,056 | within 2 LSB | -1.673 to +1.232 LSB | make eco-model-check, eco-unit, ba3dc2d |
 | ECO: rate fitted to m over 1/8 octave (mag from 256) | within 2% | -0.78% to +0.81% | make eco-model-check, ba3dc2d |
 | ECO: rate fitted to m between the table's start points, every 1/32,768 octave, spans 1/8 to 1 octave | within 2% | -1.13% to +1.17% over 1/8 octave; the nearest-integer table fails at -2.35% | make eco-model-check, 7b02d58 |
-| ECO: grow-damp lane fit of GROW, worst bunch (`growth_rate_error_pct`) | -2% to 2% | -3.78% (bunch 6); release 1.1 +12.83%; cause: the fit's dithered rounding, 1.8% standard deviation a bunch, least squares of m -0.17% to +0.53% (runs/grow-damp-study.rst) | release-7, 8d65928; `make eco-grow-damp-study`; open, signoff/pending |
-| ECO: grow-damp capture fits, mean over bunches | within 2% | GROW +1.49% (release 1.1 +11.72%), DAMP2 +0.04% (-1.09%) | release-7, 8d65928 |
-| ECO lane sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 32 checks, setup +0.277 ns, hold +0.081 ns, 54.68 mW; `--release` PASS, 32 checks | release-7, lane-eco-release-2, 8d65928 |
-| ECO frozen lane | only the patched cones | 550 cells added, 121 removed, 0 resized, 0 moved, 792 nets rerouted (789 in release-6, 775 in lane-eco-signoff-3) | release-7, 8d65928 |
-| ECO top sign-off (whole run) | SIGNOFF PASS | SIGNOFF OPEN, 31 passed; frozen outline open (tool row, signoff 1.6d, retried in frozen-retry-3 with the same result); setup +0.173 ns, hold +0.104 ns, 251.33 mW; `--release` FAIL on that open item | release-7, top-eco-release-1, 8d65928; open |
-| ECO own checks | pass | scan flush, four-state, 7 of 7 measurements (flat setup/hold +0.100/+0.084 ns, skew 0.579 ns, taps 9.9/3.7 ps, port groups +1.101/+0.239 ns, hold share 1.27%), views, lane in top's GDS; grow-damp on RTL and netlists: 8 gatesim runs PASS, goal fails on the miss | release-7, 8d65928 |
-| `make signoff` with the ECO from a clean checkout | every step passes | 9 of 10 steps passed, 149 minutes; eco-checks fails on the grow-damp goal alone | release-7, 8d65928; open |
+| ECO: grow-damp lane fit of GROW, worst bunch (`growth_rate_error_pct`) | -2% to 2% | -3.78% (bunch 6); release 1.1 +12.83%; cause: the fit's dithered rounding, 1.8% standard deviation a bunch, least squares of m -0.17% to +0.53% (runs/grow-damp-study.rst) | release-9, adcd57f; `make eco-grow-damp-study`; open, signoff/pending |
+| ECO: grow-damp capture fits, mean over bunches | within 2% | GROW +1.49% (release 1.1 +11.72%), DAMP2 +0.04% (-1.09%) | release-9, adcd57f |
+| ECO lane sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 32 checks, setup +0.277 ns, hold +0.081 ns, 54.68 mW; `--release` PASS, 32 checks (release-7's databases) | release-9, adcd57f; lane-eco-release-2, 8d65928 |
+| ECO frozen lane | only the patched cones | 550 cells added, 121 removed, 0 resized, 0 moved, 778 nets rerouted (792 in release-7, 789 in release-6, 775 in lane-eco-signoff-3) | release-9, adcd57f |
+| ECO top sign-off (whole run) | SIGNOFF PASS | SIGNOFF OPEN, 31 passed; frozen outline open (tool row, signoff 1.6d, retried in frozen-retry-3 and -4 with the same result); setup +0.173 ns, hold +0.104 ns, 251.34 mW; `--release` FAIL on that open item (release-7's databases) | release-9, adcd57f; top-eco-release-1, 8d65928; open |
+| ECO own checks | pass | scan flush, four-state, 7 of 7 measurements (flat setup/hold +0.0998/+0.084 ns, skew 0.579 ns, taps 9.9/3.7 ps, port groups +1.101/+0.239 ns, hold share 1.27%), views, lane in top's GDS; grow-damp on RTL and netlists: 8 gatesim runs PASS, goal fails on the miss | release-9, adcd57f |
+| `make signoff` with the ECO from a clean checkout | every step passes | 9 of 10 steps passed, 149 minutes; eco-checks fails on the grow-damp goal alone | release-9, adcd57f (release-7 at 8d65928 the same); open |
 | CI on a clean clone, empty HOME | pass | 5 passed, 0 failed, 15 minutes (with the ECO steps, the dense sweep of the log magnitude, the grow-damp study and the ECO mutants: top 29 of 30) | .ci/run, adcd57f |
 
 The CSV files of the project's own measurements are in runs/measure/, copied from build/measure/ as
