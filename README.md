@@ -113,7 +113,7 @@ corner for hold, with 5% OCV and 0.25 ns setup uncertainty, on sign-off's extrac
 | ECO top sign-off (whole run) | SIGNOFF PASS | SIGNOFF OPEN, 31 passed; frozen outline open (tool row, signoff 1.6d, retried in frozen-retry-3 and -4 with the same result); setup +0.173 ns, hold +0.104 ns, 251.34 mW; `--release` FAIL on that open item (release-7's databases) | release-9, adcd57f; top-eco-release-1, 8d65928; open |
 | ECO own checks | pass | scan flush, four-state, 7 of 7 measurements (flat setup/hold +0.0998/+0.084 ns, skew 0.579 ns, taps 9.9/3.7 ps, port groups +1.101/+0.239 ns, hold share 1.27%), views, lane in top's GDS; grow-damp on RTL and netlists: 8 gatesim runs PASS, goal fails on the miss | release-9, adcd57f |
 | `make signoff` with the ECO from a clean checkout | every step passes | 9 of 10 steps passed, 149 minutes; eco-checks fails on the grow-damp goal alone | release-9, adcd57f (release-7 at 8d65928 the same); open |
-| CI on a clean clone, empty HOME | pass | 5 passed, 0 failed, 15 minutes (with the ECO steps, the dense sweep of the log magnitude, the grow-damp study and the ECO mutants: top 29 of 30) | .ci/run, adcd57f |
+| CI on a clean clone, empty HOME | pass | 5 passed, 0 failed, 14 minutes (with the ECO steps, the dense sweep of the log magnitude, the grow-damp study and the ECO mutants: top 29 of 30) | .ci/run, 69db101 |
 
 The CSV files of the project's own measurements are in runs/measure/, copied from build/measure/ as
 the measure targets wrote them, with an excerpt of the tap-arrival report. The grow-damp capture and
