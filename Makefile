@@ -53,7 +53,7 @@ ci-early: lane-place top-synth
 
 # the log-magnitude ECO on its patched copy: the model's targets, the unit testbench, then bench,
 # coverage and mutants of both ECO configurations
-ci-eco: eco-designs eco-cases eco-model-check eco-unit eco-grow-damp-study
+ci-eco: eco-designs eco-cases eco-grow-damp-design eco-model-check eco-unit eco-grow-damp-study
 	signoff run signoff/bbfb_lane_eco.toml -j 4 --only lock,design,bench,coverage --out build/signoff/lane_eco_function
 	signoff run signoff/bbfb_top_eco.toml -j 4 --only lock,design,bench,coverage --out build/signoff/top_eco_function
 	signoff run signoff/bbfb_lane_eco.toml -j 8 --only mutants --out build/signoff/lane_eco_mutants

@@ -96,14 +96,23 @@ configuration                      start of ``[frozen]`` and what it keeps
                                    (``signoff/bbfb_lane_eco_removed.toml``)
 ``bbfb_top_eco``                   release 1.1's routed top: ports, netlist, placement, clock
                                    tree, pins, pin order, outline and the wiring on every layer
-``bbfb_top_eco_grow_damp``         the top's ECO configuration with the grow-damp run as its
-                                   bench, and the growth-rate goal
+``bbfb_top_eco_grow_damp``         the top's ECO configuration and ``[frozen]`` table, with the
+                                   grow-damp run in its bench in place of warmup, which its
+                                   extra bench runs, and the growth-rate goal
 =================================  ===============================================================
 
 ``files.synth`` of the lane is the netlist of step 1, and the bench, coverage and mutants run on
 the patched copy. With the fit run as release 1.1 has it, which reads 13 fit words, the top's ECO
 mutant run left a stuck bit of the dither in lane 0's rounding of b undetected (28 of 30 caught);
-with every bunch read back it is caught by the fit run (29 of 30, top-eco-mutants-sweep). The own checks of release 1.1 run again on the ECO databases: flat timing in both
+with every bunch read back it is caught by the fit run (29 of 30, top-eco-mutants-sweep).
+
+The bench check allows twelve runs, and the top's bench has twelve. The grow-damp configuration's
+design (``scripts/grow_damp_design.py``) therefore runs the top's runs but warmup, and the grow-damp
+case; warmup runs as its ``[[extra_bench]]``, so that its coverage and mutant checks count all
+thirteen runs outside a release run. The script stops unless the run that it takes out is the one
+that the extra bench names. ``make eco-signoff`` makes the whole runs of all three configurations.
+
+The own checks of release 1.1 run again on the ECO databases: flat timing in both
 modes, flat skew, insertion, tap arrivals and the H-tree wiring, the lane port groups in all four
 placements, the hold-buffer share, the scan flush of every chain, the four-state run, and the
 grow-damp case on the RTL and on both netlists.

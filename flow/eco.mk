@@ -145,11 +145,12 @@ eco-top: eco-lane
 	  $(PYTHON_EXE) flow/top/check_gds.py $(ECO_TOP)/7_1_eco_partial.gds bbfb_top 2 >> $(ECO_TOP)/7_1_eco_gds.log 2>&1 && \
 	  mv $(ECO_TOP)/7_1_eco_partial.gds $(ECO_TOP)/7_1_eco.gds)
 
-# whole sign-off runs of the ECO: the lane first, since the top's levels check reads its verdict
+# whole sign-off runs of the ECO: the lane first, since the levels check of each top configuration
+# reads its verdict
 ECO_LANE_RUN = build/signoff/bbfb_lane_eco
 ECO_TOP_RUN = build/signoff/bbfb_top_eco
 
-.PHONY: eco-built eco-signoff eco-lane-signoff eco-top-signoff eco-checks eco-scan eco-four-state eco-measure eco-views
+.PHONY: eco-built eco-signoff eco-lane-signoff eco-top-signoff eco-grow-damp-signoff eco-checks eco-scan eco-four-state eco-measure eco-views
 
 eco-built: eco-lane eco-removed eco-top eco-top-lane
 
@@ -159,10 +160,15 @@ eco-lane-signoff: eco-lane eco-cases
 eco-top-signoff: eco-top eco-cases
 	signoff run signoff/bbfb_top_eco.toml -j $(SIGNOFF_JOBS)
 
+# the grow-damp configuration: the ECO top with the grow-damp case in its bench and its goal
+eco-grow-damp-signoff: eco-top eco-grow-damp-design
+	signoff run $(ECO_GROW_DAMP_CONFIG) -j $(SIGNOFF_JOBS)
+
+# the lane first; then the two top configurations side by side
 eco-signoff: eco-designs
 	@failed=0; \
 	$(MAKE) eco-lane-signoff || failed=1; \
-	$(MAKE) eco-top-signoff || failed=1; \
+	$(MAKE) -k -j2 eco-top-signoff eco-grow-damp-signoff || failed=1; \
 	test $$failed -eq 0
 
 # the scan flush of every chain of both ECO databases, after the damaged copies fail

@@ -12,21 +12,31 @@ ECO_RELEASE_CASES = $(ECO_RELEASE_BUILD)/cases
 ECO_RELEASE_RUN = $(ECO_RELEASE_BUILD)/signoff
 ECO_RELEASE_LOG = $(ECO_RELEASE_RUN)/bench/run.test=grow_damp,cases=cases.log
 
-# the top's design description with its bench reduced to the grow-damp case and its reference rates
-ECO_GROW_DAMP_BENCH = $(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
-  design["bench"]["data"] = [sys.argv[2]]; design["bench"]["plusargs"] = ["+test=grow_damp +cases=" + sys.argv[2]]; \
-  json.dump(design, sys.stdout, indent=1)'
+# the grow-damp configuration's design: the top's bench runs but the one that its extra bench holds,
+# and the grow-damp case with its reference rates (scripts/grow_damp_design.py)
+ECO_GROW_DAMP_BENCH = $(PYTHON) scripts/grow_damp_design.py --config $(ECO_GROW_DAMP_CONFIG)
+# release 1.1's RTL with the patched bench: the grow-damp case alone, whose folder holds no other vectors
+ECO_GROW_DAMP_BENCH_ALONE = $(PYTHON) scripts/grow_damp_design.py --alone
+ECO_GROW_DAMP_BAD_CONFIG = $(ECO_GROW_DAMP_BUILD)/extra_bench_renamed.toml
 
 ECO_GROW_DAMP_REPORT = $(PYTHON) scripts/grow_damp_report.py --copy $(ECO_REPO) --cases $(ECO_GROW_DAMP_CASES) \
   --release-log $(ECO_RELEASE_LOG) --release-run $(ECO_RELEASE_RUN)/report.json --release-cases $(ECO_RELEASE_CASES)
 
 .PHONY: eco-grow-damp eco-grow-damp-netlist eco-grow-damp-design eco-grow-damp-release
 
-# the case generator of the copy writes the vectors and the exact rates beside them
-eco-grow-damp-design: eco-designs
+# the case generator of the copy writes the vectors and the exact rates beside them; the
+# description must first be refused for a configuration whose extra bench names a run that the top's
+# bench does not have
+eco-grow-damp-design: eco-designs eco-cases
 	mkdir -p $(ECO_GROW_DAMP_BUILD)
 	$(PYTHON) $(ECO_REPO)/tests/cases/grow_damp.py --out $(ECO_GROW_DAMP_CASES)
-	$(ECO_GROW_DAMP_BENCH) $(ECO_BUILD)/designs/bbfb_top.json $(ECO_GROW_DAMP_CASES) > $(ECO_GROW_DAMP_DESIGN)
+	sed -f tests/cases/grow_damp_extra_bench_renamed.sed $(ECO_GROW_DAMP_CONFIG) > $(ECO_GROW_DAMP_BAD_CONFIG)
+	grep -q '"+test=warm_up ' $(ECO_GROW_DAMP_BAD_CONFIG)
+	! $(PYTHON) scripts/grow_damp_design.py --config $(ECO_GROW_DAMP_BAD_CONFIG) --design $(ECO_BUILD)/designs/bbfb_top.json \
+	  --cases $(ECO_GROW_DAMP_CASES) > /dev/null 2> $(ECO_GROW_DAMP_BUILD)/extra_bench_renamed.result
+	grep "GROW DAMP DESIGN FAIL: the extra bench's plusargs .* are not one run of the top's bench" \
+	  $(ECO_GROW_DAMP_BUILD)/extra_bench_renamed.result
+	$(ECO_GROW_DAMP_BENCH) --design $(ECO_BUILD)/designs/bbfb_top.json --cases $(ECO_GROW_DAMP_CASES) > $(ECO_GROW_DAMP_DESIGN)
 
 # bad input: the RTL of release 1.1 with the patched bench passes the bench and fails the goal
 # (about +12%); the goals check also names die_area_um2, which no RTL run measures, so the run's
@@ -36,7 +46,8 @@ eco-grow-damp-release:
 	$(PYTHON) $(ECO_RELEASE_BUILD)/repo/tests/cases/grow_damp.py --out $(ECO_RELEASE_CASES)
 	$(PYTHON) scripts/eco_design.py --copy $(ECO_RELEASE_BUILD)/repo --cases $(ECO_RELEASE_CASES) \
 	  $(ECO_RELEASE_BUILD)/repo/design.json $(ECO_RELEASE_BUILD)/bbfb_top.json
-	$(ECO_GROW_DAMP_BENCH) $(ECO_RELEASE_BUILD)/bbfb_top.json $(ECO_RELEASE_CASES) > $(ECO_RELEASE_BUILD)/bbfb_top_grow_damp.json
+	$(ECO_GROW_DAMP_BENCH_ALONE) --design $(ECO_RELEASE_BUILD)/bbfb_top.json --cases $(ECO_RELEASE_CASES) \
+	  > $(ECO_RELEASE_BUILD)/bbfb_top_grow_damp.json
 	sed 's|^design = .*$$|design = "$(ECO_RELEASE_BUILD)/bbfb_top_grow_damp.json"|' $(ECO_GROW_DAMP_CONFIG) \
 	  > $(ECO_RELEASE_BUILD)/bbfb_top_eco_grow_damp.toml
 	grep -q '^design = "$(ECO_RELEASE_BUILD)/bbfb_top_grow_damp.json"$$' $(ECO_RELEASE_BUILD)/bbfb_top_eco_grow_damp.toml

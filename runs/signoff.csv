@@ -59,3 +59,19 @@ bbfb_top_eco,setup_slack_ns,0.173163
 bbfb_top_eco,synth_cells,22084
 bbfb_top_eco,timed_endpoints,13506
 bbfb_top_eco,wire_length_um,2.85278e+06
+bbfb_top_eco_grow_damp,bench_growth_rate_error_pct,-3.78
+bbfb_top_eco_grow_damp,bench_kick_latency_cycles,12
+bbfb_top_eco_grow_damp,bench_samples_per_cycle,4
+bbfb_top_eco_grow_damp,bench_xbus_latency_cycles,2
+bbfb_top_eco_grow_damp,cell_area_um2,486550
+bbfb_top_eco_grow_damp,core_area_um2,7.20386e+06
+bbfb_top_eco_grow_damp,die_area_um2,7.20386e+06
+bbfb_top_eco_grow_damp,excepted_endpoints,0
+bbfb_top_eco_grow_damp,exceptions,1
+bbfb_top_eco_grow_damp,hold_slack_ns,0.104171
+bbfb_top_eco_grow_damp,period_ns,8.4
+bbfb_top_eco_grow_damp,power_mw,251.342
+bbfb_top_eco_grow_damp,setup_slack_ns,0.173163
+bbfb_top_eco_grow_damp,synth_cells,22084
+bbfb_top_eco_grow_damp,timed_endpoints,13506
+bbfb_top_eco_grow_damp,wire_length_um,2.85278e+06

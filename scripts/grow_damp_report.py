@@ -349,12 +349,18 @@ def fill(text):
     return "\n\n".join(blocks)
 
 
-def netlist_paragraph(netlist_logs, reads, target=None):
+def netlist_paragraph(netlist_logs, reads, target=None, bench=None):
     """The gate-level runs of the same case, each of which must pass and read what the RTL read."""
+    if bench is not None and bench[0] > 1:
+        counted = ("The whole sign-off run of the configuration %s counts the case in its coverage and mutant "
+                   "checks too." % bench[1])
+    else:
+        counted = ("The case is not among the twelve runs of design.json, the most that the bench check allows, "
+                   "so the coverage and mutant checks of the sign-off runs leave it out.")
     if not netlist_logs:
         return ("The case is not among the twelve runs of design.json, the most that the bench check allows, so "
                 "the coverage, mutant and gate-level checks of the sign-off runs leave it out, and ``%s`` "
-                "runs it on the RTL only." % (target or "make grow-damp"))
+                "runs it on this release's RTL only." % (target or "make grow-damp"))
     for path in netlist_logs:
         netlist_reads = read_log(path)[0]
         if netlist_reads != reads:
@@ -364,17 +370,16 @@ def netlist_paragraph(netlist_logs, reads, target=None):
                           % (path, len(differ), differ[0]))
     folders = sorted({str(path.parent.parent.resolve().relative_to(ROOT.resolve())) if path.is_absolute()
                       else str(path.parent.parent) for path in netlist_logs})
-    return ("The case is not among the twelve runs of design.json, the most that the bench check allows, so "
-            "the coverage and mutant checks of the sign-off runs leave it out. ``%s`` "
+    return ("%s ``%s`` "
             "also runs it through sign-off's zero-delay gate-level check on the synthesis netlist and the "
             "final netlist of the top with the lanes' netlists, from three random starts and from all ones: "
             "%d runs, each of which passed and read the same %d AXI words as the RTL run, so the table and "
             "the plot hold for them too (logs under %s)."
-            % (target or "make grow-damp-netlist", len(netlist_logs), len(reads), ", ".join(folders)))
+            % (counted, target or "make grow-damp-netlist", len(netlist_logs), len(reads), ", ".join(folders)))
 
 
 def write_outputs(case, data, out, log, verdict, walltime, summary, kicks_compared, study, netlist="",
-                  netlist_run=False, target=None):
+                  netlist_run=False, target=None, bench="with the bench reduced to this case"):
     rows = data["rows"]
     out.mkdir(parents=True, exist_ok=True)
     columns = ["bunch", "lane", "slot", "a", "b", "exact a", "exact b", "b - exact b", "dither std of b",
@@ -501,8 +506,7 @@ Run
 ===
 
 The table, the CSV file and the plot were written by ``{target}`` at commit {commit} from the
-RTL run of the bench in {log}, made by ``signoff run`` with the bench reduced to this case (bench
-check {verdict}). The simulation of {cycles:,} cycles took {duration} in Verilator. The run ends with
+RTL run of the bench in {log}, made by ``signoff run`` {bench} (bench check {verdict}). The simulation of {cycles:,} cycles took {duration} in Verilator. The run ends with
 these lines.
 
 .. code-block:: text
@@ -526,7 +530,7 @@ is not measured.
         deviation=100 * deviation, ratio=ratio, span_grow=span["grow"], span_damp=span["damp"],
         octaves_grow=octaves["grow"], octaves_damp=octaves["damp"],
         x_grow=fraction["grow"], factor_grow=factor["grow"], x_damp=fraction["damp"], factor_damp=factor["damp"],
-        settle=SETTLE, commit=commit(), log=log, verdict=verdict, cycles=case.cycles, duration=duration,
+        settle=SETTLE, commit=commit(), log=log, verdict=verdict, bench=bench, cycles=case.cycles, duration=duration,
         summary="\n".join("   " + line for line in summary))
     (out / "grow-damp.rst").write_text(fill(text))
 
@@ -538,6 +542,28 @@ def bench_verdict(run):
     if verdict != "PASS":
         raise Failure("the bench check of %s is %s" % (run, verdict))
     return verdict
+
+
+def bench_runs(run):
+    """The number of runs in the bench of a sign-off run and its configuration's name; the bench must
+    run the grow-damp case once."""
+    report = json.loads(run.read_text())
+    runs = [item["name"][len("run/"):] for item in report["checks"]["bench"]["items"]
+            if item["name"].startswith("run/")]
+    cases = [name for name in runs if name.startswith("test=grow_damp,")]
+    if len(cases) != 1:
+        raise Failure("the bench of %s has %d grow-damp runs, not one" % (run, len(cases)))
+    return len(runs), report["name"]
+
+
+def bench_phrase(run):
+    """How the case stood in the bench of a sign-off run, from its report."""
+    if run is None:
+        return "with a bench that no sign-off report was given for"
+    count, name = bench_runs(run)
+    if count == 1:
+        return "with the bench reduced to this case"
+    return "with this case as one of the %d runs of the bench of the configuration %s" % (count, name)
 
 
 def goal_status(run):
@@ -662,8 +688,8 @@ its a and b equal the model's for {fit_equal} of {count} bunches and its capture
 
 The release 1.1 figures of this section and of the sections above come from the run in
 {release_log} (bench check {release_verdict}), the ECO figures from the run in {eco_log} (bench check
-{eco_verdict}). Both were made by ``{target}`` with ``signoff run`` and the bench reduced to this case.
-The exact fits are computed from the patched model's I and Q. {netlist}
+{eco_verdict}). Both were made by ``{target}`` with ``signoff run``, release 1.1 {release_bench} and the
+ECO {eco_bench}. The exact fits are computed from the patched model's I and Q. {netlist}
 """.format(limit=ECO_LIMIT_PCT, count=len(eco), grow_low=spread["capture_grow"][0],
            grow_high=spread["capture_grow"][1], damp_low=spread["capture_damp"][0],
            damp_high=spread["capture_damp"][1], table="\n".join(table), bunches="\n".join(bunches),
@@ -672,7 +698,8 @@ The exact fits are computed from the patched model's I and Q. {netlist}
            release_goal=runs["release_goal"], eco_goal=runs["eco_goal"], fit_equal=fit_equal,
            bytes_equal=runs["bytes_equal"], byte_count=runs["byte_count"], release_log=runs["release_log"],
            release_verdict=runs["release_verdict"], eco_log=runs["eco_log"], eco_verdict=runs["eco_verdict"],
-           target=runs["target"], netlist=runs["netlist"])
+           target=runs["target"], netlist=runs["netlist"], release_bench=runs["release_bench"],
+           eco_bench=runs["eco_bench"])
     return fill(text)
 
 
@@ -715,7 +742,8 @@ def eco_report(arguments):
         raise Failure("%s is not the case generator's present output" % rates)
     beam_check(case, result)
     data = measure(case, result, reads)
-    netlist = netlist_paragraph(arguments.netlist_log, reads, arguments.target) if arguments.netlist_log else ""
+    bench = bench_runs(arguments.run) if arguments.run is not None else None
+    netlist = netlist_paragraph(arguments.netlist_log, reads, arguments.target, bench) if arguments.netlist_log else ""
     release = release_measurement(arguments)
     figures = eco_figures(release, data["rows"])
 
@@ -736,6 +764,7 @@ def eco_report(arguments):
         "release_log": relative(arguments.release_log), "eco_log": relative(arguments.log),
         "release_verdict": release_verdict, "eco_verdict": eco_verdict,
         "target": arguments.target, "netlist": netlist,
+        "release_bench": bench_phrase(arguments.release_run), "eco_bench": bench_phrase(arguments.run),
     }
     document = arguments.out / "grow-damp.rst"
     text = document.read_text()
@@ -778,9 +807,11 @@ def main():
             kicks_compared = beam_check(case, result)
             data = measure(case, result, reads)
             study = [mode_study.growth_rates(mode_study.run(np.array(taps)))[1] for taps in (DAMP_TAPS, GROW_TAPS)]
-            netlist = netlist_paragraph(arguments.netlist_log, reads, arguments.target)
+            bench = bench_runs(arguments.run) if arguments.run is not None else None
+            netlist = netlist_paragraph(arguments.netlist_log, reads, arguments.target, bench)
             write_outputs(case, data, arguments.out, relative(arguments.log), verdict, walltime, summary,
-                          kicks_compared, study, netlist, bool(arguments.netlist_log), arguments.target)
+                          kicks_compared, study, netlist, bool(arguments.netlist_log), arguments.target,
+                          bench_phrase(arguments.run))
             if arguments.rows is not None:
                 write_rows(arguments.rows, data["rows"])
     except Failure as failure:

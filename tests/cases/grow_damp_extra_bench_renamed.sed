@@ -1,0 +1,1 @@
+s|"+test=warmup +cases=|"+test=warm_up +cases=|
