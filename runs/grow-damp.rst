@@ -216,23 +216,24 @@ bytes for 1,024 of 1,024.
 The release 1.1 figures of this section and of the sections above come from the run in
 build/eco/grow_damp/release_1_1/signoff/bench/run.test=grow_damp,cases=cases.log (bench check PASS),
 the ECO figures from the run in build/eco/grow_damp/signoff/bench/run.test=grow_damp,cases=cases.log
-(bench check PASS). Both were made by ``make eco-grow-damp-netlist`` with ``signoff run`` and the
-bench reduced to this case. The exact fits are computed from the patched model's I and Q. The case
-is not among the twelve runs of design.json, the most that the bench check allows, so the coverage
-and mutant checks of the sign-off runs leave it out. ``make eco-grow-damp-netlist`` also runs it
-through sign-off's zero-delay gate-level check on the synthesis netlist and the final netlist of the
-top with the lanes' netlists, from three random starts and from all ones: 8 runs, each of which
-passed and read the same 268 AXI words as the RTL run, so the table and the plot hold for them too
-(logs under build/eco/grow_damp/signoff/gatesim).
+(bench check PASS). Both were made by ``make eco-grow-damp-netlist`` with ``signoff run``, release
+1.1 with the bench reduced to this case and the ECO with this case as one of the 12 runs of the
+bench of the configuration bbfb_top_eco_grow_damp. The exact fits are computed from the patched
+model's I and Q. The whole sign-off run of the configuration bbfb_top_eco_grow_damp counts the case
+in its coverage and mutant checks too. ``make eco-grow-damp-netlist`` also runs it through
+sign-off's zero-delay gate-level check on the synthesis netlist and the final netlist of the top
+with the lanes' netlists, from three random starts and from all ones: 8 runs, each of which passed
+and read the same 268 AXI words as the RTL run, so the table and the plot hold for them too (logs
+under build/eco/grow_damp/signoff/gatesim).
 
 Run
 ===
 
 The table, the CSV file and the plot were written by ``make eco-grow-damp-netlist`` at commit
-adcd57f with uncommitted changes from the RTL run of the bench in
+f9e7dd8 from the RTL run of the bench in
 build/eco/grow_damp/release_1_1/signoff/bench/run.test=grow_damp,cases=cases.log, made by ``signoff
 run`` with the bench reduced to this case (bench check PASS). The simulation of 152,000 cycles took
-1.8 s in Verilator. The run ends with these lines.
+2.2 s in Verilator. The run ends with these lines.
 
 .. code-block:: text
 
@@ -255,5 +256,5 @@ Not checked
 
 The case is not among the twelve runs of design.json, the most that the bench check allows, so the
 coverage, mutant and gate-level checks of the sign-off runs leave it out, and ``make
-eco-grow-damp-netlist`` runs it on the RTL only. The mode study's second mode is not excited, and
-the grow set's damping of other modes is not measured.
+eco-grow-damp-netlist`` runs it on this release's RTL only. The mode study's second mode is not
+excited, and the grow set's damping of other modes is not measured.

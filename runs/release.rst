@@ -287,3 +287,47 @@ split grow-damp study and the fit run that reads back every bunch (patch 50). An
 ``signoff run --release`` was not run again on this run's databases; the figures of
 lane-eco-release-2 and top-eco-release-1 are release-7's.
 
+Later runs on release-9's databases
+===================================
+
+These runs used release-9's build folder, with the configurations of adcd57f and, from
+grow-damp-signoff-2 on, of f9e7dd8 (the same databases; only the grow-damp configuration, its
+design description and the pending rows changed). ``signoff`` was 1.6d throughout.
+
+- frozen-retry-5 (``--only frozen``, ECO top): the same outline item, core "was 0.0 3.78 3059.04
+  2351.16, is 0.0 0.0 3059.04 2354.94", 19 of 20 items passed.
+- lane-eco-release-3 (``--release``, ECO lane, ``-j 4``): SIGNOFF PASS, 32 passed; setup +0.277 ns,
+  hold +0.081 ns, 54.68 mW, mutants 30 of 30 and 20 of 20.
+- grow-damp-whole-1 (whole run of bbfb_top_eco_grow_damp as adcd57f had it, whose bench held the
+  grow-damp case alone, ``-j 8``): SIGNOFF FAIL, 28 passed; failed: mutants, frozen, goals, record.
+  The grow-damp case alone caught 23 of 30 mutants and 11 of 20 in control logic (bars 26 and 14),
+  the frozen outline failed under this configuration's own name, which had no pending row, and the
+  goal row did not match the failing item, whose name is bench_growth_rate_error_pct/min ("nothing
+  fails under the pending row ... remove the row"). The top's die-area goal was measured and met
+  (7,203,858 um2). f9e7dd8 answers all three: the configuration's bench is the top's twelve runs
+  with the grow-damp case in place of warmup, which its extra bench runs, and both pending rows
+  carry the names that the checks give.
+- grow-damp-signoff-2 (whole run at f9e7dd8, ``-j 12 --record``)::
+
+      SIGNOFF OPEN bbfb_top_eco_grow_damp (not signed off): 29 passed; open: frozen, goals; not applicable: rebuilt, faults, record
+
+  Setup +0.173 ns, hold +0.104 ns, 251.34 mW, the ECO top's figures. Coverage 97.7% of lines and
+  98.0% of branches, mutants 29 of 30 and 18 of 20 ("96.7% by the design's own bench alone, which
+  is what binds at a release"); the survivors are the three listed in the README's Known
+  weaknesses. Its 16 figures are the rows of runs/signoff.csv for this configuration.
+- grow-damp-release-1 (``--release``, started before the record existed): FAIL on frozen, goals
+  and record ("runs/signoff.csv has no row"); coverage 97.6% and 97.9% and mutants 29 of 30 and 18
+  of 20 from the design's bench alone.
+- grow-damp-release-2 (``--release`` with the rows committed, ``-j 4``)::
+
+      SIGNOFF FAIL bbfb_top_eco_grow_damp (not signed off): 30 passed; failed: frozen, goals; not applicable: rebuilt, faults
+
+  The two failures are the two pending items, which a release run fails by rule.
+- top-eco-release-2 (``--release``, ECO top, ``-j 4``)::
+
+      SIGNOFF FAIL bbfb_top_eco (not signed off): 31 passed; failed: frozen; not applicable: rebuilt, faults
+
+- ``make eco-grow-damp-netlist`` at f9e7dd8 wrote runs/grow-damp.rst again with the same figures
+  (bench 12 runs, 8 gate-level runs passing and reading the same 268 words) and failed on the goal
+  alone, as before.
+

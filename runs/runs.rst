@@ -97,6 +97,13 @@ release-9 lane           adcd57f      sign-off   +0.278    0           +0.081   
 release-9 top            adcd57f      sign-off   +0.173    0           +0.104     0         0     SIGNOFF PASS, 31 checks
 release-9 ECO lane       adcd57f      sign-off   +0.277    0           +0.081     0         0     SIGNOFF PASS, 32 checks
 release-9 ECO top        adcd57f      sign-off   +0.173    0           +0.104     0         0     OPEN, 31 passed; frozen (tool)
+frozen-retry-5           adcd57f      --only     n/a       n/a         n/a        n/a       n/a   outline open again, 1.6d
+lane-eco-release-3       adcd57f      --release  +0.277    0           +0.081     0         0     SIGNOFF PASS, 32 checks
+grow-damp-whole-1        adcd57f      sign-off   +0.173    0           +0.104     0         0     FAIL mutants 23/30, frozen, goals
+grow-damp-signoff-2      f9e7dd8      sign-off   +0.173    0           +0.104     0         0     OPEN, 29 passed; --record
+grow-damp-release-1      f9e7dd8      --release  +0.173    0           +0.104     0         0     FAIL frozen, goals, record
+grow-damp-release-2      f9e7dd8      --release  +0.173    0           +0.104     0         0     FAIL frozen, goals (open rows)
+top-eco-release-2        f9e7dd8      --release  +0.173    0           +0.104     0         0     FAIL frozen (open row)
 =======================  ===========  =========  ========  ==========  =========  ========  ====  ===============================
 
 Records: `release runs <release.rst>`_, `log-magnitude ECO <log-magnitude-eco.rst>`_, `H-tree pre-routed on its layers <htree-preroute.rst>`_, `random AXI stress case <stress.rst>`_, `lane first synthesis and TAPS <lane-first-synthesis.rst>`_,

@@ -43,16 +43,19 @@ patched lane's GDS (doc/eco_log_magnitude.rst, runs/log-magnitude-eco.rst). One 
 clean clone at adcd57f with an empty build folder (release-9, runs/release.rst) rebuilt both
 releases and ended "9 passed, 1 failed" in 149 minutes, as release-7 at 8d65928 did: release 1.1
 gave SIGNOFF PASS at both levels again, the ECO lane SIGNOFF PASS (32 checks; with `--release` on
-release-7's databases, lane-eco-release-2), the ECO top SIGNOFF OPEN (31 checks passed, its frozen
+release-9's databases, lane-eco-release-3), the ECO top SIGNOFF OPEN (31 checks passed, its frozen
 outline open as a fault of the command, signoff/pending row starting 'tool:', retried with signoff
-1.6d on release-6, release-7, frozen-retry-3 and frozen-retry-4), and every own check on the ECO
+1.6d on release-6, release-7, frozen-retry-3, frozen-retry-4 and frozen-retry-5), and every own check on the ECO
 databases passed except the grow-damp goal. That goal misses in one bunch (-3.78%, against +12.83%
 in release 1.1; runs/grow-damp.rst), and the miss comes from the growth fit's dithered rounding of
 the intercept a, not from the log magnitude (runs/grow-damp-study.rst): the limit on the worst of 8
 bunches is met by only 7.5% of dither sequences with the fit's formats unchanged. Release 1.2 stays
-open on these two items. The grow-damp configuration (bbfb_top_eco_grow_damp) is run only for its
-design, bench, gate-level and goal checks, so its goal check also reports the top's die-area goal
-as unmeasured; no whole run of it has been made.
+open on these two items. The grow-damp configuration (bbfb_top_eco_grow_damp) runs the top's bench
+with the grow-damp case in place of warmup, which its extra bench runs, since the bench check allows
+twelve runs (doc/eco_log_magnitude.rst, Sign-off). Its first whole run on release-9's databases
+(grow-damp-signoff-2, f9e7dd8, `--record`) gave SIGNOFF OPEN with 29 checks passed, open only on the
+same two items; `make eco-signoff` now runs it whole beside the ECO top, and no `make signoff` from
+a clean checkout has run it yet.
 
 ## RTL freeze
 
@@ -108,9 +111,10 @@ corner for hold, with 5% OCV and 0.25 ns setup uncertainty, on sign-off's extrac
 | ECO: rate fitted to m between the table's start points, every 1/32,768 octave, spans 1/8 to 1 octave | within 2% | -1.13% to +1.17% over 1/8 octave; the nearest-integer table fails at -2.35% | make eco-model-check, 7b02d58 |
 | ECO: grow-damp lane fit of GROW, worst bunch (`growth_rate_error_pct`) | -2% to 2% | -3.78% (bunch 6); release 1.1 +12.83%; cause: the fit's dithered rounding, 1.8% standard deviation a bunch, least squares of m -0.17% to +0.53% (runs/grow-damp-study.rst) | release-9, adcd57f; `make eco-grow-damp-study`; open, signoff/pending |
 | ECO: grow-damp capture fits, mean over bunches | within 2% | GROW +1.49% (release 1.1 +11.72%), DAMP2 +0.04% (-1.09%) | release-9, adcd57f |
-| ECO lane sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 32 checks, setup +0.277 ns, hold +0.081 ns, 54.68 mW; `--release` PASS, 32 checks (release-7's databases) | release-9, adcd57f; lane-eco-release-2, 8d65928 |
+| ECO lane sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 32 checks, setup +0.277 ns, hold +0.081 ns, 54.68 mW; `--release` SIGNOFF PASS, 32 checks | release-9, adcd57f; lane-eco-release-3 on release-9's databases |
 | ECO frozen lane | only the patched cones | 550 cells added, 121 removed, 0 resized, 0 moved, 778 nets rerouted (792 in release-7, 789 in release-6, 775 in lane-eco-signoff-3) | release-9, adcd57f |
-| ECO top sign-off (whole run) | SIGNOFF PASS | SIGNOFF OPEN, 31 passed; frozen outline open (tool row, signoff 1.6d, retried in frozen-retry-3 and -4 with the same result); setup +0.173 ns, hold +0.104 ns, 251.34 mW; `--release` FAIL on that open item (release-7's databases) | release-9, adcd57f; top-eco-release-1, 8d65928; open |
+| ECO top sign-off (whole run) | SIGNOFF PASS | SIGNOFF OPEN, 31 passed; frozen outline open (tool row, signoff 1.6d, retried in frozen-retry-3, -4 and -5 with the same result); setup +0.173 ns, hold +0.104 ns, 251.34 mW; `--release` FAIL on that open item | release-9, adcd57f; frozen-retry-5 and top-eco-release-2 on release-9's databases, f9e7dd8; open |
+| ECO grow-damp configuration (whole run) | SIGNOFF PASS | SIGNOFF OPEN, 29 passed; open: the frozen outline (tool row) and the growth-rate goal (-3.78%); mutants 29 of 30 and 18 of 20, also by the design's own bench alone; lines 97.7%, branches 98.0%; die area 7,203,858 um2; `--release` FAIL on the open items alone, mutants and coverage passing without the extra bench | grow-damp-signoff-2 and grow-damp-release-2 on release-9's databases, f9e7dd8; open |
 | ECO own checks | pass | scan flush, four-state, 7 of 7 measurements (flat setup/hold +0.0998/+0.084 ns, skew 0.579 ns, taps 9.9/3.7 ps, port groups +1.101/+0.239 ns, hold share 1.27%), views, lane in top's GDS; grow-damp on RTL and netlists: 8 gatesim runs PASS, goal fails on the miss | release-9, adcd57f |
 | `make signoff` with the ECO from a clean checkout | every step passes | 9 of 10 steps passed, 149 minutes; eco-checks fails on the grow-damp goal alone | release-9, adcd57f (release-7 at 8d65928 the same); open |
 | CI on a clean clone, empty HOME | pass | 5 passed, 0 failed, 14 minutes (with the ECO steps, the dense sweep of the log magnitude, the grow-damp study and the ECO mutants: top 29 of 30) | .ci/run, 69db101 |
@@ -168,7 +172,8 @@ scan flush of every chain of both levels on the routed databases (`make check-sc
 four-state run, the project's own measurements (`make measure`), the hand-off views (`make views`)
 and the grow-damp case on the RTL and the netlists (`make grow-damp-netlist`). It then builds the ECO
 (`make eco-built`: synthesis of the patched RTL, the patch and repair stages of the lane, its GDS and
-views, the top's GDS), runs both ECO configurations whole (`make eco-signoff`) and the same own
+views, the top's GDS), runs the three ECO configurations whole (the lane, the top, and the top with
+the grow-damp case; `make eco-signoff`) and the same own
 checks on the ECO databases (`make eco-checks`), and reports how many of these steps passed. It takes several hours. A stage is redone when the content of its committed inputs
 changes: each input has a checksum file under build/stamps.
 
