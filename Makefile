@@ -36,12 +36,14 @@ model-study:
 	$(PYTHON) model/fit_study.py
 	$(PYTHON) model/mode_study.py
 
-# bench, coverage, lock, design and mutants at both levels
+# bench, coverage, lock, design and mutants at both levels, and release 1.1's grow-damp case and
+# its report on the RTL
 ci-function: cases
 	signoff run signoff/bbfb_top.toml -j 4 --only lock,design,bench,coverage --out build/signoff/top_function
 	signoff run signoff/bbfb_lane.toml -j 4 --only lock,design,bench,coverage --out build/signoff/lane_function
 	signoff run signoff/bbfb_top.toml -j 8 --only mutants --out build/signoff/top_mutants
 	signoff run signoff/bbfb_lane.toml -j 8 --only mutants --out build/signoff/lane_mutants
+	$(MAKE) grow-damp
 
 # lane flow through placement, its floorplan and scan targets, the scan flush and the four-state run
 ci-lane: lane-place lane-check lane-check-cases check-scan-lane check-four-state

@@ -550,7 +550,7 @@ def bench_runs(run):
     report = json.loads(run.read_text())
     runs = [item["name"][len("run/"):] for item in report["checks"]["bench"]["items"]
             if item["name"].startswith("run/")]
-    cases = [name for name in runs if name.startswith("test=grow_damp,")]
+    cases = [name for name in runs if name == "test=grow_damp" or name.startswith("test=grow_damp,")]
     if len(cases) != 1:
         raise Failure("the bench of %s has %d grow-damp runs, not one" % (run, len(cases)))
     return len(runs), report["name"]

@@ -151,7 +151,8 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It generates the bench cases from the model, runs `signoff run --only lock,design,bench,coverage`
-and the mutant check at both levels, takes the lane through placement and holds it to the floorplan
+and the mutant check at both levels, runs release 1.1's grow-damp case and its report on the RTL
+(`make grow-damp`), takes the lane through placement and holds it to the floorplan
 and scan targets (`make lane-check`, and `make lane-check-cases`, which must see that check fail on a
 flipped macro), flushes the lane's scan chains (`make check-scan-lane`), runs the four-state reset
 simulation (`make check-four-state`), synthesises the top, runs `signoff run --early` at both
