@@ -331,3 +331,45 @@ design description and the pending rows changed). ``signoff`` was 1.6d throughou
   (bench 12 runs, 8 gate-level runs passing and reading the same 268 words) and failed on the goal
   alone, as before.
 
+release-10 (f9e7dd8)
+====================
+
+``make signoff`` (``SIGNOFF_JOBS`` at its default of 12) at f9e7dd8 in a new clone with an empty
+build folder, from 00:59 to 03:25 (146 minutes), the first with the grow-damp configuration's whole
+run in ``make eco-signoff``. The run ended::
+
+    8 passed, 2 failed
+
+- Release 1.1: SIGNOFF PASS at both levels (lane 30 checks, setup +0.278 ns, hold +0.081 ns,
+  54.37 mW; top 31 checks, setup +0.173 ns, hold +0.104 ns, 250.07 mW), equal to release-9. The
+  scan flushes, the four-state run, the measurements and the views passed.
+- grow-damp-netlist failed, and not on the design: scripts/grow_damp_report.py as f9e7dd8 had it
+  looked for a bench run named ``test=grow_damp,...``, while release 1.1's run is named
+  ``test=grow_damp`` ("the bench of build/grow_damp/signoff/report.json has 0 grow-damp runs, not
+  one"), after the bench and the 8 gate-level runs had passed. fcbc16c corrects the name test and
+  makes CI run ``make grow-damp``. ``make grow-damp-netlist`` at fcbc16c on this run's build then
+  passed.
+- eco-built passed. eco-signoff::
+
+      SIGNOFF PASS bbfb_lane_eco: 32 passed; not applicable: rebuilt, levels
+      SIGNOFF OPEN bbfb_top_eco (not signed off): 31 passed; open: frozen; not applicable: rebuilt, faults
+      SIGNOFF OPEN bbfb_top_eco_grow_damp (not signed off): 30 passed; open: frozen, goals; not applicable: rebuilt, faults
+
+  The ECO lane: setup +0.277 ns, hold +0.081 ns, 54.68 mW, frozen 550 cells added, 121 removed, 0
+  resized, 0 moved, 790 nets rerouted (778 in release-9). Both top configurations: setup +0.173
+  ns, hold +0.104 ns, 251.34 mW, mutants 29 of 30 and 18 of 20. The grow-damp configuration's
+  record check passed against the rows from grow-damp-signoff-2.
+- eco-checks: 4 passed, 2 failed, as in release-9. The seven measurements passed (flat setup
+  +0.1000 ns and hold +0.0842 ns, skew 0.579 and 0.301 ns, taps 9.8 and 3.7 ps, port groups +1.101
+  and +0.239 ns, hold share 1.27%). eco-grow-damp and eco-grow-damp-netlist failed on the
+  growth-rate goal alone (bunch 6, -3.78%).
+
+Release 1.1's lane DEF (6_1_eco.def) and final netlist are equal byte for byte in release-9 and
+release-10, while its odb, GDS and SPEF files differ. The ECO lane's patch stage differs between the
+two runs from its start: flow/eco/lane_patch.tcl walks the touched nets in the order of
+``lsort -unique`` on their database handles, whose text follows memory addresses, so the fanout
+buffers are numbered and inserted in another order in each run. The ECO lane's figures at
+sign-off repeat, but its placement and the count of rerouted nets (775 to 792 over the clean runs)
+do not. The fix, walking the nets by name, has not been made, since it changes the ECO lane and
+needs the whole ECO run again.
+

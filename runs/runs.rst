@@ -104,6 +104,11 @@ grow-damp-signoff-2      f9e7dd8      sign-off   +0.173    0           +0.104   
 grow-damp-release-1      f9e7dd8      --release  +0.173    0           +0.104     0         0     FAIL frozen, goals, record
 grow-damp-release-2      f9e7dd8      --release  +0.173    0           +0.104     0         0     FAIL frozen, goals (open rows)
 top-eco-release-2        f9e7dd8      --release  +0.173    0           +0.104     0         0     FAIL frozen (open row)
+release-10 lane          f9e7dd8      sign-off   +0.278    0           +0.081     0         0     SIGNOFF PASS, 30 checks
+release-10 top           f9e7dd8      sign-off   +0.173    0           +0.104     0         0     SIGNOFF PASS, 31 checks
+release-10 ECO lane      f9e7dd8      sign-off   +0.277    0           +0.081     0         0     SIGNOFF PASS, 32; 790 rerouted
+release-10 ECO top       f9e7dd8      sign-off   +0.173    0           +0.104     0         0     OPEN, 31 passed; frozen (tool)
+release-10 grow-damp     f9e7dd8      sign-off   +0.173    0           +0.104     0         0     OPEN, 30 passed; frozen, goals
 =======================  ===========  =========  ========  ==========  =========  ========  ====  ===============================
 
 Records: `release runs <release.rst>`_, `log-magnitude ECO <log-magnitude-eco.rst>`_, `H-tree pre-routed on its layers <htree-preroute.rst>`_, `random AXI stress case <stress.rst>`_, `lane first synthesis and TAPS <lane-first-synthesis.rst>`_,

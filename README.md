@@ -54,8 +54,13 @@ open on these two items. The grow-damp configuration (bbfb_top_eco_grow_damp) ru
 with the grow-damp case in place of warmup, which its extra bench runs, since the bench check allows
 twelve runs (doc/eco_log_magnitude.rst, Sign-off). Its first whole run on release-9's databases
 (grow-damp-signoff-2, f9e7dd8, `--record`) gave SIGNOFF OPEN with 29 checks passed, open only on the
-same two items; `make eco-signoff` now runs it whole beside the ECO top, and no `make signoff` from
-a clean checkout has run it yet.
+same two items. `make eco-signoff` now runs it whole beside the ECO top. One `make signoff` from a
+clean clone at f9e7dd8 (release-10, 146 minutes) gave the same verdicts for all five
+configurations (the grow-damp configuration OPEN with 30 passed, its record check included) and
+ended "8 passed, 2 failed": eco-checks on the growth-rate goal, and release 1.1's grow-damp-netlist
+on a fault of the grow-damp report script, which looked for the wrong run name after the bench and
+gate-level runs had passed. fcbc16c corrects the script, and that step then passed on release-10's
+build; no whole `make signoff` has been run since the correction.
 
 ## RTL freeze
 
@@ -112,12 +117,12 @@ corner for hold, with 5% OCV and 0.25 ns setup uncertainty, on sign-off's extrac
 | ECO: grow-damp lane fit of GROW, worst bunch (`growth_rate_error_pct`) | -2% to 2% | -3.78% (bunch 6); release 1.1 +12.83%; cause: the fit's dithered rounding, 1.8% standard deviation a bunch, least squares of m -0.17% to +0.53% (runs/grow-damp-study.rst) | release-9, adcd57f; `make eco-grow-damp-study`; open, signoff/pending |
 | ECO: grow-damp capture fits, mean over bunches | within 2% | GROW +1.49% (release 1.1 +11.72%), DAMP2 +0.04% (-1.09%) | release-9, adcd57f |
 | ECO lane sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 32 checks, setup +0.277 ns, hold +0.081 ns, 54.68 mW; `--release` SIGNOFF PASS, 32 checks | release-9, adcd57f; lane-eco-release-3 on release-9's databases |
-| ECO frozen lane | only the patched cones | 550 cells added, 121 removed, 0 resized, 0 moved, 778 nets rerouted (792 in release-7, 789 in release-6, 775 in lane-eco-signoff-3) | release-9, adcd57f |
+| ECO frozen lane | only the patched cones | 550 cells added, 121 removed, 0 resized, 0 moved, 778 nets rerouted (790 in release-10, 792 in release-7, 789 in release-6, 775 in lane-eco-signoff-3; the count varies, see Known weaknesses) | release-9, adcd57f |
 | ECO top sign-off (whole run) | SIGNOFF PASS | SIGNOFF OPEN, 31 passed; frozen outline open (tool row, signoff 1.6d, retried in frozen-retry-3, -4 and -5 with the same result); setup +0.173 ns, hold +0.104 ns, 251.34 mW; `--release` FAIL on that open item | release-9, adcd57f; frozen-retry-5 and top-eco-release-2 on release-9's databases, f9e7dd8; open |
-| ECO grow-damp configuration (whole run) | SIGNOFF PASS | SIGNOFF OPEN, 29 passed; open: the frozen outline (tool row) and the growth-rate goal (-3.78%); mutants 29 of 30 and 18 of 20, also by the design's own bench alone; lines 97.7%, branches 98.0%; die area 7,203,858 um2; `--release` FAIL on the open items alone, mutants and coverage passing without the extra bench | grow-damp-signoff-2 and grow-damp-release-2 on release-9's databases, f9e7dd8; open |
+| ECO grow-damp configuration (whole run) | SIGNOFF PASS | SIGNOFF OPEN, 29 passed; open: the frozen outline (tool row) and the growth-rate goal (-3.78%); mutants 29 of 30 and 18 of 20, also by the design's own bench alone; lines 97.7%, branches 98.0%; die area 7,203,858 um2; `--release` FAIL on the open items alone, mutants and coverage passing without the extra bench | grow-damp-signoff-2 and grow-damp-release-2 on release-9's databases, f9e7dd8; release-10 the same (30 passed, with the record); open |
 | ECO own checks | pass | scan flush, four-state, 7 of 7 measurements (flat setup/hold +0.0998/+0.084 ns, skew 0.579 ns, taps 9.9/3.7 ps, port groups +1.101/+0.239 ns, hold share 1.27%), views, lane in top's GDS; grow-damp on RTL and netlists: 8 gatesim runs PASS, goal fails on the miss | release-9, adcd57f |
-| `make signoff` with the ECO from a clean checkout | every step passes | 9 of 10 steps passed, 149 minutes; eco-checks fails on the grow-damp goal alone | release-9, adcd57f (release-7 at 8d65928 the same); open |
-| CI on a clean clone, empty HOME | pass | 5 passed, 0 failed, 14 minutes (with the ECO steps, the dense sweep of the log magnitude, the grow-damp study and the ECO mutants: top 29 of 30) | .ci/run, 69db101 |
+| `make signoff` with the ECO from a clean checkout | every step passes | 8 of 10 steps passed, 146 minutes, with all three ECO configurations whole; eco-checks fails on the grow-damp goal alone, and grow-damp-netlist failed on a fault of the report script (fixed in fcbc16c, the step then passed on that build); release-9 at adcd57f: 9 of 10, 149 minutes | release-10, f9e7dd8; open |
+| CI on a clean clone, empty HOME | pass | 5 passed, 0 failed, 14 minutes (with the ECO steps, the dense sweep of the log magnitude, the grow-damp study, the ECO mutants (top 29 of 30), the grow-damp configuration's design check and release 1.1's grow-damp case) | .ci/run, fcbc16c (f9e7dd8 the same) |
 
 The CSV files of the project's own measurements are in runs/measure/, copied from build/measure/ as
 the measure targets wrote them, with an excerpt of the tap-arrival report. The grow-damp capture and
@@ -231,6 +236,13 @@ SPEF and the SDC of both modes) under build/views. Other targets: `make lane-pla
   to 0.13%, and an 18-bit a with a 14-bit b in the same word would give 0.62% to 0.68%. The
   growth-rate goal on the worst bunch (-3.78%) therefore stays on the pending list; the fit word and
   its formats are unchanged.
+- The ECO lane is not repeated exactly by a clean rebuild. Release 1.1's lane DEF repeats byte for
+  byte (release-9 against release-10), but flow/eco/lane_patch.tcl walks the touched nets in the
+  order of `lsort -unique` on their database handles, whose text follows memory addresses, so its
+  fanout buffers are numbered and inserted in a different order in each run. The ECO lane's
+  sign-off figures repeat, but its placement and the count of rerouted nets (775 to 792 over the
+  clean runs) do not (runs/release.rst, release-10). Walking the nets by name would fix it; it
+  changes the ECO lane and needs the whole ECO run again.
 - The H-tree's east taps arrive 9.8 ps after the west ones at the slow corner in release-5 (3.8 ps
   at the fast corner; limit 100 ps). The wiring is mirrored; the extraction gives the east arm and
   tap run 7 and 12 fF more than the west ones, from coupling to signal wires that are not mirrored
