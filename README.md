@@ -122,7 +122,7 @@ corner for hold, with 5% OCV and 0.25 ns setup uncertainty, on sign-off's extrac
 | ECO grow-damp configuration (whole run) | SIGNOFF PASS | SIGNOFF OPEN, 29 passed; open: the frozen outline (tool row) and the growth-rate goal (-3.78%); mutants 29 of 30 and 18 of 20, also by the design's own bench alone; lines 97.7%, branches 98.0%; die area 7,203,858 um2; `--release` FAIL on the open items alone, mutants and coverage passing without the extra bench | grow-damp-signoff-2 and grow-damp-release-2 on release-9's databases, f9e7dd8; release-10 the same (30 passed, with the record); open |
 | ECO own checks | pass | scan flush, four-state, 7 of 7 measurements (flat setup/hold +0.0998/+0.084 ns, skew 0.579 ns, taps 9.9/3.7 ps, port groups +1.101/+0.239 ns, hold share 1.27%), views, lane in top's GDS; grow-damp on RTL and netlists: 8 gatesim runs PASS, goal fails on the miss | release-9, adcd57f |
 | `make signoff` with the ECO from a clean checkout | every step passes | 8 of 10 steps passed, 146 minutes, with all three ECO configurations whole; eco-checks fails on the grow-damp goal alone, and grow-damp-netlist failed on a fault of the report script (fixed in fcbc16c, the step then passed on that build); release-9 at adcd57f: 9 of 10, 149 minutes | release-10, f9e7dd8; open |
-| CI on a clean clone, empty HOME | pass | 5 passed, 0 failed, 14 minutes (with the ECO steps, the dense sweep of the log magnitude, the grow-damp study, the ECO mutants (top 29 of 30), the grow-damp configuration's design check and release 1.1's grow-damp case) | .ci/run, fcbc16c (f9e7dd8 the same) |
+| CI on a clean clone, empty HOME | pass | 5 passed, 0 failed, 14 minutes (with the ECO steps, the dense sweep of the log magnitude, the grow-damp study, the ECO mutants (top 29 of 30), the grow-damp configuration's design check and release 1.1's grow-damp case) | .ci/run, 91784f6 (13 minutes; f9e7dd8 and fcbc16c the same) |
 
 The CSV files of the project's own measurements are in runs/measure/, copied from build/measure/ as
 the measure targets wrote them, with an excerpt of the tap-arrival report. The grow-damp capture and
