@@ -26,6 +26,7 @@ include flow/views.mk
 include flow/eco.mk
 include flow/eco_function.mk
 include flow/eco_grow_damp.mk
+include flow/eco_fit_valid.mk
 
 # bench vectors from the reference model
 cases:
@@ -54,8 +55,9 @@ ci-early: lane-place top-synth
 	signoff run signoff/bbfb_top.toml -j 4 --early $(TOP_NETLIST) --out build/signoff/top_early
 
 # the log-magnitude ECO on its patched copy: the model's targets, the unit testbench, then bench,
-# coverage and mutants of both ECO configurations
-ci-eco: eco-designs eco-cases eco-grow-damp-design eco-model-check eco-unit eco-grow-damp-study
+# coverage and mutants of both ECO configurations, after the fit case fails without the sequencer's
+# change
+ci-eco: eco-designs eco-cases eco-grow-damp-design eco-model-check eco-unit eco-grow-damp-study eco-fit-valid-case
 	signoff run signoff/bbfb_lane_eco.toml -j 4 --only lock,design,bench,coverage --out build/signoff/lane_eco_function
 	signoff run signoff/bbfb_top_eco.toml -j 4 --only lock,design,bench,coverage --out build/signoff/top_eco_function
 	signoff run signoff/bbfb_lane_eco.toml -j 8 --only mutants --out build/signoff/lane_eco_mutants

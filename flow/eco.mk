@@ -116,25 +116,49 @@ eco-lane-views: eco-lane-gds
 
 eco-lane: eco-lane-views
 
-# top: release 1.1's routed top with the patched lane inside. The lane keeps its pins, outline and
-# abstract, so the top's database stays as it is and only its GDS takes the patched lane's layout.
+# top: release 1.1's routed top with the sequencer's fit_valid change patched in and the patched lane
+# inside. The lane keeps its pins, outline and abstract, so only the top's GDS takes its layout.
 ECO_RELEASE_TOP = build/top
+ECO_RELEASE_TOP_SYNTH = $(TOP_NETLIST)
 ECO_TOP = $(ECO_BUILD)/top
+ECO_TOP_SYNTH = $(ECO_TOP)/1_2_yosys.v
+ECO_TOP_MODULE = bbfb_sequencer$$bbfb_top.u_sequencer
 ECO_TOP_LEFS = $(LANE_PLATFORM)/lef/sg13g2_tech.lef $(LANE_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(LANE_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(ECO_LANE)/views/bbfb_lane.lef
 ECO_TOP_GDS_CELLS = $(LANE_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(LANE_KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(ECO_LANE)/7_2_eco.gds
 
-.PHONY: eco-top eco-top-lane eco-removed
+.PHONY: eco-top-synth eco-top-patch eco-top eco-top-lane eco-removed
 
-eco-top: eco-lane
-	$(call eco_step,$(ECO_TOP)/7_1_eco.gds,$(ECO_RELEASE_TOP)/6_1_eco.odb $(ECO_RELEASE_TOP)/6_1_eco.def \
-	  $(ECO_RELEASE_LANE)/views/bbfb_lane.lef $(ECO_LANE)/views/bbfb_lane.lef $(ECO_LANE)/7_2_eco.gds flow/top/check_gds.py,\
+# the patched top RTL synthesised from the copy's root against the lane's abstract, keeping release
+# 1.1's synthesis of every module but the sequencer
+eco-top-synth: eco-copy
+	$(call eco_step,$(ECO_TOP_SYNTH),$(ECO_RELEASE_TOP_SYNTH) $(ECO_REPO)/rtl/*/*.sv $(ECO_REPO)/flow/top/config.mk \
+	  $(ECO_REPO)/constraints/bbfb_top.sdc $(ECO_RELEASE_LANE)/views/bbfb_lane.lef scripts/eco_splice.py,\
+	  rm -rf $(ECO_TOP)/orfs; \
+	  (cd $(ECO_REPO) && $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(ECO_REPO))/flow/top/config.mk \
+	    WORK_HOME=$(abspath $(ECO_TOP))/orfs TOP_LANE_ABSTRACT=$(abspath $(ECO_RELEASE_LANE))/views NUM_CORES=4 synth) \
+	    > $(ECO_TOP)/1_synth.log 2>&1 || { tail -20 $(ECO_TOP)/1_synth.log; exit 1; }; \
+	  $(PYTHON) scripts/eco_splice.py --release $(ECO_RELEASE_TOP_SYNTH) \
+	    --patched $(ECO_TOP)/orfs/results/ihp-sg13g2/bbfb_top/base/1_2_yosys.v \
+	    --module '$(ECO_TOP_MODULE)' --out $(ECO_TOP_SYNTH))
+
+# one gate before the fit_valid register of release 1.1's routed top, placed and routed
+eco-top-patch: eco-top-synth eco-lane-views
+	$(call eco_step,$(ECO_TOP)/7_1_eco.odb,$(ECO_TOP_SYNTH) $(ECO_RELEASE_TOP)/6_1_eco.odb $(ECO_LANE)/views/bbfb_lane_slow.lib \
+	  flow/eco/top_patch.tcl flow/common/common.tcl flow/top/libraries.tcl flow/top/names.tcl flow/top/htree.tcl $(TOP_SDC),\
+	  cp flow/eco/top_patch.tcl $(ECO_TOP)/top_patch.tcl && \
+	  TOP_SDC="$(TOP_SDC)" TOP_LANE_ABSTRACT=$(ECO_LANE)/views TOP_CORNERS=slow PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	    ECO_START=$(ECO_RELEASE_TOP)/6_1_eco.odb ECO_OUT=$(ECO_TOP) ECO_STAGE=7_1_eco \
+	    $(ECO_OPENROAD) $(ECO_TOP)/top_patch.tcl > $(ECO_TOP)/7_1_eco.log 2>&1 \
+	    || { tail -20 $(ECO_TOP)/7_1_eco.log; exit 1; })
+
+# GDS from the patched top's DEF, with the patched lane's layout
+eco-top: eco-top-patch
+	$(call eco_step,$(ECO_TOP)/7_1_eco.gds,$(ECO_TOP)/7_1_eco.def $(ECO_RELEASE_LANE)/views/bbfb_lane.lef \
+	  $(ECO_LANE)/views/bbfb_lane.lef $(ECO_LANE)/7_2_eco.gds flow/top/check_gds.py,\
 	  cmp $(ECO_RELEASE_LANE)/views/bbfb_lane.lef $(ECO_LANE)/views/bbfb_lane.lef \
 	    || { echo "the patched lane's abstract differs from release 1.1's"; exit 1; }; \
-	  mkdir -p $(ECO_TOP) && \
-	  cp $(ECO_RELEASE_TOP)/6_1_eco.odb $(ECO_TOP)/7_1_eco.odb && \
-	  cp $(ECO_RELEASE_TOP)/6_1_eco.def $(ECO_TOP)/7_1_eco.def && \
 	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(LANE_PLATFORM)/sg13g2.lyt \
 	    --output $(ECO_TOP)/bbfb_top.lyt --lef-files $(ECO_TOP_LEFS) --reference-dir $(ECO_TOP) \
 	    --map-files $(LANE_PLATFORM)/sg13g2.map > $(ECO_TOP)/7_1_eco_gds.log 2>&1 && \
@@ -207,12 +231,8 @@ eco-checks:
 	echo "eco checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the lane inside the top's GDS is the patched one: release 1.1's lane must differ from it first;
-# the top's database is release 1.1's routed top byte for byte, which its stage before the ECO
-# (6_final) must fail first
+# the lane inside the top's GDS is the patched one: release 1.1's lane must differ from it first
 eco-top-lane: eco-top
-	! cmp -s $(ECO_RELEASE_TOP)/6_final.odb $(ECO_TOP)/7_1_eco.odb
-	cmp $(ECO_RELEASE_TOP)/6_1_eco.odb $(ECO_TOP)/7_1_eco.odb
 	! $(PYTHON_EXE) scripts/eco_lane_in_top.py $(ECO_TOP)/7_1_eco.gds $(ECO_RELEASE_LANE)/6_1_eco.gds bbfb_lane \
 	  > $(ECO_TOP)/lane_in_top_release.result 2>&1
 	grep "LANE IN TOP FAIL: " $(ECO_TOP)/lane_in_top_release.result

@@ -3,7 +3,7 @@ Log-magnitude ECO
 =================
 
 Release 1.2 corrects the lane's log magnitude by an ECO on release 1.1's routed lane (ECO plan in
-doc/eco_log_magnitude.rst). This record covers the development runs of the ECO stages and the
+doc/eco.rst). This record covers the development runs of the ECO stages and the
 sign-off runs of both ECO configurations, in the development build at commit ba3dc2d and the
 commits after it, whose ECO scripts are the ones committed.
 

@@ -1,9 +1,10 @@
 [vars]
 stage = "7_1_eco"
 
-# release 1.1's top, whose synthesis holds the lane as a macro, with the patched lane inside
+# release 1.1's routed top with the fit_valid patch and the patched lane inside; the
+# synthesis holds the lane as a macro
 [files]
-synth = "build/top/orfs/results/ihp-sg13g2/bbfb_top/base/1_2_yosys.v"
+synth = "build/eco/top/1_2_yosys.v"
 odb = "build/eco/top/$stage.odb"
 gds = "build/eco/top/$stage.gds"
 
@@ -110,10 +111,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis"
 
-# release 1.1's routed top, from its DEF: its netlist, placement, clock tree with the H-tree, pins and
-# wiring
+# release 1.1's routed top: its placement, clock tree with the H-tree, pins and outline
 [frozen]
-start = "build/top/6_1_eco.def"
-keep = ["ports", "netlist", "placement", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1",
-  "TopVia2", "TopMetal2"]
+start = "build/top/6_1_eco.odb"
+keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]

@@ -1,23 +1,28 @@
-Log-magnitude ECO
-=================
+Release 1.2 ECO
+===============
 
-Release 1.2 is release 1.1 with one functional change in the lane: the log magnitude m gains the
-correction c(f) of its fraction (specification, Log magnitude). The change is made as an ECO on
-release 1.1's routed lane, so that every other cell, wire and view of both levels stays as signed
-off. Release 1.1's RTL, model, bench and flow scripts stay unchanged, and ``make`` still rebuilds its
-databases.
+Release 1.2 is release 1.1 with two functional changes. In the lane, the log magnitude m gains the
+correction c(f) of its fraction (specification, Log magnitude). At the top, the sequencer clears
+STATUS.fit_valid at every warm-up, which writes 0 into every fit word (specification, Grow-damp
+sequencer). Both changes are made as ECOs on release 1.1's routed databases, so that every other
+cell, wire and view of both levels stays as signed off. Release 1.1's RTL, model, bench and flow
+scripts stay unchanged, and ``make`` still rebuilds its databases.
 
-Change
-------
+Changes
+-------
 
-Only ``bbfb_log_magnitude`` changes. The 256-entry table, a case statement so that the four-state
-run in Icarus reads it, gives f + c(f) as a 9-bit value, so the
+In the lane only ``bbfb_log_magnitude`` changes. The 256-entry table, a case statement so that the
+four-state run in Icarus reads it, gives f + c(f) as a 9-bit value, so the
 cycle that ends in the L7 register holds the leading-one search, the normalising shift, the table
 and a 4-bit increment of the exponent by the table's carry, where release 1.1 had the search and the
 shift alone. No register is added or removed, and ports, formats, latency and the stage table are
 unchanged. The registers whose next state changes are ``log_magnitude[11:0]`` (L7), and the only
 output whose function changes is ``log_byte[7:0]``, which the lane registers as ``capture_data`` in
 L7.
+
+At the top only ``bbfb_sequencer`` changes, and in it only the next state of the ``fit_valid``
+register. Its registered warm-up flag ``warm_now``, which already stops a fit, now also clears
+``fit_valid`` in every state. No register is added or removed, and no port changes.
 
 Patches
 -------
@@ -37,6 +42,10 @@ patch                           content
 50-fit-readout-sweep            the top's fit run reads back every bunch's fit word at its end,
                                 one read every 57 cycles, so that a fault in any lane's fit
                                 rounding reaches the comparison with the model
+60-fit-valid-rtl                ``fit_valid`` cleared by the warm-up flag in ``bbfb_sequencer``
+70-fit-valid-model              the same rule in the reference model
+80-fit-valid-case               the top's fit run ends with an early marker after the fit and
+                                reads STATUS and the fit words three turns later
 ==============================  ==============================================================
 
 Lane
@@ -76,12 +85,22 @@ Top
 ---
 
 The patched lane keeps its pins, pin order, outline and abstract, and its ports keep their timing
-budgets. The top's database is therefore release 1.1's routed top, unchanged. Its GDS is merged
-again with the patched lane's layout. ``make eco-top`` stops if the patched lane's LEF differs from
-release 1.1's, and ``make eco-top-lane`` compares the lane cell inside the top's GDS with the patched
-lane's GDS, after it finds release 1.1's lane different. The top's ``[frozen]`` table starts from
-release 1.1's DEF, since sign-off refuses a start file that is the final database itself. A repair at the top would be a further scripted round, and would be named with its
-reason in the run record.
+budgets. The top's change needs one gate, since the patched next state of ``fit_valid`` is release
+1.1's next state AND NOT ``warm_now``. The stages follow the lane's.
+
+#. Synthesis of the patched top RTL from the copy's root with the top's synthesis settings, against
+   release 1.1's lane abstract. The netlist (``build/eco/top/1_2_yosys.v``) takes the new
+   ``bbfb_sequencer`` module and keeps release 1.1's synthesis of every other module. It is the
+   reference of sign-off's equivalence check, which proves the one-gate patch against it.
+#. ``flow/eco/top_patch.tcl`` (stage 7_1_eco) reads release 1.1's routed top with the H-tree held as
+   drawn. It places an ``sg13g2_nor2b_1`` (Y = !A & B_N) between the old next-state net and the D
+   pin of ``fit_valid``, with ``warm_now`` on A, and stops if either register is not found once or
+   if ``warm_now`` then exceeds the fanout limit of 8. The gate starts at the register and is
+   legalized with every other cell locked. The three nets on the gate are routed again, followed by
+   antenna repair and fill. No cell is removed.
+#. GDS with the patched lane's layout. ``make eco-top`` stops if the patched lane's LEF differs from
+   release 1.1's, and ``make eco-top-lane`` compares the lane cell inside the top's GDS with the
+   patched lane's GDS, after it finds release 1.1's lane different.
 
 Sign-off
 --------
@@ -94,14 +113,14 @@ configuration                      start of ``[frozen]`` and what it keeps
 ``bbfb_lane_eco``                  release 1.1's routed lane: ports, pins, pin order, outline,
                                    placement and clock tree, except the removed gates
                                    (``signoff/bbfb_lane_eco_removed.toml``)
-``bbfb_top_eco``                   release 1.1's routed top: ports, netlist, placement, clock
-                                   tree, pins, pin order, outline and the wiring on every layer
+``bbfb_top_eco``                   release 1.1's routed top: ports, placement, clock tree, pins,
+                                   pin order and outline
 ``bbfb_top_eco_grow_damp``         the top's ECO configuration and ``[frozen]`` table, with the
                                    grow-damp run in its bench in place of warmup, which its
                                    extra bench runs, and the growth-rate goal
 =================================  ===============================================================
 
-``files.synth`` of the lane is the netlist of step 1, and the bench, coverage and mutants run on
+``files.synth`` of each level is the netlist of its step 1, and the bench, coverage and mutants run on
 the patched copy. With the fit run as release 1.1 has it, which reads 13 fit words, the top's ECO
 mutant run left a stuck bit of the dither in lane 0's rounding of b undetected (28 of 30 caught);
 with every bunch read back it is caught by the fit run (29 of 30, top-eco-mutants-sweep).
