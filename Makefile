@@ -83,11 +83,15 @@ SIGNOFF_STEPS = lane-built levels-signoff check-scan-final check-four-state meas
   eco-built eco-signoff eco-checks
 
 # the lane to its views first, so that the top's make finds them when it starts; then the lane's
-# sign-off runs beside the top's flow and sign-off
+# sign-off runs beside the top's flow. The top's sign-off reads the lane's verdict, so it starts
+# after the lane's run has ended.
 lane-built: build/lane/6_1_eco.gds build/lane/views/bbfb_lane.lef $(LANE_LATENCY)
 
 levels-signoff:
-	$(MAKE) -k -j2 lane-signoff top-signoff
+	@failed=0; \
+	$(MAKE) -k -j2 lane-signoff build/top/6_1_eco.gds || failed=1; \
+	$(MAKE) top-signoff || failed=1; \
+	test $$failed -eq 0
 
 lane-signoff: build/lane/6_1_eco.gds build/lane/views/bbfb_lane.lef cases
 	signoff run signoff/bbfb_lane.toml -j $(SIGNOFF_JOBS)
