@@ -164,7 +164,7 @@ Top ports
      - 32
      - ``axi_clk``
      - read data, 0 with SLVERR
-     - 0
+     - not reset (valid with ``s_axi_rvalid``)
    * - ``s_axi_rresp``
      - out
      - 2
@@ -282,7 +282,7 @@ the lane's own reset register, one cycle after the top's.
      - out
      - 20
      - sums including this lane's I' and Q'
-     - 0
+     - not reset (valid while ``sum_out_warmup`` is 0)
    * - ``sum_out_first``
      - out
      - 1
@@ -389,8 +389,12 @@ the lane's own reset register, one cycle after the top's.
      - registered sticky marker error
      - 0
 
-The per-turn inputs (``coef_set`` to ``fit_update``) are taken when the slot-0 sample enters L1. The
-top drives them from registers that change only in the cycle after its mid-turn tick.
+The lane takes ``coef_set``, ``nco_cos`` and ``nco_sin`` in the cycle in which the turn's slot-0
+sample is in L1, ``fit_turn`` when that sample is in L4, the gain mantissas (bits 11:0 of
+``fit_gain_a`` and ``fit_gain_b``) in L7, the gain shifts (bits 16:12) in L8 and ``fit_update`` in
+L9. These inputs must therefore hold from the cycle in which the slot-0 sample is in L1 to the cycle
+in which it is in L9. The top drives them from registers that change only in the cycle after its
+mid-turn tick.
 
 Lane configuration map
 ----------------------
@@ -497,7 +501,7 @@ All read-write registers are reset by the core reset only. The AXI reset clears 
      - fit_valid
      - RO
      - 0
-     - the last fit ended normally
+     - the last fit ended normally and no warm-up has followed
    * -
      -
      - 3
@@ -610,14 +614,15 @@ All read-write registers are reset by the core reset only. The AXI reset clears 
      - every
      - RW
      - 0
-     - record every N-th turn, 0 acts as 1, taken at the capture trigger
+     - record every N-th turn, 0 acts as 1, taken in the cycle after the tick that enters GROW
    * -
      -
      - 22:16
      - count
      - RW
      - 0
-     - list entries used, above 64 acts as 64, taken at the capture trigger
+     - list entries used, above 64 acts as 64, taken in the cycle after the tick that enters
+       GROW
    * -
      -
      - 24
@@ -678,7 +683,8 @@ All read-write registers are reset by the core reset only. The AXI reset clears 
 
 Every other address is unmapped. Writes to CONTROL, ROLE_MAP, SEQ_*, NCO_FREQ, DRIVE_AMPLITUDE
 and TRACKER_CONFIG reach the core at the first tick after the write takes effect. The capture takes
-CAPTURE_CONFIG.every and count at its trigger and the SELECT entries while it collects each record.
+CAPTURE_CONFIG.every and count in the cycle after the tick that enters GROW and the SELECT entries
+while it collects each record.
 Writes of COEF, CAPTURE_CONFIG.capture_source and the MARKER_CLEAR lane bits are held on every
 addressed lane's ``cfg_*`` ports for one cycle from the ``axi_clk`` edge at which the write takes
 effect, and the top marker error is cleared at that edge. A read of a read-write register returns
@@ -690,8 +696,9 @@ Windows
 
 The capture window holds 128 records of 64 bytes. Byte i of record r is at address 0x2000 + 64r + i,
 so word k of the window holds bytes 4k to 4k+3, with the lower byte address in the lower bits.
-Reads return the current contents, whether or not the capture is done. Bytes not yet written since
-power-up are undefined. ``s_axi_rvalid`` rises 4 ``clk`` cycles after the AR handshake, or 6 when a
+Reads return the current contents, whether or not the capture is done. A read of a word of the
+record being collected returns its old or its new contents. Bytes not yet written since power-up are
+undefined. ``s_axi_rvalid`` rises 4 ``clk`` cycles after the AR handshake, or 6 when a
 capture write takes the SRAM port first.
 
 The readout window holds two words per bunch b (0 to 1023).
@@ -706,10 +713,12 @@ address          data
 Each read sends its own request to lane b mod 4 for slot b div 4. The request reaches the lane's
 ports at the ``clk`` edge after the AR handshake edge E and is registered in the lane one cycle
 later. The reply comes from the first pass of the slot through the lane's write-back stage after
-that, so it can return the values of a sample driven on ``adc_data`` up to 10 cycles before E. The
-two words of one bunch come from separate passes and can belong to different turns. A read
-completes within one turn, from the request to the reply, and the reply is held until an
-``axi_clk`` edge takes it, so both ``axi_aclken`` phases are served.
+that, so it can return the values of a sample driven on ``adc_data`` up to 10 cycles before E.
+Whether a sample that a core reset cleared from the lane's pipeline answers as that pass is free.
+When it does not, the next pass of the slot answers. The two words of one bunch come from separate
+passes and can belong to different turns. A read completes within one turn, from the request to the
+reply, unless a realignment intervenes. The reply is held until an ``axi_clk`` edge takes it, so
+both ``axi_aclken`` phases are served.
 
 Requests that meet
 ==================
@@ -750,8 +759,8 @@ Requests that meet
      - The request is cancelled, the lane's request is dropped and no response is given. The next
        read after the reset gets its own bunch's data.
    * - readout and no reply (repeated or stuck marker)
-     - After 512 core cycles without a reply the read ends with SLVERR and data 0, and the request
-       is dropped.
+     - When no lane reply is registered within 512 ``clk`` cycles after the AR handshake, the read
+       ends with SLVERR and data 0, and the request is dropped.
    * - write and core reset
      - A write that would take effect while the core reset is seen is answered SLVERR and changes
        nothing. So is a write whose address or data was taken at the first ``axi_clk`` edge that sees
@@ -763,7 +772,10 @@ Requests that meet
    * - both resets together
      - The outcome of the AXI reset holds for the transfer, and the core reset clears the core.
    * - read and write of one register at one edge
-     - The read returns the value held before the write.
+     - A read returns the value held after its AR handshake edge, so it sees a write that takes
+       effect at that edge or earlier.
+   * - MARKER_CLEAR and a marker error detected at the edge at which the clear acts
+     - The error stays set, in a lane and at the top.
    * - seq_start while not IDLE
      - Ignored, answered OKAY. Other CONTROL fields in the same write are written.
    * - seq_start and seq_abort in one write

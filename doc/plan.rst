@@ -65,9 +65,10 @@ are listed under `Marker handling`_.
 Per-turn controls
 -----------------
 
-The lane takes ``coef_set``, ``nco_cos``, ``nco_sin``, ``fit_gain_a``, ``fit_gain_b``, ``fit_turn``
-and ``fit_update`` when the slot-0 sample enters L1. The values apply to every sample of that turn,
-slot 0 to slot 255, in every stage of the pipeline.
+The lane takes each per-turn control when the turn's slot-0 sample reaches the stage that uses it:
+``coef_set``, ``nco_cos`` and ``nco_sin`` in the cycle in which that sample is in L1, ``fit_turn``
+in L4, the gain mantissas in L7, the gain shifts in L8 and ``fit_update`` in L9. The values apply to
+every sample of that turn, slot 0 to slot 255, in every stage of the pipeline.
 
 Feedback filter
 ---------------
@@ -290,7 +291,7 @@ nearest-integer table reaches -2.35% there.
 log magnitude module with one I and Q pair for each of the 45,056 reachable values of mag and
 requires ``log_magnitude`` and ``log_byte`` to equal the model's values in every one.
 
-The correction c(f) is the functional change of release 1.2, and release 1.1 lacks it. Its m is
+Release 1.2 adds the correction c(f), and release 1.1 lacks it. Its m is
 256 p + f, at most 15.375 log2 units, and its capture byte reaches at most 246. The rest of this
 section describes release 1.1's m.
 
@@ -327,12 +328,12 @@ dround(P, k) is unbiased dithered rounding with a 16-bit dither r:
 
   dround(P, k) = I + 1 if F + r >= 2^16, else I.
 
-The dither comes from a 32-bit Fibonacci LFSR in each lane, with next state {s[30:0], s[31] xor s[21]
-xor s[1] xor s[0]} and reset value 0x0000_0001. It holds its reset value while the lane is in reset
-and steps in every other cycle, warm-up included. r_a is s[15:0] and r_b is s[31:16] of the state held
-in the cycle in which the sample occupies lane stage L9. At the pins, a sample driven on ``adc_data``
-in cycle t uses the state of cycle t+10. The state in cycle d is 0x0000_0001 whenever ``rst_n`` was
-low in cycle d-3. All four lanes hold the same sequence.
+The dither comes from a 32-bit Fibonacci LFSR in each lane, with next state {s[30:0], s[31] xor
+s[21] xor s[1] xor s[0]} and reset value 0x0000_0001. It holds its reset value while the lane is in
+reset and steps in every cycle out of reset, warm-up included. r_a is s[15:0] and r_b is s[31:16] of
+the state held in the cycle in which the sample occupies lane stage L9. At the pins, a sample driven
+on ``adc_data`` in cycle t uses the state of cycle t+10. The state in cycle d is 0x0000_0001
+whenever ``rst_n`` was low in cycle d-3. All four lanes hold the same sequence.
 
 Readout
 -------
@@ -361,9 +362,10 @@ lane's marker rules and without a warm-up. A marker at p other than 0 sets the t
 (STATUS bit 16) and realigns p. The tick occurs when the top is aligned and the T0 sample is slot
 128, and the NCO step when it is slot 64. At the tick the top updates every per-turn control output
 for the next turn. The outputs are registers, all 0 from reset to the first tick, and change only in
-the cycle after a tick. The lanes take them 129 cycles later, when the next slot-0 sample enters L1.
+the cycle after a tick. The lanes take them from the cycle in which the next slot-0 sample is in L1,
+129 cycles after the tick (`Per-turn controls`_).
 
-A register write whose B handshake completes before a tick is applied at that tick. Writes forwarded
+A register write that takes effect before a tick is applied at that tick. Writes forwarded
 to the lanes' configuration port (coefficients, ``capture_source`` and the lane marker-error clears)
 are the exception. They are held on every lane's cfg ports for one cycle from the ``axi_clk`` edge
 after the AW and W handshake.
@@ -377,7 +379,9 @@ where cos_n is the ``nco_cos`` that the lanes used in turn n and A is DRIVE_AMPL
 latched at the tick that presented cos_n. The drive value changes only with lane 0's kick of slot 0
 (its ``kick_marker``), so every kick of turn n carries the drive of cos_n. Three registers follow
 the merge register to the pins. ``kick_marker`` is lane 0's marker delayed alike. From a core reset
-until valid kicks arrive, ``kick_data`` and ``kick_marker`` are 0.
+until valid kicks arrive, ``kick_data`` and ``kick_marker`` are 0. The first valid kick is that of
+the last sample in reset, which is slot 0. It carries ``kick_marker`` and reaches the pins 12 cycles
+after that sample was on ``adc_data``.
 
 NCO
 ---
@@ -462,15 +466,23 @@ The sequencer runs the states IDLE, DAMP1, GROW and DAMP2 and changes state only
 ``coef_set`` output is ROLE_MAP.grow_set in GROW and ROLE_MAP.damp_set otherwise. After a write of
 CONTROL.seq_start in IDLE, the next tick enters the first phase whose length is not 0, and a phase of
 length L presents its set for exactly L turns. Phases of length 0 are skipped, and the sequence ends
-in IDLE. A seq_start outside IDLE is ignored. CONTROL.seq_abort returns to IDLE at the next tick.
-Phase lengths are read at the tick that enters the phase.
+in IDLE. A seq_start in IDLE with all three lengths 0 clears fit_valid and fit_aborted, and the
+sequencer stays in IDLE. A seq_start outside IDLE is ignored. CONTROL.seq_abort returns to IDLE at
+the next tick. Phase lengths are read at the tick that enters the phase.
 
 The fit runs in GROW (CONTROL.fit_phase = 0) or in DAMP2 (fit_phase = 1), as read at the tick that
 starts the sequence. In its first turn n = 0, and n rises by one per turn. ``fit_update`` is 1 while
 the phase lasts and the fit is not aborted. Because the phase length is 16 bits, n never passes
 65,534 and never wraps. ``fit_turn`` and FIT_TURN are 0 outside a fit and after an abort.
+
 STATUS.fit_valid is set when the fit phase ends normally, and both fit_valid and fit_aborted are
-cleared when a sequence starts.
+cleared when a sequence starts. A warm-up rewrites every fit word from a zeroed read (`Warm-up`_),
+so fit_valid is also cleared, in every state, at the edge that ends each cycle in which the
+sequencer's registered warm-up flag is 1. That register holds the OR of the lanes' ``warmup`` and
+the sum chain's warm-up flag at the tracker. fit_valid is therefore 0 from the cycle in which a warm
+sample is in L4, 8 cycles before that sample's fit word is written, and it is 1 only while the fit
+words hold the results of the last fit. Release 1.1 lacks this warm-up clear, and there a warm-up
+after the end of the fit zeroes the fit words while fit_valid stays 1.
 
 At each tick with ``fit_update`` at 1, the sequencer stops the fit if any lane's ``warmup`` or the
 sum chain's warm-up flag at the tracker was 1 for any sample from 7 cycles before the previous tick's
@@ -485,13 +497,15 @@ Capture
 -------
 
 The selection list holds up to 64 bunch numbers (10 bits) in strictly ascending order. The capture
-takes CAPTURE_CONFIG.every (N, 0 acts as 1) and count (values above 64 act as 64) at the trigger.
+takes CAPTURE_CONFIG.every (N, 0 acts as 1) and count (values above 64 act as 64) as they stand in
+the cycle after the tick that enters GROW.
 From the trigger turn on, every N-th turn is recorded. Record r (0 to 127) holds in byte i the
 capture byte of bunch SELECT[i] in that turn for i < count, and 0 for the other bytes, so a count of
 0 gives records of zeros. The list entries are read while each record is collected, and a list write
 during a capture leaves the records collected around it unspecified, as does a list that is not
 strictly ascending. The turns are counted at the kick side, from lane 0's ``kick_marker``, so a
-record holds the samples of one lane turn. After 128 records the capture stops and
+record holds the samples of one lane turn. The bytes of a record whose lane turn a realignment cuts
+short are undefined. After 128 records the capture stops and
 STATUS.capture_done is set. capture_done is cleared only by a trigger (or a core reset), and a
 trigger restarts the capture at record 0, also while one is running. Neither the end of a sequence
 nor seq_abort stops a capture.
@@ -515,8 +529,8 @@ stage  block      content
 T0     top        ADC input register (``adc_data``, ``adc_marker``)
 L1     lane       lane input register, slot counter and warm-up decision
 L2     lane       history and I/Q read data registered from the macros
-L3     lane       filter products, I' and Q', sum chain output
-L4     lane       filter adder tree, log magnitude
+L3     lane       filter products, I' and Q'
+L4     lane       filter adder tree, log magnitude, sum chain output
 L5     lane       filter adder tree, log magnitude
 L6     lane       filter adder tree, log magnitude
 L7     lane       ``kick_data``, ``kick_marker`` and ``capture_data`` output registers
