@@ -6,10 +6,8 @@ Integration notes
 hardened partition ``bbfb_lane`` around a central cross, the capture SRAMs and the shared logic, and
 runs on one core clock of 8.40 ns with a synchronous AXI4-Lite slave at half that rate. The ports
 and registers are given in the interface specification, and the function, floorplan and clocking in
-the Fulvous-BBFB specification. Geometry in these notes follows the specification's plan for the
-lane outline of 1,509.60 x 941.22 um. The databases signed off so far (lane-signoff-7,
-top-signoff-3) have the first outline, a lane of 1,440.00 x 899.64 um in a top of 2,919.84 x
-2,271.78 um. Measured figures name the run that produced them.
+the Fulvous-BBFB specification. These notes describe release 1.1, whose databases and figures come
+from the run release-5 at commit e747405. Every measured figure names the run that produced it.
 
 Hand-off files
 ==============
@@ -56,14 +54,14 @@ Outline and placement
 The lane is 1,509.60 x 941.22 um, 3,145 sites by 249 rows. The top's die is two lanes and the
 channel wide and two lanes and the band high. The channel is the largest multiple of the 0.48 um
 site within 40 um, 39.84 um. The band holds the top's cells and the two capture SRAMs at 52% after
-30% growth, with at least 90 rows (Fulvous-BBFB specification, Floorplan). With the present top
-cells this gives 120 rows, 453.60 um, and a die of 3,059.04 x 2,336.04 um.
+40% growth, with at least 90 rows (Fulvous-BBFB specification, Floorplan). This gives 125 rows,
+472.50 um, and a die of 3,059.04 x 2,354.94 um.
 
 =========  ===========  ====================  =====================
 instance   orientation  origin (um)           clock pin (um)
 =========  ===========  ====================  =====================
-lane 0     R0           (0, 1,394.82)         (879.84, 1,394.82)
-lane 1     MY           (1,549.44, 1,394.82)  (2,179.20, 1,394.82)
+lane 0     R0           (0, 1,413.72)         (879.84, 1,413.72)
+lane 1     MY           (1,549.44, 1,413.72)  (2,179.20, 1,413.72)
 lane 2     R180         (1,549.44, 0)         (2,179.20, 941.22)
 lane 3     MX           (0, 0)                (879.84, 941.22)
 =========  ===========  ====================  =====================
@@ -226,14 +224,15 @@ The specification allows 3% static IR drop per rail. A lane's cells see the drop
 to the lane's pins and the drop in the lane's own grid, which add, so the limit is shared out at 1%
 inside a lane and 2% at the top. Each level is signed off against its own share.
 
-=======  =====  ===========  ==============
-level    share  measured     run
-=======  =====  ===========  ==============
-lane     1%     0.15%        lane-signoff-7
-top      2%     0.21%        top-signoff-3
-=======  =====  ===========  ==============
+=======  =====  ================================  ==============
+level    share  measured (VDD, VSS)               run
+=======  =====  ================================  ==============
+lane     1%     0.159%, 0.129%                    lane-ir-1
+top      2%     0.172%, 0.165%                    top-rerun-1
+=======  =====  ================================  ==============
 
-The chip's own drop to the block's edges is outside these shares.
+Both runs are sign-off runs on release 1.1's databases rebuilt from the committed files. The chip's
+own drop to the block's edges is outside these shares.
 
 Resets
 ======
@@ -268,8 +267,8 @@ chain  ports                            flops                       length
        ``scan_out[5:4]``
 6, 7   ``scan_in[7:6]``,                lane 3, its chains 0 and 1  891
        ``scan_out[7:6]``
-8      ``scan_in[8]``, ``scan_out[8]``  top, east half of the die   1,609
-9      ``scan_in[9]``, ``scan_out[9]``  top, west half of the die   1,236
+8      ``scan_in[8]``, ``scan_out[8]``  top, east half of the die   1,712
+9      ``scan_in[9]``, ``scan_out[9]``  top, west half of the die   1,148
 =====  ===============================  ==========================  ======
 
 Chains 0 to 7 pass from the top's east pins straight to the lanes' scan ports and back, with no top
@@ -279,10 +278,12 @@ the east pins through the top's flops of the east half, out along the upper part
 back along the lower part, and chain 9 likewise through the west half. The order of every chain is
 in the netlists.
 
-The lane chains are fixed by the lane's netlist. The top's two follow its placement and change with
-every build of the top. The lengths above were read by the scan flush on the routed top of
-top-signoff-3 (``make check-scan-top``), 9,973 flops in all, and the longest chain takes 1,609 shift
-cycles.
+The lane chains are fixed by the lane's netlist, which splits its 1,782 flops evenly. The top's two
+follow its placement and change with every build of the top. The scan flush on the routed databases
+of release-5 (``make check-scan-final``) shifted the lane's 2 chains through 1,782 flops and the
+top's 10 chains through 9,988. The lengths of chains 8 and 9 were read by the scan flush of the
+same databases rebuilt from the committed files (dev-signoff-1), and the longest chain takes 1,712
+shift cycles.
 
 Timing again after a change
 ===========================
@@ -315,19 +316,23 @@ the top's floorplan (band, lane placements)      the sum hops and the lane-to-to
 Release 1.2
 ===========
 
-Release 1.2 corrects the lane's log magnitude (specification, Log magnitude). It is an ECO of
-release 1.1's routed lane, and the top's database is release 1.1's, unchanged.
+Release 1.2 corrects the lane's log magnitude (specification, Log magnitude) and clears
+STATUS.fit_valid at every warm-up (specification, Grow-damp sequencer). It is an ECO of release
+1.1's routed lane and routed top. The top keeps release 1.1's placement and clock tree, with one
+gate added before the sequencer's fit_valid register and the patched lane inside.
 
 =====================================  ==========================================================
 item                                   change from release 1.1
 =====================================  ==========================================================
 ports, pins, pin order, outline        none, at both levels
 port budgets and the lane's abstract   none; the lane's LEF is equal to release 1.1's
-top database                           none; the top's GDS holds the patched lane
+top GDS, netlist, SPEF, Liberty        new; ``bbfb_top`` holds the new fit_valid logic and
+                                       the patched lane
 lane GDS, netlist, SPEF, Liberty       new; ``bbfb_lane`` holds the log-magnitude table
 fit words and capture bytes            the log magnitude m gains c(f), so the growth fit and
                                        the captured log magnitude read from 0 to 22 LSBs of m
                                        higher than release 1.1 for the same I and Q
+STATUS.fit_valid                       also cleared by every warm-up
 =====================================  ==========================================================
 
 The databases of release 1.2 are build/eco/lane/7_2_eco.odb and build/eco/top/7_1_eco.odb, and

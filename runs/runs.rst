@@ -109,9 +109,17 @@ release-10 top           f9e7dd8      sign-off   +0.173    0           +0.104   
 release-10 ECO lane      f9e7dd8      sign-off   +0.277    0           +0.081     0         0     SIGNOFF PASS, 32; 790 rerouted
 release-10 ECO top       f9e7dd8      sign-off   +0.173    0           +0.104     0         0     OPEN, 31 passed; frozen (tool)
 release-10 grow-damp     f9e7dd8      sign-off   +0.173    0           +0.104     0         0     OPEN, 30 passed; frozen, goals
+lane-ir-1                c33193b      IR drop    n/a       n/a         n/a        n/a       n/a   release 1.1 lane: 0.159% VDD
+lane-eco-signoff-4       11296fd      sign-off   +0.277    0           +0.081     0         0     SIGNOFF PASS, 32; 793 rerouted
+top-eco-patch-1          11296fd      ECO        +0.24     0           n/a        0         0     1 gate added, 3 nets rerouted
+top-eco-signoff-4        11296fd      sign-off   +0.173    0           +0.104     0         0     SIGNOFF PASS, 32; frozen passes
+grow-damp-signoff-3      11296fd      sign-off   +0.173    0           +0.104     0         0     OPEN, 31 passed; goals
+dev-signoff-1 lane       11296fd      sign-off   +0.278    0           +0.081     0         0     SIGNOFF PASS, 30 checks
+dev-signoff-1 top        11296fd      sign-off   +0.173    0           +0.104     0         0     FAIL: lvs, levels, record, drc
+top-rerun-1              a62afd9      sign-off   n/a       n/a         n/a        n/a       0     6 pass: drc, lvs, levels, power, ir
 =======================  ===========  =========  ========  ==========  =========  ========  ====  ===============================
 
-Records: `release runs <release.rst>`_, `log-magnitude ECO <log-magnitude-eco.rst>`_, `H-tree pre-routed on its layers <htree-preroute.rst>`_, `random AXI stress case <stress.rst>`_, `lane first synthesis and TAPS <lane-first-synthesis.rst>`_,
+Records: `release runs <release.rst>`_, `log-magnitude ECO <log-magnitude-eco.rst>`_, `fit_valid ECO <fit-valid-eco.rst>`_, `H-tree pre-routed on its layers <htree-preroute.rst>`_, `random AXI stress case <stress.rst>`_, `lane first synthesis and TAPS <lane-first-synthesis.rst>`_,
 `lane placement <lane-placement.rst>`_, `top first placement <top-first-placement.rst>`_,
 `capture packer and the mutant baseline <capture-packer.rst>`_,
 `top timing at placement <top-placement-timing.rst>`_,

@@ -1,37 +1,37 @@
 name,value,limit,verdict,source
-tap_arrival_g_lane[0].u_lane_slow_ns,0.8554,,INFO,build/eco/measure/tap_arrival/slow_1p08V_125C/arrivals.txt: g_lane[0].u_lane/clkbuf_regs_0_clk/A
-tap_arrival_g_lane[1].u_lane_slow_ns,0.8653,,INFO,build/eco/measure/tap_arrival/slow_1p08V_125C/arrivals.txt: g_lane[1].u_lane/clkbuf_regs_0_clk/A
-tap_arrival_g_lane[2].u_lane_slow_ns,0.8653,,INFO,build/eco/measure/tap_arrival/slow_1p08V_125C/arrivals.txt: g_lane[2].u_lane/clkbuf_regs_0_clk/A
-tap_arrival_g_lane[3].u_lane_slow_ns,0.8555,,INFO,build/eco/measure/tap_arrival/slow_1p08V_125C/arrivals.txt: g_lane[3].u_lane/clkbuf_regs_0_clk/A
+tap_arrival_g_lane[0].u_lane_slow_ns,0.8553,,INFO,build/eco/measure/tap_arrival/slow_1p08V_125C/arrivals.txt: g_lane[0].u_lane/clkbuf_regs_0_clk/A
+tap_arrival_g_lane[1].u_lane_slow_ns,0.8651,,INFO,build/eco/measure/tap_arrival/slow_1p08V_125C/arrivals.txt: g_lane[1].u_lane/clkbuf_regs_0_clk/A
+tap_arrival_g_lane[2].u_lane_slow_ns,0.8652,,INFO,build/eco/measure/tap_arrival/slow_1p08V_125C/arrivals.txt: g_lane[2].u_lane/clkbuf_regs_0_clk/A
+tap_arrival_g_lane[3].u_lane_slow_ns,0.8553,,INFO,build/eco/measure/tap_arrival/slow_1p08V_125C/arrivals.txt: g_lane[3].u_lane/clkbuf_regs_0_clk/A
 tap_arrival_spread_slow_ps,9.9000,max 100,PASS,build/eco/measure/tap_arrival/slow_1p08V_125C/arrivals.txt
-tap_insertion_min_slow_ns,0.8554,,INFO,build/eco/measure/tap_arrival/slow_1p08V_125C/arrivals.txt
-tap_insertion_mean_slow_ns,0.8604,,INFO,build/eco/measure/tap_arrival/slow_1p08V_125C/arrivals.txt
-tap_insertion_max_slow_ns,0.8653,,INFO,build/eco/measure/tap_arrival/slow_1p08V_125C/arrivals.txt
+tap_insertion_min_slow_ns,0.8553,,INFO,build/eco/measure/tap_arrival/slow_1p08V_125C/arrivals.txt
+tap_insertion_mean_slow_ns,0.8602,,INFO,build/eco/measure/tap_arrival/slow_1p08V_125C/arrivals.txt
+tap_insertion_max_slow_ns,0.8652,,INFO,build/eco/measure/tap_arrival/slow_1p08V_125C/arrivals.txt
 register_insertion_min_slow_ns,1.8297,,INFO,build/eco/measure/tap_arrival/slow_1p08V_125C/arrivals.txt
-register_insertion_mean_slow_ns,2.1478,,INFO,build/eco/measure/tap_arrival/slow_1p08V_125C/arrivals.txt
-register_insertion_max_slow_ns,2.4091,,INFO,build/eco/measure/tap_arrival/slow_1p08V_125C/arrivals.txt
-clock_insertion_delay_slow_ns,2.4091,max 5.1,PASS,build/eco/measure/tap_arrival/slow_1p08V_125C/arrivals.txt: g_lane[2].u_lane/u_history/recent_word[5]$_DFF_P_/CLK
-branch_skew_g_lane[0].u_lane_slow_ns,0.3348,,INFO,build/eco/measure/tap_arrival/slow_1p08V_125C/arrivals.txt: g_lane[0].u_lane/u_coefficients/g_tap[0].set1[10]$_DFF_P_/CLK to g_lane[0].u_lane/u_history/recent_word[5]$_DFF_P_/CLK
-branch_skew_g_lane[1].u_lane_slow_ns,0.3348,,INFO,build/eco/measure/tap_arrival/slow_1p08V_125C/arrivals.txt: g_lane[1].u_lane/u_coefficients/g_tap[0].set1[10]$_DFF_P_/CLK to g_lane[1].u_lane/u_history/recent_word[5]$_DFF_P_/CLK
-branch_skew_g_lane[2].u_lane_slow_ns,0.3348,,INFO,build/eco/measure/tap_arrival/slow_1p08V_125C/arrivals.txt: g_lane[2].u_lane/u_coefficients/g_tap[0].set1[10]$_DFF_P_/CLK to g_lane[2].u_lane/u_history/recent_word[5]$_DFF_P_/CLK
-branch_skew_g_lane[3].u_lane_slow_ns,0.3348,,INFO,build/eco/measure/tap_arrival/slow_1p08V_125C/arrivals.txt: g_lane[3].u_lane/u_coefficients/g_tap[0].set1[10]$_DFF_P_/CLK to g_lane[3].u_lane/u_history/recent_word[5]$_DFF_P_/CLK
+register_insertion_mean_slow_ns,2.1476,,INFO,build/eco/measure/tap_arrival/slow_1p08V_125C/arrivals.txt
+register_insertion_max_slow_ns,2.4089,,INFO,build/eco/measure/tap_arrival/slow_1p08V_125C/arrivals.txt
+clock_insertion_delay_slow_ns,2.4089,max 5.1,PASS,build/eco/measure/tap_arrival/slow_1p08V_125C/arrivals.txt: g_lane[2].u_lane/u_history/recent_word[5]$_DFF_P_/CLK
+branch_skew_g_lane[0].u_lane_slow_ns,0.3354,,INFO,build/eco/measure/tap_arrival/slow_1p08V_125C/arrivals.txt: g_lane[0].u_lane/u_coefficients/g_tap[0].set1[10]$_DFF_P_/CLK to g_lane[0].u_lane/u_history/recent_word[5]$_DFF_P_/CLK
+branch_skew_g_lane[1].u_lane_slow_ns,0.3354,,INFO,build/eco/measure/tap_arrival/slow_1p08V_125C/arrivals.txt: g_lane[1].u_lane/u_coefficients/g_tap[0].set1[10]$_DFF_P_/CLK to g_lane[1].u_lane/u_history/recent_word[5]$_DFF_P_/CLK
+branch_skew_g_lane[2].u_lane_slow_ns,0.3354,,INFO,build/eco/measure/tap_arrival/slow_1p08V_125C/arrivals.txt: g_lane[2].u_lane/u_coefficients/g_tap[0].set1[10]$_DFF_P_/CLK to g_lane[2].u_lane/u_history/recent_word[5]$_DFF_P_/CLK
+branch_skew_g_lane[3].u_lane_slow_ns,0.3354,,INFO,build/eco/measure/tap_arrival/slow_1p08V_125C/arrivals.txt: g_lane[3].u_lane/u_coefficients/g_tap[0].set1[10]$_DFF_P_/CLK to g_lane[3].u_lane/u_history/recent_word[5]$_DFF_P_/CLK
 branch_skew_bbfb_top_slow_ns,0.4293,,INFO,build/eco/measure/tap_arrival/slow_1p08V_125C/arrivals.txt: u_capture/memory_data_q[0][35]$_DFF_P_/CLK to u_registers/g_select[30].entry_value[6]$_DFF_P_/CLK
-tap_arrival_g_lane[0].u_lane_fast_ns,0.3711,,INFO,build/eco/measure/tap_arrival/fast_1p32V_m40C/arrivals.txt: g_lane[0].u_lane/clkbuf_regs_0_clk/A
-tap_arrival_g_lane[1].u_lane_fast_ns,0.3748,,INFO,build/eco/measure/tap_arrival/fast_1p32V_m40C/arrivals.txt: g_lane[1].u_lane/clkbuf_regs_0_clk/A
-tap_arrival_g_lane[2].u_lane_fast_ns,0.3748,,INFO,build/eco/measure/tap_arrival/fast_1p32V_m40C/arrivals.txt: g_lane[2].u_lane/clkbuf_regs_0_clk/A
+tap_arrival_g_lane[0].u_lane_fast_ns,0.3710,,INFO,build/eco/measure/tap_arrival/fast_1p32V_m40C/arrivals.txt: g_lane[0].u_lane/clkbuf_regs_0_clk/A
+tap_arrival_g_lane[1].u_lane_fast_ns,0.3747,,INFO,build/eco/measure/tap_arrival/fast_1p32V_m40C/arrivals.txt: g_lane[1].u_lane/clkbuf_regs_0_clk/A
+tap_arrival_g_lane[2].u_lane_fast_ns,0.3747,,INFO,build/eco/measure/tap_arrival/fast_1p32V_m40C/arrivals.txt: g_lane[2].u_lane/clkbuf_regs_0_clk/A
 tap_arrival_g_lane[3].u_lane_fast_ns,0.3711,,INFO,build/eco/measure/tap_arrival/fast_1p32V_m40C/arrivals.txt: g_lane[3].u_lane/clkbuf_regs_0_clk/A
 tap_arrival_spread_fast_ps,3.7000,max 100,PASS,build/eco/measure/tap_arrival/fast_1p32V_m40C/arrivals.txt
-tap_insertion_min_fast_ns,0.3711,,INFO,build/eco/measure/tap_arrival/fast_1p32V_m40C/arrivals.txt
-tap_insertion_mean_fast_ns,0.3730,,INFO,build/eco/measure/tap_arrival/fast_1p32V_m40C/arrivals.txt
-tap_insertion_max_fast_ns,0.3748,,INFO,build/eco/measure/tap_arrival/fast_1p32V_m40C/arrivals.txt
+tap_insertion_min_fast_ns,0.3710,,INFO,build/eco/measure/tap_arrival/fast_1p32V_m40C/arrivals.txt
+tap_insertion_mean_fast_ns,0.3729,,INFO,build/eco/measure/tap_arrival/fast_1p32V_m40C/arrivals.txt
+tap_insertion_max_fast_ns,0.3747,,INFO,build/eco/measure/tap_arrival/fast_1p32V_m40C/arrivals.txt
 register_insertion_min_fast_ns,0.8098,,INFO,build/eco/measure/tap_arrival/fast_1p32V_m40C/arrivals.txt
-register_insertion_mean_fast_ns,0.9485,,INFO,build/eco/measure/tap_arrival/fast_1p32V_m40C/arrivals.txt
-register_insertion_max_fast_ns,1.1115,,INFO,build/eco/measure/tap_arrival/fast_1p32V_m40C/arrivals.txt
-clock_insertion_delay_fast_ns,1.1115,,INFO,build/eco/measure/tap_arrival/fast_1p32V_m40C/arrivals.txt: g_lane[2].u_lane/u_history/recent_word[5]$_DFF_P_/CLK
-branch_skew_g_lane[0].u_lane_fast_ns,0.2053,,INFO,build/eco/measure/tap_arrival/fast_1p32V_m40C/arrivals.txt: g_lane[0].u_lane/u_coefficients/g_tap[0].set1[12]$_DFF_P_/CLK to g_lane[0].u_lane/u_history/recent_word[5]$_DFF_P_/CLK
-branch_skew_g_lane[1].u_lane_fast_ns,0.2054,,INFO,build/eco/measure/tap_arrival/fast_1p32V_m40C/arrivals.txt: g_lane[1].u_lane/u_coefficients/g_tap[0].set1[12]$_DFF_P_/CLK to g_lane[1].u_lane/u_history/recent_word[5]$_DFF_P_/CLK
-branch_skew_g_lane[2].u_lane_fast_ns,0.2053,,INFO,build/eco/measure/tap_arrival/fast_1p32V_m40C/arrivals.txt: g_lane[2].u_lane/u_coefficients/g_tap[0].set1[12]$_DFF_P_/CLK to g_lane[2].u_lane/u_history/recent_word[5]$_DFF_P_/CLK
-branch_skew_g_lane[3].u_lane_fast_ns,0.2054,,INFO,build/eco/measure/tap_arrival/fast_1p32V_m40C/arrivals.txt: g_lane[3].u_lane/u_coefficients/g_tap[0].set1[12]$_DFF_P_/CLK to g_lane[3].u_lane/u_history/recent_word[5]$_DFF_P_/CLK
+register_insertion_mean_fast_ns,0.9484,,INFO,build/eco/measure/tap_arrival/fast_1p32V_m40C/arrivals.txt
+register_insertion_max_fast_ns,1.1114,,INFO,build/eco/measure/tap_arrival/fast_1p32V_m40C/arrivals.txt
+clock_insertion_delay_fast_ns,1.1114,,INFO,build/eco/measure/tap_arrival/fast_1p32V_m40C/arrivals.txt: g_lane[2].u_lane/u_history/recent_word[5]$_DFF_P_/CLK
+branch_skew_g_lane[0].u_lane_fast_ns,0.2055,,INFO,build/eco/measure/tap_arrival/fast_1p32V_m40C/arrivals.txt: g_lane[0].u_lane/u_coefficients/g_tap[0].set1[12]$_DFF_P_/CLK to g_lane[0].u_lane/u_history/recent_word[5]$_DFF_P_/CLK
+branch_skew_g_lane[1].u_lane_fast_ns,0.2056,,INFO,build/eco/measure/tap_arrival/fast_1p32V_m40C/arrivals.txt: g_lane[1].u_lane/u_coefficients/g_tap[0].set1[12]$_DFF_P_/CLK to g_lane[1].u_lane/u_history/recent_word[5]$_DFF_P_/CLK
+branch_skew_g_lane[2].u_lane_fast_ns,0.2055,,INFO,build/eco/measure/tap_arrival/fast_1p32V_m40C/arrivals.txt: g_lane[2].u_lane/u_coefficients/g_tap[0].set1[12]$_DFF_P_/CLK to g_lane[2].u_lane/u_history/recent_word[5]$_DFF_P_/CLK
+branch_skew_g_lane[3].u_lane_fast_ns,0.2056,,INFO,build/eco/measure/tap_arrival/fast_1p32V_m40C/arrivals.txt: g_lane[3].u_lane/u_coefficients/g_tap[0].set1[12]$_DFF_P_/CLK to g_lane[3].u_lane/u_history/recent_word[5]$_DFF_P_/CLK
 branch_skew_bbfb_top_fast_ns,0.1762,,INFO,build/eco/measure/tap_arrival/fast_1p32V_m40C/arrivals.txt: u_capture/memory_data_q[0][35]$_DFF_P_/CLK to u_registers/g_select[19].entry_value[1]$_DFF_P_/CLK
 htree_nets_found,8.0000,min 8,PASS,build/eco/top/7_1_eco.odb (build/eco/measure/tap_arrival/htree_wiring/htree_wiring.txt)
 htree_nets_unwired,0.0000,max 0,PASS,build/eco/top/7_1_eco.odb (build/eco/measure/tap_arrival/htree_wiring/htree_wiring.txt)

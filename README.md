@@ -36,31 +36,21 @@ it. In release 1.1 every H-tree net is a scripted, mirrored pre-route on Metal5 
 (specification, Clock tree; runs/htree-preroute.rst), and the top's own scan chains are ordered by
 clock tree (specification, Clocking, scan and clock gating).
 
-**Release 1.2 is not declared.** It corrects the lane's log magnitude (specification, Log
-magnitude) by an ECO on release 1.1's routed lane: the patches in eco/ are applied to a copy, the
-changed cones are copied into the routed lane, and the top keeps release 1.1's database with the
-patched lane's GDS (doc/eco_log_magnitude.rst, runs/log-magnitude-eco.rst). One `make signoff` from a
-clean clone at adcd57f with an empty build folder (release-9, runs/release.rst) rebuilt both
-releases and ended "9 passed, 1 failed" in 149 minutes, as release-7 at 8d65928 did: release 1.1
-gave SIGNOFF PASS at both levels again, the ECO lane SIGNOFF PASS (32 checks; with `--release` on
-release-9's databases, lane-eco-release-3), the ECO top SIGNOFF OPEN (31 checks passed, its frozen
-outline open as a fault of the command, signoff/pending row starting 'tool:', retried with signoff
-1.6d on release-6, release-7, frozen-retry-3, frozen-retry-4 and frozen-retry-5), and every own check on the ECO
-databases passed except the grow-damp goal. That goal misses in one bunch (-3.78%, against +12.83%
-in release 1.1; runs/grow-damp.rst), and the miss comes from the growth fit's dithered rounding of
-the intercept a, not from the log magnitude (runs/grow-damp-study.rst): the limit on the worst of 8
-bunches is met by only 7.5% of dither sequences with the fit's formats unchanged. Release 1.2 stays
-open on these two items. The grow-damp configuration (bbfb_top_eco_grow_damp) runs the top's bench
-with the grow-damp case in place of warmup, which its extra bench runs, since the bench check allows
-twelve runs (doc/eco_log_magnitude.rst, Sign-off). Its first whole run on release-9's databases
-(grow-damp-signoff-2, f9e7dd8, `--record`) gave SIGNOFF OPEN with 29 checks passed, open only on the
-same two items. `make eco-signoff` now runs it whole beside the ECO top. One `make signoff` from a
-clean clone at f9e7dd8 (release-10, 146 minutes) gave the same verdicts for all five
-configurations (the grow-damp configuration OPEN with 30 passed, its record check included) and
-ended "8 passed, 2 failed": eco-checks on the growth-rate goal, and release 1.1's grow-damp-netlist
-on a fault of the grow-damp report script, which looked for the wrong run name after the bench and
-gate-level runs had passed. fcbc16c corrects the script, and that step then passed on release-10's
-build; no whole `make signoff` has been run since the correction.
+**Release 1.2 is not declared.** It makes two functional changes as ECOs on release 1.1's routed
+databases (doc/eco.rst): the lane's log magnitude gains its correction (specification, Log
+magnitude; runs/log-magnitude-eco.rst), and the sequencer clears STATUS.fit_valid at every
+warm-up, since a warm-up writes 0 into every fit word (specification, Grow-damp sequencer;
+runs/fit-valid-eco.rst). The changed cones are copied into release 1.1's routed lane, and the top
+takes one gate before its `fit_valid` register and the patched lane's GDS. Before 11296fd the top
+was release 1.1's database byte for byte with the patched lane's GDS, and that flow runs at
+c33193b. In the development build at 11296fd, with release 1.1's levels rebuilt from the committed
+files, the ECO lane gave SIGNOFF PASS (32 checks), the ECO top SIGNOFF PASS (32 checks, its frozen
+check now passing from release 1.1's database) and the grow-damp configuration SIGNOFF OPEN on the
+growth-rate goal alone (runs/fit-valid-eco.rst). No clean `make signoff` has run since 11296fd.
+Release 1.2 stays open on the items in signoff/pending: the growth-rate goal of the grow-damp configuration, which one bunch misses (-3.78%, against +12.83% in release
+1.1; runs/grow-damp.rst) because of the growth fit's dithered rounding of the intercept a, not the
+log magnitude (runs/grow-damp-study.rst), and the lane's supply grid, which has no Metal5 across
+its core although the requirements ask for a partition grid on Metal5 and TopMetal1.
 
 ## RTL freeze
 
@@ -90,7 +80,7 @@ corner for hold, with 5% OCV and 0.25 ns setup uncertainty, on sign-off's extrac
 | crossing-bus latency | exactly 2 | 2 in every run | release-5 |
 | coverage | 90% lines and branches | pass at both levels | release-5; CI |
 | mutants caught | 26 of 30, 14 of 20 control | lane 30 of 30 and 20 of 20; top 29 of 30 and 18 of 20 (survivors in Known weaknesses) | release-5 |
-| ECO mutants caught | 26 of 30, 14 of 20 control | ECO lane 30 of 30 and 20 of 20 (CI); ECO top 29 of 30 and 18 of 20, with the fit run reading back every bunch (28 of 30 before: a dither bit of lane 0's b rounding survived; release-7) | top-eco-mutants-sweep, e55bb7f; release-9, adcd57f |
+| ECO mutants caught | 26 of 30, 14 of 20 control | ECO lane 30 of 30 and 20 of 20 (CI); ECO top 29 of 30 and 18 of 20, with the fit run reading back every bunch (28 of 30 before: a dither bit of lane 0's b rounding survived; release-7) | top-eco-mutants-sweep, e55bb7f; release-9, adcd57f; top-eco-signoff-4, 11296fd |
 | lane setup and hold | 0 or better | +0.278 ns, +0.081 ns | release-5 |
 | lane utilization and aspect | 52% within 1.5 points, 1.6:1 | 52.09%, 1.604 | make measure-lane-area, release-5 |
 | lane die area (goal) | 1,365,000 to 1,465,000 um2 | 1,420,866 um2 | release-5 |
@@ -116,13 +106,16 @@ corner for hold, with 5% OCV and 0.25 ns setup uncertainty, on sign-off's extrac
 | ECO: rate fitted to m between the table's start points, every 1/32,768 octave, spans 1/8 to 1 octave | within 2% | -1.13% to +1.17% over 1/8 octave; the nearest-integer table fails at -2.35% | make eco-model-check, 7b02d58 |
 | ECO: grow-damp lane fit of GROW, worst bunch (`growth_rate_error_pct`) | -2% to 2% | -3.78% (bunch 6); release 1.1 +12.83%; cause: the fit's dithered rounding, 1.8% standard deviation a bunch, least squares of m -0.17% to +0.53% (runs/grow-damp-study.rst) | release-9, adcd57f; `make eco-grow-damp-study`; open, signoff/pending |
 | ECO: grow-damp capture fits, mean over bunches | within 2% | GROW +1.49% (release 1.1 +11.72%), DAMP2 +0.04% (-1.09%) | release-9, adcd57f |
-| ECO lane sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 32 checks, setup +0.277 ns, hold +0.081 ns, 54.68 mW; `--release` SIGNOFF PASS, 32 checks | release-9, adcd57f; lane-eco-release-3 on release-9's databases |
-| ECO frozen lane | only the patched cones | 550 cells added, 121 removed, 0 resized, 0 moved, 778 nets rerouted (790 in release-10, 792 in release-7, 789 in release-6, 775 in lane-eco-signoff-3; the count varies, see Known weaknesses) | release-9, adcd57f |
-| ECO top sign-off (whole run) | SIGNOFF PASS | SIGNOFF OPEN, 31 passed; frozen outline open (tool row, signoff 1.6d, retried in frozen-retry-3, -4 and -5 with the same result); setup +0.173 ns, hold +0.104 ns, 251.34 mW; `--release` FAIL on that open item | release-9, adcd57f; frozen-retry-5 and top-eco-release-2 on release-9's databases, f9e7dd8; open |
-| ECO grow-damp configuration (whole run) | SIGNOFF PASS | SIGNOFF OPEN, 29 passed; open: the frozen outline (tool row) and the growth-rate goal (-3.78%); mutants 29 of 30 and 18 of 20, also by the design's own bench alone; lines 97.7%, branches 98.0%; die area 7,203,858 um2; `--release` FAIL on the open items alone, mutants and coverage passing without the extra bench | grow-damp-signoff-2 and grow-damp-release-2 on release-9's databases, f9e7dd8; release-10 the same (30 passed, with the record); open |
-| ECO own checks | pass | scan flush, four-state, 7 of 7 measurements (flat setup/hold +0.0998/+0.084 ns, skew 0.579 ns, taps 9.9/3.7 ps, port groups +1.101/+0.239 ns, hold share 1.27%), views, lane in top's GDS; grow-damp on RTL and netlists: 8 gatesim runs PASS, goal fails on the miss | release-9, adcd57f |
-| `make signoff` with the ECO from a clean checkout | every step passes | 8 of 10 steps passed, 146 minutes, with all three ECO configurations whole; eco-checks fails on the grow-damp goal alone, and grow-damp-netlist failed on a fault of the report script (fixed in fcbc16c, the step then passed on that build); release-9 at adcd57f: 9 of 10, 149 minutes | release-10, f9e7dd8; open |
-| CI on a clean clone, empty HOME | pass | 5 passed, 0 failed, 14 minutes (with the ECO steps, the dense sweep of the log magnitude, the grow-damp study, the ECO mutants (top 29 of 30), the grow-damp configuration's design check and release 1.1's grow-damp case) | .ci/run, 91784f6 (13 minutes; f9e7dd8 and fcbc16c the same) |
+| ECO lane sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 32 checks, setup +0.277 ns, hold +0.081 ns, 54.68 mW, static IR drop 0.160%; `--release` SIGNOFF PASS, 32 checks (lane-eco-release-3 on release-9's databases) | lane-eco-signoff-4, 11296fd |
+| ECO frozen lane | only the patched cones | 550 cells added, 121 removed, 0 resized, 0 moved, 793 nets rerouted (775 to 792 in earlier clean builds; the count varies, see Known weaknesses) | lane-eco-signoff-4, 11296fd |
+| ECO top sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 32 checks: frozen passes from release 1.1's database (1 cell added, 0 removed or moved, 3 nets rerouted), equivalence proves the one-gate patch against the patched RTL's synthesis; setup +0.173 ns, hold +0.104 ns, 251.34 mW, static IR drop 0.172%; mutants 29 of 30 and 18 of 20; lines 97.7%, branches 98.0% | top-eco-signoff-4, 11296fd |
+| ECO grow-damp configuration (whole run) | SIGNOFF PASS | SIGNOFF OPEN, 31 passed; open only on the growth-rate goal (-3.78%); frozen passes as for the ECO top | grow-damp-signoff-3, 11296fd; open |
+| ECO: STATUS.fit_valid after a warm-up that follows the fit | 0 once the fit words are zeroed | the fit run's early marker after the fit: STATUS 0x0001_f010 and zero fit words three turns later, on the RTL and the netlists; without the sequencer's change the run fails on that STATUS read alone (0x0001_f014) | `make eco-fit-valid-case`, 11296fd; top-eco-signoff-4 |
+| ECO top patch | only the fit_valid change | 1 cell (`sg13g2_nor2b_1`), 3 nets rerouted, no routing or antenna violation, +2.506 ns setup slack through the gate on the stage's own extraction | top-eco-patch-1, 11296fd |
+| lane supply grid (requirements, Partition) | Metal5 and TopMetal1 | Metal1 rails and TopMetal1 straps across the core, Metal5 straps only across the four SRAMs; static IR drop 0.159% VDD, 0.129% VSS against the lane's 1% share | lane-ir-1 on release 1.1's lane, c33193b; open, signoff/pending |
+| ECO own checks | pass | scan flush of every chain, four-state, 7 of 7 measurements (flat setup/hold +0.1001/+0.0842 ns, skew 0.579 ns, taps 9.9/3.7 ps, port groups +1.101/+0.239 ns, hold share 1.27%), views, lane in top's GDS; grow-damp on RTL and netlists: 24 gatesim items PASS, goal fails on the miss | dev-checks-1, 11296fd |
+| `make signoff` with the ECO from a clean checkout | every step passes | 8 of 10 steps passed, 146 minutes, with all three ECO configurations whole; eco-checks fails on the grow-damp goal alone, and grow-damp-netlist failed on a fault of the report script (fixed in fcbc16c, the step then passed on that build); not run since the top's ECO (11296fd) | release-10, f9e7dd8; open |
+| CI on a clean clone, empty HOME | pass | 5 passed, 0 failed, 31 minutes beside sign-off runs (with the ECO steps, the fit case failing without the sequencer's change, the dense sweep of the log magnitude, the grow-damp study, the ECO mutants (top 29 of 30), the grow-damp configuration's design check and release 1.1's grow-damp case) | .ci/run, a62afd9 |
 
 The CSV files of the project's own measurements are in runs/measure/, copied from build/measure/ as
 the measure targets wrote them, with an excerpt of the tap-arrival report. The grow-damp capture and
@@ -164,7 +157,9 @@ simulation (`make check-four-state`), synthesises the top, runs `signoff run --e
 levels and runs the random AXI stress case (`make stress`, below). For the log-magnitude ECO it also
 applies the patches of eco/ to a copy (`make eco-copy`), checks the model's error and rate targets
 (`make eco-model-check`), runs the unit testbench of the log magnitude over every reachable mag
-(`make eco-unit`), runs bench, coverage and mutants of both ECO configurations (`make ci-eco`), and
+(`make eco-unit`), runs bench, coverage and mutants of both ECO configurations (`make ci-eco`),
+requires the top's fit run to fail on the copy without the sequencer's change and to pass on the
+whole copy (`make eco-fit-valid-case`), and
 writes runs/grow-damp-study.rst, the sources of the grow-damp lane fit's error, after its replay of
 the fit fails on a lane model with the dither halves swapped (`make eco-grow-damp-study`).
 Each of the project's own checks first runs on its bad input from tests/cases and must fail
@@ -240,9 +235,14 @@ SPEF and the SDC of both modes) under build/views. Other targets: `make lane-pla
   byte (release-9 against release-10), but flow/eco/lane_patch.tcl walks the touched nets in the
   order of `lsort -unique` on their database handles, whose text follows memory addresses, so its
   fanout buffers are numbered and inserted in a different order in each run. The ECO lane's
-  sign-off figures repeat, but its placement and the count of rerouted nets (775 to 792 over the
-  clean runs) do not (runs/release.rst, release-10). Walking the nets by name would fix it; it
-  changes the ECO lane and needs the whole ECO run again.
+  sign-off figures repeat, but its placement and the count of rerouted nets (775 to 793 over the
+  builds) do not (runs/release.rst, release-10). Walking the nets by name would fix it; it
+  changes the ECO lane and needs the whole ECO run again. The top's ECO stage reroutes a fixed
+  list of three nets.
+- The reference model takes STATUS.warmup 3 to 4 cycles earlier than the RTL shows it, which a
+  probe case of STATUS reads around an early marker showed (runs/fit-valid-eco.rst). The bench
+  masks those bits within -9 to +6 cycles of a change, so the offset is not seen, and the bench does
+  not check them closer to a change than that. STATUS.fit_valid is placed exactly.
 - The H-tree's east taps arrive 9.8 ps after the west ones at the slow corner in release-5 (3.8 ps
   at the fast corner; limit 100 ps). The wiring is mirrored; the extraction gives the east arm and
   tap run 7 and 12 fF more than the west ones, from coupling to signal wires that are not mirrored
